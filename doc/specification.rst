@@ -1,0 +1,283 @@
+..
+   ===========================================================================
+   specification.rst      MPIC block specification
+   ===========================================================================
+
+###########################################
+MPIC Multipath Interference Corrector
+###########################################
+
+1 Design
+========
+
+The multipath interference corrector (MPIC) fits every pixel of a
+four-frequency iToF camera to a model of two returns, a direct one and an
+indirect one. Each return has a range and an amplitude. The block is built in
+ASAP7 at 1.125 GHz with two levels: the top level ``mpic_top`` holds the
+control logic and sixteen instances ``u_tile_0`` to ``u_tile_15`` of the
+hardened solver tile ``mpic_tile``. There are no memory macros.
+
+Pixels are processed in batches of 16. Pixel k of a batch is loaded into tile
+k, and all tiles then run one micro-op program in lockstep for B(L) cycles,
+where L is the number of MAC lanes in a tile. The program performs four damped
+Gauss-Newton iterations. While a batch is computed, the next batch is loaded
+into the tiles' shadow registers and the results of the previous batch are
+returned on the result port, one pixel a cycle.
+
+The coarse indirect-light map arrives on a side stream at half horizontal
+resolution. A half-band interpolator at the top level turns it into one prior
+per pixel, which is the start value of the indirect return.
+
+2 Number formats
+================
+
+2.1 Rounding and saturation
+---------------------------
+
+Every rounding in the block is to nearest with ties away from zero. For an
+integer x and a shift n of 1 or more,
+
+.. math::
+
+   \mathrm{rnd}(x, n) = \left\lfloor \frac{x + 2^{n-1} - [x < 0]}{2^n} \right\rfloor
+
+which is ``(x + (1 << (n-1)) - (x < 0)) >>> n`` in two's complement. For
+n = 0, rnd(x, 0) = x. ssat(x, W) limits x to the signed range of W bits,
+and usat(x, W) to 0 .. 2^W - 1. Every operation below is exact on integers
+unless a rnd, ssat or usat is written.
+
+2.2 Pixel beat
+--------------
+
+A pixel beat is 128 bits. The table below gives its fields. I and Q are the
+in-phase and quadrature responses of frequency f, in the demodulator's LSB.
+The seeds are the demodulator's estimate of the direct return.
+
+=============  ==========  =======================================
+Bits           Field       Format
+=============  ==========  =======================================
+24f+11:24f     I_f         signed 12, f = 0 to 3
+24f+23:24f+12  Q_f         signed 12, f = 0 to 3
+111:96         R0          unsigned 16, range seed
+127:112        A0          unsigned 16, amplitude seed
+=============  ==========  =======================================
+
+Ranges are in range units (RU). The phase of frequency f at range r is
+r * G_f / 2^28 turns, where G_f is the calibrated phase gain of that
+frequency. Amplitudes are in amplitude units (AU) of 1/16 of an I/Q LSB, so
+an amplitude of 16 is one LSB.
+
+2.3 Prior beat
+--------------
+
+A prior beat is 32 bits and holds one sample of the indirect-light map for
+two horizontally adjacent pixels. Bits 15:0 are the indirect range in RU and
+bits 31:16 the indirect amplitude in AU, both unsigned. Sample n of a row sits
+at pixel column 2n.
+
+2.4 Load word
+-------------
+
+The load word carries one pixel and its interpolated prior to a tile. Bits
+127:0 are the pixel beat, bits 143:128 the prior range and bits 159:144 the
+prior amplitude.
+
+2.5 Result beat
+---------------
+
+A result beat is 64 bits: r1 in bits 15:0, a1 in 31:16, r2 in 47:32 and a2
+in 63:48, all unsigned 16. Return 1 is the direct return and return 2 the
+indirect one.
+
+2.6 Calibration operands
+------------------------
+
+Each frequency f has a phase gain G_f and a phase offset O_f, both unsigned
+16. O_f is in turns times 2^16. The damping factor lambda is unsigned 16 with
+16 fraction bits. These values are set through the APB registers and are
+broadcast to the tiles by the sequencer.
+
+3 Prior interpolation
+=====================
+
+The interpolator is a 2x half-band FIR with the symmetric linear-phase
+structure described in "Non-uniform FIR Digital Filter Bank for Hearing Aid
+Application Using Frequency Response Masking Technique: A Review", sections
+2.3 and 3. Its impulse response, in 1/32, is the 11-tap sequence below, in
+which every second coefficient except the centre one is zero.
+
+==========  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+Tap         -5   -4   -3   -2   -1   0    1    2    3    4    5
+Coefficient 1    0    -4   0    19   32   19   0    -4   0    1
+==========  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+Let x[n] be sample n of the current row (range and amplitude are filtered
+alike and apart) and W the row width in pixels, so that a row has W/2
+samples. Indices outside 0 .. W/2 - 1 are replaced by the nearest edge sample
+(row edges by replication). The prior of pixel column c is
+
+- for even c = 2n: y = x[n];
+- for odd c = 2n + 1: y = usat(rnd(19 (x[n] + x[n+1]) - 4 (x[n-1] + x[n+2])
+  + (x[n-2] + x[n+3]), 5), 16).
+
+The pairs are added before the multiplication (pre-add). An odd pixel needs
+samples up to n + 3, so the look-ahead is M = 3 samples beyond the pixel's
+own sample.
+
+4 Tile arithmetic
+=================
+
+4.1 Start values
+----------------
+
+At the start of a batch each tile copies its shadow load word into its working
+registers and sets its parameters to r1 = R0, a1 = A0, r2 = prior range and
+a2 = prior amplitude. The fit then runs four iterations of sections 4.2 to
+4.6. After the fourth, the result beat of section 2.5 is loaded into the
+tile's result register.
+
+4.2 Phase, sine and cosine
+--------------------------
+
+For each frequency f and return k (1 or 2) the phase is
+
+.. math::
+
+   \theta_{k} = (\mathrm{rnd}(r_k G_f, 12) + O_f) \bmod 2^{16}
+
+which is in turns times 2^16. Sine and cosine are read from the quarter-wave
+table T of section 5.1, with linear interpolation. For u in 0 .. 16384 let
+i = u >> 8 and fr = u & 255, and
+
+- sq(u) = T[64] if i = 64, else T[i] + rnd((T[i+1] - T[i]) fr, 8).
+
+With quadrant q = theta[15:14] and u = theta[13:0], sine and cosine are
+given by the table below. Both are signed 16 with 14 fraction bits (1.0 =
+16384).
+
+===  ==============  ==============
+q    sin(theta)      cos(theta)
+===  ==============  ==============
+0    sq(u)           sq(16384 - u)
+1    sq(16384 - u)   -sq(u)
+2    -sq(u)          -sq(16384 - u)
+3    -sq(16384 - u)  sq(u)
+===  ==============  ==============
+
+4.3 Residual and Jacobian
+-------------------------
+
+With c_k = cos(theta_k) and s_k = sin(theta_k) of frequency f, the model
+response and the residual are
+
+- mI = a1 c1 + a2 c2, mQ = a1 s1 + a2 s2
+- eI = ssat(rnd(I_f 2^18 - mI, 14), 16), eQ = ssat(rnd(Q_f 2^18 - mQ, 14), 16)
+
+The Jacobian is scaled per column. The amplitude columns are the phasor
+itself, and the range columns are built from hc_k = rnd(a_k c_k, 14) and
+hs_k = rnd(a_k s_k, 14):
+
+=========  =====================================  =====================================
+Column     Row I (j = 2f)                         Row Q (j = 2f + 1)
+=========  =====================================  =====================================
+0 (r1)     -ssat(rnd(hs_1 G_f, 16), 16)           ssat(rnd(hc_1 G_f, 16), 16)
+1 (a1)     c1                                     s1
+2 (r2)     -ssat(rnd(hs_2 G_f, 16), 16)           ssat(rnd(hc_2 G_f, 16), 16)
+3 (a2)     c2                                     s2
+=========  =====================================  =====================================
+
+In the range columns the negation is applied to the saturated value. Row j
+of the system is (J_j0, J_j1, J_j2, J_j3, e_j), five signed 16-bit values, for
+j = 0 to 7.
+
+4.4 Normal equations
+--------------------
+
+The MAC lanes form the 14 sums below exactly, in 40-bit accumulators.
+
+- N_ab = sum over j of J_ja J_jb, for 0 <= a <= b <= 3 (10 sums)
+- g_a = sum over j of J_ja e_j, for a = 0 to 3 (4 sums)
+
+The sums are numbered s = 0 to 13 in the order N00, N01, N02, N03, N11, N12,
+N13, N22, N23, N33, g0, g1, g2, g3. Product p = 8 s + j (112 products) is
+assigned to lane floor(p / P) at MAC cycle p mod P, with P = ceil(112 / L).
+A sum that is split between two lanes is completed by adding the lanes' parts.
+Because the sums are exact, the order of the additions does not change the
+result.
+
+4.5 Damped solve
+----------------
+
+The solve works on a scaled copy of the system.
+
+1. Scaling. For each a, n_a is the bit length of N_aa (0 for 0) and
+   s_a = max(0, ceil((n_a - 16) / 2)). Then M_ab = rnd(N_ab, s_a + s_b) for
+   a > b (the lower triangle; N_ba = N_ab), and z_a = ssat(rnd(g_a, s_a), 20).
+2. Damping. With t_a = rnd(N_aa, 2 s_a), the diagonal is
+   M_aa = t_a + rnd(t_a lambda, 16) + 256.
+3. Factorisation. For a = 0 to 3 in order:
+
+   - d_a = max(M_aa, 256), and (rho_a, k_a) = rcp(d_a) from section 4.6;
+   - l_ka = ssat(rnd(M_ka rho_a, k_a + 1), 18) for k > a;
+   - M_kb = ssat(M_kb - rnd(l_ka M_ba, 14), 18) for a < b <= k;
+   - z_k = ssat(z_k - rnd(l_ka z_a, 14), 20) for k > a.
+
+   Here M_ka and M_ba are the values before this step's updates. l_ka has 14
+   fraction bits.
+4. Diagonal. w_a = ssat(rnd(z_a rho_a, k_a + 3), 24), with 12 fraction bits.
+5. Back substitution. For a = 3 down to 0: y_a starts at w_a, and for b = 3
+   down to a + 1, y_a = ssat(y_a - rnd(l_ba y_b, 14), 24).
+
+The widths are: M and l signed 18, z signed 20, w and y signed 24.
+
+4.6 Reciprocal
+--------------
+
+For d in 256 .. 2^18 - 1, let k be the bit length of d, m = d << (18 - k)
+(bit 17 set) and idx = m[16:9]. Then rcp(d) = (Tr[idx], k), where
+
+.. math::
+
+   Tr[idx] = \left\lfloor \frac{2^{26} + 513 + 2\,idx}{2\,(513 + 2\,idx)} \right\rfloor
+
+so that 1 / d is about Tr[idx] / 2^(15 + k). Tr is unsigned 16 (65408 at
+idx 0 and 32800 at idx 255).
+
+4.7 Update
+----------
+
+The steps in RU and AU are
+
+- for the ranges (a = 0, 2): D_a = rnd(y_a 10430, s_a + 16), where
+  10430 = round(2^16 / (2 pi));
+- for the amplitudes (a = 1, 3): D_a = y_a << (2 - s_a) when s_a < 2, else
+  rnd(y_a, s_a - 2);
+
+and r1 = usat(r1 + D_0, 16), a1 = usat(a1 + D_1, 16), r2 = usat(r2 + D_2, 16),
+a2 = usat(a2 + D_3, 16).
+
+5 Tables
+========
+
+5.1 Quarter-wave sine table
+---------------------------
+
+T[j] = round(16384 sin(pi j / 128)) for j = 0 to 64. The values are listed
+below in rows of eight, from T[0].
+
+.. code-block:: none
+
+       0    402    804   1205   1606   2006   2404   2801
+    3196   3590   3981   4370   4756   5139   5520   5897
+    6270   6639   7005   7366   7723   8076   8423   8765
+    9102   9434   9760  10080  10394  10702  11003  11297
+   11585  11866  12140  12406  12665  12916  13160  13395
+   13623  13842  14053  14256  14449  14635  14811  14978
+   15137  15286  15426  15557  15679  15791  15893  15986
+   16069  16143  16207  16261  16305  16340  16364  16379
+   16384
+
+5.2 Reciprocal table
+--------------------
+
+Tr is defined by the formula in section 4.6, which is exact on integers.

@@ -1,0 +1,18 @@
+// ===========================================================================
+// cell_sync2.sv          two-stage synchroniser wrapper
+// ===========================================================================
+
+module cell_sync2 (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic stage1;
+
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    q      <= stage1;
+  end
+
+endmodule

@@ -1,0 +1,101 @@
+# ===========================================================================
+# Makefile               MPIC synthesis, layout stages and checks
+# ===========================================================================
+
+include tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+# ---------------------------------------------------------------------------
+# Sources
+# ---------------------------------------------------------------------------
+rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+TILE_RTL ?= $(call rtl_files,mpic_tile)
+TOP_RTL  ?= $(call rtl_files,mpic_top)
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+# Each stage has inputs.sha, the sums of its scripts and of the stage before.
+# It is rewritten only when a sum changes, so make reruns exactly the stages
+# whose inputs changed in content, whatever the file dates say.
+define hash_inputs
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+build/mpic_tile/synth/inputs.sha: $(TILE_RTL) constraints/mpic_tile_func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(hash_inputs)
+
+build/mpic_tile/synth/mpic_tile.v: build/mpic_tile/synth/inputs.sha
+	$(call synthesize,mpic_tile,$(@D),constraints/mpic_tile_func.sdc,-,$(TILE_RTL))
+
+build/mpic_top/synth/inputs.sha: $(TOP_RTL) constraints/mpic_top_func.sdc tools/synth.tcl tools/tools.mk \
+                                 build/mpic_tile/views/inputs.sha FORCE
+	$(hash_inputs)
+
+build/mpic_top/synth/mpic_top.v: build/mpic_top/synth/inputs.sha | build/mpic_tile/views/mpic_tile_SS.lib
+	$(call synthesize,mpic_top,$(@D),constraints/mpic_top_func.sdc,build/mpic_tile/views/mpic_tile_SS.lib,$(TOP_RTL))
+
+# ---------------------------------------------------------------------------
+# Layout stages
+# ---------------------------------------------------------------------------
+# $(1) design, $(2) stage, $(3) stage before, $(4) its database
+define layout_stage
+build/$(1)/$(2)/inputs.sha: build/$(1)/$(3)/inputs.sha flow/lib/common.tcl flow/lib/$(2).tcl \
+                            flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl tools/tools.mk FORCE
+	$$(hash_inputs)
+
+build/$(1)/$(2)/$(1).odb: build/$(1)/$(2)/inputs.sha | $(4)
+	@mkdir -p $$(@D)
+	$$(call pnr_stage,$(1),$(2))
+endef
+
+STAGES = floorplan scan_swap power global_place scan_stitch detail_place
+
+$(foreach design,mpic_tile mpic_top,$(eval $(call layout_stage,$(design),floorplan,synth,build/$(design)/synth/$(design).v)))
+$(foreach design,mpic_tile mpic_top,$(eval $(call layout_stage,$(design),scan_swap,floorplan,build/$(design)/floorplan/$(design).odb)))
+$(foreach design,mpic_tile mpic_top,$(eval $(call layout_stage,$(design),power,scan_swap,build/$(design)/scan_swap/$(design).odb)))
+$(foreach design,mpic_tile mpic_top,$(eval $(call layout_stage,$(design),global_place,power,build/$(design)/power/$(design).odb)))
+$(foreach design,mpic_tile mpic_top,$(eval $(call layout_stage,$(design),scan_stitch,global_place,build/$(design)/global_place/$(design).odb)))
+$(foreach design,mpic_tile mpic_top,$(eval $(call layout_stage,$(design),detail_place,scan_stitch,build/$(design)/scan_stitch/$(design).odb)))
+
+# ---------------------------------------------------------------------------
+# Tile views for the top
+# ---------------------------------------------------------------------------
+build/mpic_tile/views/inputs.sha: build/mpic_tile/detail_place/inputs.sha flow/lib/views.tcl FORCE
+	$(hash_inputs)
+
+# One session for each corner, so that no view takes another corner's delays
+build/mpic_tile/views/mpic_tile_SS.lib: build/mpic_tile/views/inputs.sha | build/mpic_tile/detail_place/mpic_tile.odb
+	@mkdir -p $(@D)
+	for corner in FF TT SS; do \
+	  CORNER=$$corner VIEW_STAGE=detail_place $(call pnr_script,mpic_tile,flow/lib/views.tcl,$(@D)/views_$$corner.log) || exit 1; \
+	done
+
+# ---------------------------------------------------------------------------
+# Targets by level and stage
+# ---------------------------------------------------------------------------
+.PHONY: tile-synth top-synth synth tile-views
+tile-synth: build/mpic_tile/synth/mpic_tile.v
+top-synth:  build/mpic_top/synth/mpic_top.v
+synth:      tile-synth top-synth
+tile-views: build/mpic_tile/views/mpic_tile_SS.lib
+
+$(foreach stage,$(STAGES),$(eval .PHONY: tile-$(stage) top-$(stage) $(stage)))
+$(foreach stage,$(STAGES),$(eval tile-$(stage): build/mpic_tile/$(stage)/mpic_tile.odb))
+$(foreach stage,$(STAGES),$(eval top-$(stage): build/mpic_top/$(stage)/mpic_top.odb))
+$(foreach stage,$(STAGES),$(eval $(stage): tile-$(stage) top-$(stage)))
+
+.PHONY: tile-place top-place place
+tile-place: tile-detail_place
+top-place:  top-detail_place
+place:      tile-place top-place

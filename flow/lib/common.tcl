@@ -1,0 +1,195 @@
+# ===========================================================================
+# common.tcl             libraries, checks and reports shared by stages
+# ===========================================================================
+
+set design    $::env(DESIGN)
+set build_dir build/$design
+set platform  $::env(FLOW_HOME)/platforms/asap7
+set lib_dir   $platform/lib/NLDM
+
+source flow/$design/setup.tcl
+
+# ---------------------------------------------------------------------------
+# Libraries
+# ---------------------------------------------------------------------------
+proc read_libraries {{corner SS}} {
+  global platform lib_dir design
+
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach vt {RVT LVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  if {$design eq "mpic_top"} {
+    read_lef     build/mpic_tile/views/mpic_tile.lef
+    read_liberty build/mpic_tile/views/mpic_tile_${corner}.lib
+  }
+}
+
+proc set_layer_values {} {
+  global platform
+  source $platform/setRC.tcl
+}
+
+# ---------------------------------------------------------------------------
+# Stage database
+# ---------------------------------------------------------------------------
+proc load_stage {stage} {
+  global build_dir design
+  read_libraries
+  read_db $build_dir/$stage/$design.odb
+  set_layer_values
+  read_constraints
+}
+
+proc save_stage {stage} {
+  global build_dir design
+  file mkdir $build_dir/$stage
+  write_db  $build_dir/$stage/$design.odb
+  write_def $build_dir/$stage/$design.def
+  write_verilog $build_dir/$stage/$design.v
+}
+
+# ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
+# The functional SDC is read with its messages captured: a pattern that
+# matches nothing or an exception left empty stops the flow.
+proc read_constraints {} {
+  global design
+  with_output_to_variable messages {
+    read_sdc constraints/${design}_func.sdc
+  }
+  puts -nonewline $messages
+  if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\]} $messages]} {
+    error "constraints/${design}_func.sdc: a constraint matches nothing or does not apply"
+  }
+}
+
+proc check_constrained {} {
+  with_output_to_variable messages {
+    check_setup -verbose
+  }
+  puts -nonewline $messages
+  if {[string trim $messages] ne ""} {
+    error "timing setup is incomplete: unconstrained endpoint, unclocked register or port without delay"
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Supplies and macros
+# ---------------------------------------------------------------------------
+proc check_supplies {} {
+  set block [ord::get_db_block]
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} {
+        incr open
+        if {$open <= 10} { puts "unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]" }
+      }
+    }
+  }
+  if {$open} { error "$open supply pins are unconnected" }
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set die   [$block getDieArea]
+  set grid  [[ord::get_db_tech] getManufacturingGrid]
+  set boxes {}
+  set bad 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      puts "macro $name is not fixed"; incr bad
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      puts "macro $name leaves the die"; incr bad
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      puts "macro $name is off the manufacturing grid"; incr bad
+    }
+    foreach other $boxes {
+      lassign $other other_name x0 y0 x1 y1
+      if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+        puts "macro $name overlaps $other_name"; incr bad
+      }
+    }
+    lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {$bad} { error "$bad macro placement faults" }
+}
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+proc cell_counts {} {
+  set counts [dict create cells 0 area 0.0 flops 0 scan 0 clock_gates 0 LVT 0 RVT 0 SLVT 0 physical 0]
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} continue
+    if {[string match "TAPCELL*" $name] || [string match "FILLER*" $name] || [string match "DECAP*" $name]} {
+      dict incr counts physical
+      continue
+    }
+    dict incr counts cells
+    dict set counts area [expr {[dict get $counts area] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[regexp {^(DFF|SDF)} $name]} { dict incr counts flops }
+    if {[string match "SDF*" $name]} { dict incr counts scan }
+    if {[string match "ICG*" $name]} { dict incr counts clock_gates }
+    switch -glob $name {
+      *_ASAP7_75t_SL { dict incr counts SLVT }
+      *_ASAP7_75t_L  { dict incr counts LVT }
+      *_ASAP7_75t_R  { dict incr counts RVT }
+    }
+  }
+  return $counts
+}
+
+proc report_stage {stage {timed 1}} {
+  global build_dir design
+  set file $build_dir/$stage/summary.rpt
+  set counts [cell_counts]
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set cells [dict get $counts cells]
+
+  set out [open $file w]
+  puts $out [format "%-22s %s" stage $stage]
+  puts $out [format "%-22s %.2f x %.2f um" die [expr {[[$block getDieArea] dx] / double($dbu)}] [expr {[[$block getDieArea] dy] / double($dbu)}]]
+  puts $out [format "%-22s %d" cells $cells]
+  puts $out [format "%-22s %.1f um2" cell_area [dict get $counts area]]
+  puts $out [format "%-22s %d" flops [dict get $counts flops]]
+  puts $out [format "%-22s %d" scan_flops [dict get $counts scan]]
+  puts $out [format "%-22s %d" clock_gates [dict get $counts clock_gates]]
+  foreach vt {LVT RVT SLVT} {
+    puts $out [format "%-22s %d (%.1f%%)" $vt [dict get $counts $vt] [expr {100.0 * [dict get $counts $vt] / max($cells, 1)}]]
+  }
+  puts $out [format "%-22s %.1f%%" utilisation [expr {100.0 * [dict get $counts area] / $core_area}]]
+  if {$timed} {
+    puts $out [format "%-22s %.1f ps" setup_wns [worst_slack -max]]
+    puts $out [format "%-22s %.1f ps" setup_tns [total_negative_slack -max]]
+    puts $out [format "%-22s %.1f ps" hold_wns  [worst_slack -min]]
+  }
+  close $out
+
+  set in [open $file]
+  puts [read $in]
+  close $in
+}

@@ -1,0 +1,45 @@
+# ===========================================================================
+# detail_place.tcl       repair and legal placement stage
+# ===========================================================================
+
+source flow/lib/common.tcl
+
+load_stage scan_stitch
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Electrical repair
+# ---------------------------------------------------------------------------
+# scan_en is held by case analysis and would keep all its loads on the port:
+# it is freed for the repair alone, so that it gets a buffer tree.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# ---------------------------------------------------------------------------
+# Legal placement and setup repair
+# ---------------------------------------------------------------------------
+# The chains add a scan input to every flop output: setup is repaired once
+# on the legal placement, then legalised again.
+detailed_placement
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+check_constrained
+check_supplies
+if {$design eq "mpic_top"} {
+  check_macros
+}
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+save_stage detail_place
+report_checks -path_delay max -group_path_count 40 -fields {fanout cap slew} -digits 1 > $build_dir/detail_place/setup_paths.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $build_dir/detail_place/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/detail_place/electrical.rpt
+report_stage detail_place

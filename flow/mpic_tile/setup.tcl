@@ -1,0 +1,56 @@
+# ===========================================================================
+# setup.tcl              mpic_tile flow settings
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+set utilisation  0.58
+set aspect_ratio [expr {114.0 / 54.0}]
+set core_margin  1.08
+set site         asap7sc7p5t
+set tap_cell     TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pins on the north edge, west to east, in the order of the top's wires:
+# the load bus arrives from the west, the broadcast from the centre column,
+# the stall from the east, and the result leaves eastwards.
+set pin_layer  M5
+set pin_groups {
+  {load_data* load_en}
+  {rst_n test_mode scan_en scan_in*}
+  {bc_*}
+  {clk}
+  {stall}
+  {res_*}
+  {scan_out*}
+}
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+# four chains on clk, ports scan_in[0..3] and scan_out[0..3] on the north edge
+set scan_chains      {clk 4}
+set scan_first_chain 0
+set scan_pin_edge    north
+set sync_first_stage ""
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+# layer width spacing pitch offset, in um
+set power_straps {
+  {M5 0.12 0.072 5.4 0.3}
+}
+set power_connections {
+  {M1 M2}
+  {M2 M5}
+}
+set power_pin_layer M5
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+set signal_layers M2-M5
+set clock_layers  M4-M5
+set place_density 0.66

@@ -1,0 +1,71 @@
+{
+  "top": "mpic_tile",
+  "files": [
+    "rtl/mpic_pkg.sv",
+    "rtl/cell_icg.sv",
+    "rtl/gated_reg.sv",
+    "rtl/mac_lane.sv",
+    "rtl/solve4.sv",
+    "rtl/phasor_gen.sv",
+    "rtl/resid_jac.sv",
+    "rtl/param_update.sv",
+    "rtl/tile_regs.sv",
+    "rtl/tile_input.sv",
+    "rtl/tile_decode.sv",
+    "rtl/mpic_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mpic_tb",
+    "files": [
+      "rtl/cell_sync2.sv",
+      "rtl/rst_sync.sv",
+      "rtl/cfg_cdc.sv",
+      "rtl/apb_regs.sv",
+      "rtl/stall_ctrl.sv",
+      "rtl/prior_fifo.sv",
+      "rtl/prior_interp.sv",
+      "rtl/pix_loader.sv",
+      "rtl/sequencer.sv",
+      "rtl/collector.sv",
+      "rtl/mpic_top.sv",
+      "tb/mpic_model_pkg.sv",
+      "tb/mpic_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_tile_0",
+    "plusargs": [
+      "+test=workload +seed=1"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/mpic_model_pkg.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mpic_tile/setup.tcl",
+    "sdc": [
+      "constraints/mpic_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,166 @@
+..
+   ===========================================================================
+   design_review.rst      findings against the plan and their cover
+   ===========================================================================
+
+###########################
+MPIC Design Review Findings
+###########################
+
+1 Plan review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. Each finding below was shown with a failing case.
+The table gives the case, its severity, the fix that the plan took, and the
+test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The output register is frozen with ``res_valid`` high during a stall, so
+       the downstream filter takes the same beat at every stalled edge.
+     - high
+     - ``res_valid`` is loaded at every edge and cleared at stalled edges,
+       while ``res_data`` and the collector pointer hold.
+     - Bench stall runs (stalls of 1, 2 and many cycles at every return
+       position), counting beats.
+   * - R2
+     - A frozen ``pix_ready`` stays high through a stall and beats offered at
+       stalled edges are lost.
+     - high
+     - Pin registers, skids and ready registers run through stalls. Only the
+       move from the skid inward is frozen.
+     - Bench random stall run with both inputs valid, every result compared
+       with the model.
+   * - R3
+     - The next batch's first beat overwrites tile 0's shadow register one edge
+       before the current batch copies it.
+     - medium
+     - The first beat of a batch is accepted only after the copy. D and p are
+       derived in the interface document.
+     - Bench back-to-back run at full rate, and a run with gaps before every
+       sixteenth beat.
+   * - R4
+     - The first batch after a core reset starts before its configuration has
+       crossed from the APB domain.
+     - medium
+     - ``pix_ready`` and ``prior_ready`` stay low after a core reset until the
+       first copy is active.
+     - Bench reset run offering a batch in the first cycle after each reset,
+       with a non-default calibration.
+   * - R5
+     - An upstream that serves both ports from one queue fills the prior buffer
+       and deadlocks.
+     - medium
+     - Neither valid waits for the other ready. M, F and the largest lead are
+       stated.
+     - Bench prior runs: priors leading by F, lagging, each stream throttled
+       alone.
+   * - R6
+     - The configuration handshake lands in mid-batch or moves the latency.
+     - high
+     - Applied shadow set, pending copy in the core, one-edge switch at the
+       compute start and at the next batch's first beat.
+     - Bench calibration run during sustained traffic, each batch checked
+       against one configuration.
+   * - R7
+     - A synchronous reset cannot reach registers behind closed gates, and a
+       port accepts a beat as reset asserts.
+     - high
+     - Asynchronous assertion and synchronous release, reset opens every gate
+       and holds ``stall_q`` low, ready and valid low from assertion.
+     - Bench reset runs with ``res_ready`` low, and the crossing check.
+   * - R8
+     - A core reset in mid-frame shifts the column count and pairs pixels with
+       the wrong priors.
+     - medium
+     - A core reset discards the stream position and upstream restarts at a
+       frame start.
+     - Bench core reset run, which restarts the streams and checks the rows
+       after.
+   * - R9
+     - Stall and load enable paths end on gate enables whose clock is early, so
+       a 30% tile share is too short.
+     - high
+     - Gates drive at most 64 registers. The stall has 42% at each level and
+       the load enable 45% and 32%.
+     - Placed and routed tile timing with its port budgets, and the flat timing
+       run of both levels.
+   * - R10
+     - About 1,160 west-to-east wires meet 640 tracks in a 10 um row channel.
+     - medium
+     - Long buses over the tile rows on M6 in bands, and an AND-OR collection
+       chain of 64 wires a row.
+     - Global route of the top with no overflow, and its congestion map.
+   * - R11
+     - A tile sized before scan insertion grows from 58% to about 62.5%.
+     - medium
+     - The tile is sized from the scan-inserted netlist.
+     - Utilisation report of the floorplan script, held by the CI floorplan
+       check.
+   * - R12
+     - RVT clock buffers and gates give about 654 ps of insertion against
+       595 ps.
+     - medium
+     - LVT clock cells at both levels, 280 ps at the top and 280 ps in the
+       tile.
+     - Flat clock report of insertion and skew at SS.
+
+2 Second review
+===============
+
+A second reading of the plan and the requirements found the cases below.
+Nothing was run for them at the time. Each case is now covered by a directed
+bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With idle tiles, beat 15 is accepted as ``stall_q`` rises and beat 16 at
+       the next, stalled, edge. Both wait in the skid, and beat 16 needs two
+       advancing edges to reach the loader, so the latency grows by one.
+     - high
+     - The sixteenth beat is accepted only when the pin register and skid are
+       empty, so its path to the tiles has a fixed number of advancing edges.
+     - Bench run with the sixteenth beat accepted at a stalled edge.
+   * - S2
+     - A configuration that becomes pending between a batch's first and
+       sixteenth beats is taken by the sequencer at the compute start, while
+       the batch was loaded under the old set.
+     - medium
+     - Pending moves into the loader's copy at a batch's first beat, and the
+       sequencer takes its operands from the loader's copy at that batch's
+       compute start.
+     - Bench run applying a calibration while a batch is being loaded.
+   * - S3
+     - A late prior stream lets the sixteenth beat be accepted before the
+       samples that its interpolation needs, so the batch leaves late or with
+       stale priors.
+     - high
+     - A batch's first beat is accepted only when every prior sample that the
+       batch needs, look-ahead included, is in the prior buffer.
+     - Bench run with priors arriving long after the pixels.
+   * - S4
+     - A second apply while a transfer is open (for example with the core in
+       reset) has no defined outcome, so the core can run on a set that
+       software has replaced.
+     - medium
+     - An apply during an open transfer is remembered and starts a new
+       transfer when the first closes. A status bit shows busy, and the ready
+       outputs stay low after a core reset until both transfers finish.
+     - Bench run with two applies while the core is held in reset.

@@ -26,7 +26,8 @@ module gated_reg #(
     localparam int LO = 64 * g;
     localparam int HI = (64 * g + 63 < W) ? 64 * g + 63 : W - 1;
 
-    logic group_clk;
+    logic           group_clk;
+    logic [HI:LO]   bank;
 
     cell_icg u_icg (
       .clk         (clk),
@@ -37,10 +38,12 @@ module gated_reg #(
 
     always_ff @(posedge group_clk) begin
       if (RESET && rst)
-        q[HI:LO] <= INIT[HI:LO];
+        bank <= INIT[HI:LO];
       else
-        q[HI:LO] <= d[HI:LO];
+        bank <= d[HI:LO];
     end
+
+    assign q[HI:LO] = bank;
   end
 
 endmodule

@@ -1,0 +1,114 @@
+// ===========================================================================
+// prior_fifo.sv          prior input register and sample buffer
+// ===========================================================================
+
+module prior_fifo (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        test_enable,
+
+  input  logic        prior_valid,
+  input  logic [31:0] prior_data,
+  output logic        prior_ready_q,
+  output logic        prior_accept,
+
+  input  logic        cfg_ready,
+  input  logic        read,
+  output logic [31:0] head,
+  output logic        nonempty
+);
+
+  localparam int DEPTH = 16;
+  localparam int PTR_W = 4;
+
+  // ---- input register --------------------------------------------------------
+  logic        in_valid;
+  logic [31:0] in_data;
+
+  assign prior_accept = prior_valid & prior_ready_q;
+
+  gated_reg #(.W(32), .RESET(1'b0)) u_in_data (
+    .clk         (clk),
+    .rst         (rst),
+    .enable      (prior_accept),
+    .test_enable (test_enable),
+    .d           (prior_data),
+    .q           (in_data)
+  );
+
+  gated_reg #(.W(1)) u_in_valid (
+    .clk         (clk),
+    .rst         (rst),
+    .enable      (1'b1),
+    .test_enable (test_enable),
+    .d           (prior_accept),
+    .q           (in_valid)
+  );
+
+  // ---- sample buffer ---------------------------------------------------------
+  // The input register empties into the buffer at every edge, stalled or
+  // not. prior_ready guarantees the room.
+  logic [PTR_W-1:0] write_ptr;
+  logic [PTR_W-1:0] read_ptr;
+  logic [PTR_W:0]   count;
+  logic [PTR_W:0]   count_next;
+  logic [31:0]      entry [DEPTH];
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    gated_reg #(.W(32), .RESET(1'b0)) u_entry (
+      .clk         (clk),
+      .rst         (rst),
+      .enable      (in_valid & (write_ptr == PTR_W'(i))),
+      .test_enable (test_enable),
+      .d           (in_data),
+      .q           (entry[i])
+    );
+  end
+
+  assign count_next = count + {{PTR_W{1'b0}}, in_valid} - {{PTR_W{1'b0}}, read};
+
+  gated_reg #(.W(PTR_W + 1)) u_count (
+    .clk         (clk),
+    .rst         (rst),
+    .enable      (in_valid | read),
+    .test_enable (test_enable),
+    .d           (count_next),
+    .q           (count)
+  );
+
+  gated_reg #(.W(PTR_W)) u_write_ptr (
+    .clk         (clk),
+    .rst         (rst),
+    .enable      (in_valid),
+    .test_enable (test_enable),
+    .d           (write_ptr + PTR_W'(1)),
+    .q           (write_ptr)
+  );
+
+  gated_reg #(.W(PTR_W)) u_read_ptr (
+    .clk         (clk),
+    .rst         (rst),
+    .enable      (read),
+    .test_enable (test_enable),
+    .d           (read_ptr + PTR_W'(1)),
+    .q           (read_ptr)
+  );
+
+  assign head     = entry[read_ptr];
+  assign nonempty = count != '0;
+
+  // ---- prior ready -----------------------------------------------------------
+  logic prior_ready_next;
+
+  assign prior_ready_next = cfg_ready & ((count_next + {{PTR_W{1'b0}}, prior_accept}) < (PTR_W + 1)'(DEPTH));
+
+  gated_reg #(.W(1)) u_prior_ready (
+    .clk         (clk),
+    .rst         (rst),
+    .enable      (1'b1),
+    .test_enable (test_enable),
+    .d           (prior_ready_next),
+    .q           (prior_ready_q)
+  );
+
+endmodule

@@ -1,0 +1,146 @@
+// ===========================================================================
+// prior_interp.sv        half-band prior interpolator with sample window
+// ===========================================================================
+
+module prior_interp (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        test_enable,
+
+  input  logic        consume,
+  input  logic        consume_odd,
+  input  logic        clamp,
+  input  logic        row_end,
+
+  input  logic [31:0] fifo_head,
+  input  logic        fifo_nonempty,
+  output logic        fifo_read,
+
+  output logic        window_valid,
+  output logic [31:0] load_prior
+);
+
+  // ---- window control --------------------------------------------------------
+  // The window holds samples n-2 to n+3 of the pixel pair n to be loaded.
+  // fill counts the samples still to be shifted in. At a row start it is 4,
+  // and the first sample is copied into every slot to replicate the edge.
+  // Refill also runs at stalled edges, so that a stall after a row end
+  // does not leave the next row's samples stuck in the buffer.
+  logic [2:0]  fill;
+  logic [2:0]  fill_next;
+  logic        pair_done;
+  logic        refill;
+  logic        replicate;
+  logic        shift;
+  logic [31:0] window [6];
+  logic [31:0] window_next [6];
+  logic [31:0] incoming;
+
+  assign window_valid = fill == 3'd0;
+  assign pair_done    = consume & consume_odd & ~row_end;
+  assign refill       = (fill != 3'd0) & fifo_nonempty;
+  assign replicate    = pair_done & clamp;
+  assign fifo_read    = (pair_done & ~clamp & fifo_nonempty) | refill;
+  assign shift        = replicate | fifo_read;
+  assign incoming     = replicate ? window[5] : fifo_head;
+
+  always_comb begin
+    if (consume && consume_odd && row_end)
+      fill_next = 3'd4;
+    else if (pair_done && !clamp && !fifo_nonempty)
+      fill_next = 3'd1;
+    else if (refill)
+      fill_next = fill - 3'd1;
+    else
+      fill_next = fill;
+  end
+
+  gated_reg #(.W(3), .INIT(3'd4)) u_fill (
+    .clk         (clk),
+    .rst         (rst),
+    .enable      (consume | refill),
+    .test_enable (test_enable),
+    .d           (fill_next),
+    .q           (fill)
+  );
+
+  // ---- sample window ---------------------------------------------------------
+  always_comb begin
+    for (int i = 0; i < 5; i++)
+      window_next[i] = (fill == 3'd4) ? fifo_head : window[i + 1];
+    window_next[5] = incoming;
+  end
+
+  for (genvar i = 0; i < 6; i++) begin : g_window
+    gated_reg #(.W(32), .RESET(1'b0)) u_sample (
+      .clk         (clk),
+      .rst         (rst),
+      .enable      (shift),
+      .test_enable (test_enable),
+      .d           (window_next[i]),
+      .q           (window[i])
+    );
+  end
+
+  // ---- symmetric pre-add -----------------------------------------------------
+  // Pair sums are formed from the next window and kept beside it, so that
+  // the tap weighting fits the cycle in front of the load register.
+  logic [16:0] inner_next [2];
+  logic [16:0] middle_next [2];
+  logic [16:0] outer_next [2];
+  logic [16:0] inner [2];
+  logic [16:0] middle [2];
+  logic [16:0] outer [2];
+
+  for (genvar h = 0; h < 2; h++) begin : g_preadd
+    assign inner_next[h]  = {1'b0, window_next[2][16*h +: 16]} + {1'b0, window_next[3][16*h +: 16]};
+    assign middle_next[h] = {1'b0, window_next[1][16*h +: 16]} + {1'b0, window_next[4][16*h +: 16]};
+    assign outer_next[h]  = {1'b0, window_next[0][16*h +: 16]} + {1'b0, window_next[5][16*h +: 16]};
+
+    gated_reg #(.W(51), .RESET(1'b0)) u_sums (
+      .clk         (clk),
+      .rst         (rst),
+      .enable      (shift),
+      .test_enable (test_enable),
+      .d           ({outer_next[h], middle_next[h], inner_next[h]}),
+      .q           ({outer[h], middle[h], inner[h]})
+    );
+  end
+
+  // ---- tap weighting and rounding --------------------------------------------
+  // 19 (inner) - 4 (middle) + outer, rounded by 5 bits and saturated to
+  // unsigned 16. Rounding ties upwards is exact here, because it differs from
+  // ties away from zero only for negative sums, which saturate to 0 anyway.
+  logic signed [22:0] weighted [2];
+  logic signed [22:0] rounded [2];
+  logic [15:0]        odd_prior [2];
+  logic [31:0]        prior_next;
+
+  for (genvar h = 0; h < 2; h++) begin : g_tap
+    assign weighted[h] = signed'({6'd0, inner[h]}) * 23'sd19
+                       - signed'({4'd0, middle[h], 2'd0})
+                       + signed'({6'd0, outer[h]});
+    assign rounded[h]  = (weighted[h] + 23'sd16) >>> 5;
+
+    always_comb begin
+      if (rounded[h][22])
+        odd_prior[h] = 16'd0;
+      else if (rounded[h][21:16] != 6'd0)
+        odd_prior[h] = 16'hffff;
+      else
+        odd_prior[h] = rounded[h][15:0];
+    end
+  end
+
+  assign prior_next = consume_odd ? {odd_prior[1], odd_prior[0]} : window[2];
+
+  gated_reg #(.W(32), .RESET(1'b0)) u_load_prior (
+    .clk         (clk),
+    .rst         (rst),
+    .enable      (consume),
+    .test_enable (test_enable),
+    .d           (prior_next),
+    .q           (load_prior)
+  );
+
+endmodule

@@ -13,7 +13,7 @@ module pix_loader (
   input  logic [127:0] pix_data,
   output logic         pix_ready_q,
 
-  input  logic         prior_accept,
+  input  logic         prior_taken,
   input  logic         window_valid,
   output logic         consume,
   output logic         consume_odd,
@@ -133,16 +133,23 @@ module pix_loader (
 
   // ---- prior credit ----------------------------------------------------------
   // Credit counts prior samples taken at the port and not yet reserved by a
-  // batch. A first beat reserves every sample its batch still needs.
+  // batch. A first beat reserves every sample its batch still needs. Both
+  // updates act one edge after the port transfer, to keep the port inputs
+  // out of the adder.
   logic [11:0] batch_in_row;
   logic        row_first;
   logic        pending_last;
+  logic        active_last;
+  logic [11:0] active_batches;
   logic [4:0]  need;
+  logic [4:0]  reserve_need;
+  logic        reserve;
   logic [4:0]  credit;
   logic [4:0]  credit_next;
 
   assign row_first    = batch_in_row == 12'd0;
   assign pending_last = ({1'b0, batch_in_row} + 13'd1) >= {1'b0, pending_batches};
+  assign active_last  = ({1'b0, batch_in_row} + 13'd1) >= {1'b0, active_batches};
 
   always_comb begin
     if (row_first && !pending_last)
@@ -153,12 +160,30 @@ module pix_loader (
       need = 5'd8;
   end
 
-  assign credit_next = credit + {4'd0, prior_accept} - (first_accept ? need : 5'd0);
+  always_comb begin
+    if (row_first && !active_last)
+      reserve_need = 5'd11;
+    else if (!row_first && active_last)
+      reserve_need = 5'd5;
+    else
+      reserve_need = 5'd8;
+  end
+
+  assign credit_next = credit + {4'd0, prior_taken} - (reserve ? reserve_need : 5'd0);
+
+  gated_reg #(.W(1)) u_reserve (
+    .clk         (clk),
+    .rst         (rst),
+    .enable      (1'b1),
+    .test_enable (test_enable),
+    .d           (first_accept),
+    .q           (reserve)
+  );
 
   gated_reg #(.W(5)) u_credit (
     .clk         (clk),
     .rst         (rst),
-    .enable      (prior_accept | first_accept),
+    .enable      (prior_taken | reserve),
     .test_enable (test_enable),
     .d           (credit_next),
     .q           (credit)
@@ -203,8 +228,6 @@ module pix_loader (
   );
 
   // ---- active configuration --------------------------------------------------
-  logic [11:0] active_batches;
-
   gated_reg #(.W(156), .RESET(1'b0)) u_active (
     .clk         (clk),
     .rst         (rst),
@@ -219,7 +242,17 @@ module pix_loader (
   logic       row_last;
   logic       batch_loaded;
 
-  assign row_last     = ({1'b0, batch_in_row} + 13'd1) >= {1'b0, active_batches};
+  // row_last lags active_last by one edge, which is harmless because a
+  // batch first uses it at its ninth pixel
+  gated_reg #(.W(1)) u_row_last (
+    .clk         (clk),
+    .rst         (rst),
+    .enable      (1'b1),
+    .test_enable (test_enable),
+    .d           (active_last),
+    .q           (row_last)
+  );
+
   assign consume_odd  = pixel_index[0];
   assign clamp        = row_last & pixel_index[3];
   assign row_end      = row_last & (pixel_index == 4'd15);

@@ -10,7 +10,7 @@ module prior_fifo (
   input  logic        prior_valid,
   input  logic [31:0] prior_data,
   output logic        prior_ready_q,
-  output logic        prior_accept,
+  output logic        prior_taken,
 
   input  logic        cfg_ready,
   input  logic        read,
@@ -22,10 +22,12 @@ module prior_fifo (
   localparam int PTR_W = 4;
 
   // ---- input register --------------------------------------------------------
+  logic        prior_accept;
   logic        in_valid;
   logic [31:0] in_data;
 
   assign prior_accept = prior_valid & prior_ready_q;
+  assign prior_taken  = in_valid;
 
   gated_reg #(.W(32), .RESET(1'b0)) u_in_data (
     .clk         (clk),

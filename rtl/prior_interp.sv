@@ -114,7 +114,6 @@ module prior_interp (
   logic signed [22:0] weighted [2];
   logic signed [22:0] rounded [2];
   logic [15:0]        odd_prior [2];
-  logic [31:0]        prior_next;
 
   for (genvar h = 0; h < 2; h++) begin : g_tap
     assign weighted[h] = signed'({6'd0, inner[h]}) * 23'sd19
@@ -132,14 +131,37 @@ module prior_interp (
     end
   end
 
-  assign prior_next = consume_odd ? {odd_prior[1], odd_prior[0]} : window[2];
+  // The odd prior is registered at the edge after each window shift. The
+  // odd pixel of a pair is loaded two edges after the shift at the earliest,
+  // behind the even one, so the filter gets a whole cycle of its own.
+  logic        shifted;
+  logic [31:0] filtered;
 
+  gated_reg #(.W(1)) u_shifted (
+    .clk         (clk),
+    .rst         (rst),
+    .enable      (1'b1),
+    .test_enable (test_enable),
+    .d           (shift),
+    .q           (shifted)
+  );
+
+  gated_reg #(.W(32), .RESET(1'b0)) u_filtered (
+    .clk         (clk),
+    .rst         (rst),
+    .enable      (shifted),
+    .test_enable (test_enable),
+    .d           ({odd_prior[1], odd_prior[0]}),
+    .q           (filtered)
+  );
+
+  // ---- load register ---------------------------------------------------------
   gated_reg #(.W(32), .RESET(1'b0)) u_load_prior (
     .clk         (clk),
     .rst         (rst),
     .enable      (consume),
     .test_enable (test_enable),
-    .d           (prior_next),
+    .d           (consume_odd ? filtered : window[2]),
     .q           (load_prior)
   );
 

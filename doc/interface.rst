@@ -164,7 +164,9 @@ last beat when ``res_valid`` is low.
 
 ``res_ready`` is registered at the pin into ``stall_q``. At every edge at
 which ``stall_q`` is high the loader, the interpolator, the sequencer, the
-tiles and the collector hold their state. The output register ``res_valid``
+tiles and the collector hold their state. The only exception inside is the
+interpolator's sample window, which keeps refilling from the prior buffer
+after a row end or a late sample, because no pixel is loaded meanwhile. The output register ``res_valid``
 is the exception. It is loaded at every edge and is cleared at every edge at
 which ``stall_q`` is high, while ``res_data`` and the collector's position
 hold. A result beat is therefore never repeated or lost.
@@ -175,7 +177,7 @@ follows the cycle in which ``res_ready`` falls. Results resume at the first
 advancing edge after ``res_ready`` is sampled high again.
 
 ``stall_q`` does not stop the input ports. The input registers, the skid,
-the prior buffer's write side and both ready registers work at every edge.
+the prior buffer and both ready registers work at every edge.
 
 6 Latency and throughput
 ========================

@@ -299,8 +299,9 @@ CTRL.APPLY copies ROW_WIDTH, DAMP and CAL0 to CAL3 into the applied set in
 the APB domain and opens a transfer, which a request and acknowledge
 handshake carries into the core's pending copy. The applied set does not
 change while a transfer is open. STATUS.BUSY rises at the edge of the apply
-and falls when the transfer has closed and no apply is remembered. A transfer
-takes about eight ``apb_clk`` cycles.
+and falls when the transfer has closed and no apply is remembered. With the
+core out of reset, a transfer closes six to eight ``apb_clk`` cycles after
+it opens, at the nominal clock frequencies.
 
 8.2 Use in the core
 -------------------

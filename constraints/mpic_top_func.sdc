@@ -53,21 +53,28 @@ set_input_delay  {*}$core -min 0   [get_ports res_ready]
 set_output_delay {*}$core -max 355 [get_ports {res_valid res_data*}]
 set_output_delay {*}$core -min 0   [get_ports {res_valid res_data*}]
 
-# scan ports carry no data here and take the budgets of the other core ports
-set_input_delay  {*}$core -max 400 [get_ports scan_in*]
-set_input_delay  {*}$core -min 0   [get_ports scan_in*]
-set_output_delay {*}$core -max 355 [get_ports scan_out*]
-set_output_delay {*}$core -min 0   [get_ports scan_out*]
+# Scan ports carry no data here and take the budgets of the other core
+# ports. Chain 67 holds the APB flops and is timed with the APB ports.
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 67} {incr chain} {
+  lappend core_scan_in  "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay  {*}$core -max 400 [get_ports $core_scan_in]
+set_input_delay  {*}$core -min 0   [get_ports $core_scan_in]
+set_output_delay {*}$core -max 355 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0   [get_ports $core_scan_out]
 
 # ---------------------------------------------------------------------------
 # APB interface
 # ---------------------------------------------------------------------------
 set apb [at_mean_arrival apb_clk]
 
-set_input_delay  {*}$apb -max 2500 [get_ports {apb_sel apb_enable apb_write apb_addr* apb_wdata* apb_strb*}]
-set_input_delay  {*}$apb -min 0    [get_ports {apb_sel apb_enable apb_write apb_addr* apb_wdata* apb_strb*}]
-set_output_delay {*}$apb -max 2500 [get_ports {apb_rdata* apb_ready apb_slverr}]
-set_output_delay {*}$apb -min 0    [get_ports {apb_rdata* apb_ready apb_slverr}]
+set_input_delay  {*}$apb -max 2500 [get_ports {apb_sel apb_enable apb_write apb_addr* apb_wdata* apb_strb* scan_in[67]}]
+set_input_delay  {*}$apb -min 0    [get_ports {apb_sel apb_enable apb_write apb_addr* apb_wdata* apb_strb* scan_in[67]}]
+set_output_delay {*}$apb -max 2500 [get_ports {apb_rdata* apb_ready apb_slverr scan_out[67]}]
+set_output_delay {*}$apb -min 0    [get_ports {apb_rdata* apb_ready apb_slverr scan_out[67]}]
 
 # ---------------------------------------------------------------------------
 # Resets

@@ -42,10 +42,17 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb  [at_mean_arrival apb_clk]
 
-set core_inputs  [get_ports {pix_valid pix_data* prior_valid prior_data* res_ready rst_n test_mode scan_en scan_in*}]
-set core_outputs [get_ports {pix_ready prior_ready res_valid res_data* scan_out*}]
-set apb_inputs   [get_ports {apb_sel apb_enable apb_write apb_addr* apb_wdata* apb_strb* apb_rst_n}]
-set apb_outputs  [get_ports {apb_rdata* apb_ready apb_slverr}]
+# chain 67 holds the APB flops
+set core_inputs  {pix_valid pix_data* prior_valid prior_data* res_ready rst_n test_mode scan_en}
+set core_outputs {pix_ready prior_ready res_valid res_data*}
+for {set chain 0} {$chain < 67} {incr chain} {
+  lappend core_inputs  "scan_in\[$chain\]"
+  lappend core_outputs "scan_out\[$chain\]"
+}
+set core_inputs  [get_ports $core_inputs]
+set core_outputs [get_ports $core_outputs]
+set apb_inputs   [get_ports {apb_sel apb_enable apb_write apb_addr* apb_wdata* apb_strb* apb_rst_n scan_in[67]}]
+set apb_outputs  [get_ports {apb_rdata* apb_ready apb_slverr scan_out[67]}]
 
 set_input_delay  {*}$core -max 4000 $core_inputs
 set_input_delay  {*}$core -min 0    $core_inputs

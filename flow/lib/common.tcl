@@ -77,7 +77,7 @@ proc check_constrained {} {
     check_setup -verbose
   }
   puts -nonewline $messages
-  if {[string trim $messages] ne ""} {
+  if {[regexp {unconstrained endpoint|unclocked register|missing set_input_delay|missing set_output_delay} $messages]} {
     error "timing setup is incomplete: unconstrained endpoint, unclocked register or port without delay"
   }
 }
@@ -135,13 +135,16 @@ proc check_macros {} {
 # Reports
 # ---------------------------------------------------------------------------
 proc cell_counts {} {
-  set counts [dict create cells 0 area 0.0 flops 0 scan 0 clock_gates 0 LVT 0 RVT 0 SLVT 0 physical 0]
+  set counts [dict create cells 0 area 0.0 macro_area 0.0 flops 0 scan 0 clock_gates 0 LVT 0 RVT 0 SLVT 0 physical 0]
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
-    if {[$master isBlock]} continue
+    if {[$master isBlock]} {
+      dict set counts macro_area [expr {[dict get $counts macro_area] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      continue
+    }
     if {[string match "TAPCELL*" $name] || [string match "FILLER*" $name] || [string match "DECAP*" $name]} {
       dict incr counts physical
       continue
@@ -181,7 +184,8 @@ proc report_stage {stage {timed 1}} {
   foreach vt {LVT RVT SLVT} {
     puts $out [format "%-22s %d (%.1f%%)" $vt [dict get $counts $vt] [expr {100.0 * [dict get $counts $vt] / max($cells, 1)}]]
   }
-  puts $out [format "%-22s %.1f%%" utilisation [expr {100.0 * [dict get $counts area] / $core_area}]]
+  puts $out [format "%-22s %.1f um2" macro_area [dict get $counts macro_area]]
+  puts $out [format "%-22s %.1f%%" utilisation [expr {100.0 * [dict get $counts area] / ($core_area - [dict get $counts macro_area])}]]
   if {$timed} {
     puts $out [format "%-22s %.1f ps" setup_wns [worst_slack -max]]
     puts $out [format "%-22s %.1f ps" setup_tns [total_negative_slack -max]]

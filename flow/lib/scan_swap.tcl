@@ -11,8 +11,9 @@ load_stage floorplan
 # ---------------------------------------------------------------------------
 # Each DFFHQNxN becomes SDFHxN of the same threshold. Both drive only QN, so
 # the stored polarity is kept. SE joins scan_en here; SI stays open until
-# the chains are stitched by location after global placement. The
-# flow's own scan_replace is not used, since it crashes on this kit.
+# the chains are stitched by location after global placement. A flop keeps
+# its unit region. The stock scan_replace is not used, since it crashes on
+# this kit.
 set db       [ord::get_db]
 set block    [ord::get_db_block]
 set scan_en  [[$block findBTerm scan_en] getNet]
@@ -25,7 +26,8 @@ foreach inst [$block getInsts] {
   set twin [$db findMaster SDFHx${drive}_ASAP7_75t_${vt}]
   if {$twin eq "NULL"} { error "no scan twin for [$master getName]" }
 
-  set name [$inst getName]
+  set name  [$inst getName]
+  set group [$inst getGroup]
   set nets {}
   foreach pin {CLK D QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -37,6 +39,7 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL"} { [$scan findITerm $pin] connect $net }
   }
   [$scan findITerm SE] connect $scan_en
+  if {$group ne "NULL"} { $group addInst $scan }
   incr swapped
 }
 

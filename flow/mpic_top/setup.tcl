@@ -1,0 +1,93 @@
+# ===========================================================================
+# setup.tcl              mpic_top flow settings
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+set site         asap7sc7p5t
+set tap_cell     TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set core_margin  1.08
+
+# Tiles: column floor(k/2) and row k mod 2, south row R0, north row MX.
+# Origins snap to 0.432 um in x, where sites (0.054) and M5 tracks (0.048)
+# meet, and to two rows in y.
+set tile_master     mpic_tile
+set tile_columns    8
+set column_channel  8.0
+set row_channel     10.0
+set tile_halo       0.54
+set tile_x_grid     0.432
+set tile_y_grid     0.54
+
+# Bands above and below the tile rows, for the clock trunk, resets and pins
+set south_band 5.4
+set north_band 5.4
+
+# Strips take the cells of their units at this utilisation
+set strip_utilisation 0.50
+set strip_least_width 10.8
+
+# Cells fenced into each strip, by instance name. The collector's selection
+# register and AND-OR stages stay free to follow the tile pins along the
+# rows; only its output register is fenced beside the result pins.
+set unit_regions {
+  west   {u_pix_loader.* u_prior_fifo.* u_prior_interp.*}
+  centre {u_sequencer.* u_apb_regs.* u_cfg_cdc.* u_rst_core.* u_rst_apb.*}
+  east   {u_collector.u_res_data.* u_collector.u_res_valid.* u_stall_ctrl.*}
+}
+
+# Pin edges
+set pin_layers {M4 M5}
+set pin_sides {
+  west  {pix_valid pix_data* pix_ready prior_valid prior_data* prior_ready}
+  east  {res_valid res_data* res_ready}
+  north {apb_*}
+  south {clk rst_n test_mode scan_en scan_in* scan_out*}
+}
+# APB pins above the centre column, clk and rst_n below it
+set centre_pins {apb_* clk rst_n}
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+# chains 64 to 67 of the top's own flops: three on clk, one on apb_clk
+set scan_chains      {clk 3 apb_clk 1}
+set scan_first_chain 64
+set scan_pin_edge    south
+set sync_first_stage *stage1*
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+# layer width spacing pitch offset, in um. M8 and M9 form the mesh over the
+# die; M6 and M7 join it to the tiles' M5 straps and to the top's own.
+set power_straps {
+  {M5 0.12  0.072 5.4  0.3}
+  {M6 0.288 0.096 10.8 1.5}
+  {M7 0.544 0.096 10.8 1.5}
+  {M8 1.6   1.0   25.0 5.0}
+  {M9 1.6   1.0   25.0 5.0}
+}
+# V6 and V8 arrays need a wider cut pitch than the grid generator's default
+set power_connections {
+  {M1 M2}
+  {M2 M5}
+  {M5 M6}
+  {M6 M7 {0.34 0.08}}
+  {M7 M8}
+  {M8 M9 0.114}
+}
+set power_pin_layer M9
+set macro_power_cells mpic_tile
+set macro_power_connections {
+  {M5 M6}
+}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+set signal_layers M2-M7
+set clock_layers  M4-M7
+set place_density 0.60

@@ -99,3 +99,63 @@ $(foreach stage,$(STAGES),$(eval $(stage): tile-$(stage) top-$(stage)))
 tile-place: tile-detail_place
 top-place:  top-detail_place
 place:      tile-place top-place
+
+# ---------------------------------------------------------------------------
+# Floorplan and scan check
+# ---------------------------------------------------------------------------
+# $(call check_floorplan,DESIGN,STAGE)
+check_floorplan = DESIGN=$(1) CHECK_STAGE=$(2) $(PNR) scripts/check_floorplan.tcl > build/$(1)/$(2)/check_floorplan.log 2>&1 \
+                  || { grep -E "^FAIL|Error" build/$(1)/$(2)/check_floorplan.log; exit 1; }
+
+.PHONY: check-floorplan check-floorplan-tile check-floorplan-top test-check-floorplan
+check-floorplan-tile: build/mpic_tile/scan_swap/mpic_tile.odb build/mpic_tile/detail_place/mpic_tile.odb
+	$(call check_floorplan,mpic_tile,scan_swap)
+	$(call check_floorplan,mpic_tile,detail_place)
+
+check-floorplan-top: build/mpic_top/detail_place/mpic_top.odb
+	$(call check_floorplan,mpic_top,detail_place)
+
+check-floorplan: check-floorplan-tile check-floorplan-top
+
+# The check must refuse a tile whose result pin was moved to the east edge
+test-check-floorplan: build/mpic_tile/detail_place/mpic_tile.odb
+	@if DESIGN=mpic_tile CHECK_STAGE=detail_place CHECK_EDIT=tests/cases/check_floorplan/tile_pin_on_east_edge.tcl \
+	    $(PNR) scripts/check_floorplan.tcl > build/mpic_tile/detail_place/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; \
+	fi
+	@grep -q "FAIL: pin res_data\[0\] on the east edge, wanted north" build/mpic_tile/detail_place/check_floorplan_bad.log
+	@echo "check_floorplan refused tests/cases/check_floorplan/tile_pin_on_east_edge.tcl as it should"
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+# The tile through global placement and stitching, its netlist proved equal
+# to the RTL, and its floorplan held to the targets
+.PHONY: ci-flow tile-equivalence test
+tile-equivalence: build/mpic_tile/scan_stitch/mpic_tile.odb
+	sh tools/equivalence.sh mpic_tile scan_stitch $(TILE_RTL)
+
+ci-flow: tile-equivalence build/mpic_tile/scan_swap/mpic_tile.odb
+	$(call check_floorplan,mpic_tile,scan_swap)
+	$(call check_floorplan,mpic_tile,scan_stitch)
+
+test: ci-flow
+
+# ---------------------------------------------------------------------------
+# Pictures
+# ---------------------------------------------------------------------------
+.PHONY: pictures
+runs/%.png: build/%/detail_place/%.odb
+	QT_QPA_PLATFORM=offscreen DESIGN=$* PICTURE_DEF=build/$*/detail_place/$*.def PICTURE_PNG=$@ \
+	  openroad -no_splash -exit scripts/layout_picture.tcl > build/$*/detail_place/picture.log 2>&1
+
+pictures: runs/mpic_tile.png runs/mpic_top.png
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+# The path to GDS is not built yet: the target stops after placement.
+.PHONY: signoff
+signoff: place
+	@echo "signoff: the flow ends at detailed placement; routing and the sign-off runs are not in it yet"
+	@exit 1

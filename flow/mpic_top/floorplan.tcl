@@ -10,6 +10,10 @@ proc snap_up {value grid} {
   expr {ceil($value / $grid - 1e-9) * $grid}
 }
 
+proc snap_down {value grid} {
+  expr {floor($value / $grid + 1e-9) * $grid}
+}
+
 # ---------------------------------------------------------------------------
 # Tiles and units
 # ---------------------------------------------------------------------------
@@ -85,7 +89,7 @@ set west_edge   [expr {$x0 + [dict get $width west] + $column_channel}]
 set centre_x    [expr {$west_edge + $half + $column_channel}]
 set east_edge   [expr {$centre_x + [dict get $width centre] + $column_channel}]
 set row_y(0)    [snap_up [expr {$y0 + $south_band}] $tile_y_grid]
-set row_y(1)    [snap_up [expr {$row_y(0) + $tile_h + $row_channel}] $tile_y_grid]
+set row_y(1)    [snap_down [expr {$row_y(0) + $tile_h + $row_channel}] $tile_y_grid]
 
 dict for {index inst} $tiles {
   set column [expr {$index / 2}]

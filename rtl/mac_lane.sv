@@ -112,7 +112,7 @@ module mac_lane
   step_ctrl_t         product_ctrl;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign product_d = (operand_a * operand_b) ^ {32{operand_ctrl.negate}};
+  assign product_d = (operand_a * operand_b) ^ $signed({32{operand_ctrl.negate}});
 
   gated_reg #(.W(32), .RESET(1'b0)) u_product (
     .clk, .rst, .test_enable,
@@ -141,7 +141,7 @@ module mac_lane
       base = '0;
   end
 
-  assign acc_d = base + ACC_W'(product) + ACC_W'({1'b0, product_ctrl.negate});
+  assign acc_d = base + ACC_W'(product) + $signed({{(ACC_W-1){1'b0}}, product_ctrl.negate});
 
   gated_reg #(.W(ACC_W), .RESET(1'b0)) u_acc (
     .clk, .rst, .test_enable,

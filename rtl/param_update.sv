@@ -35,7 +35,7 @@ module param_update (
 
   assign shift_d = 5'(update_scale) + 5'd16;
   assign step_d = (update_index[0] ? (43'(update_value) <<< 18) : 43'(update_value) * 43'sd10430)
-                + (43'sd1 <<< (shift_d - 5'd1)) - 43'(update_value < 0);
+                + (43'sd1 <<< (shift_d - 5'd1)) - $signed({42'd0, update_value[23]});
 
   logic               step_valid;
   logic [1:0]         step_index;
@@ -67,7 +67,7 @@ module param_update (
   assign start_value[2] = prior_range;
   assign start_value[3] = prior_amp;
 
-  assign moved = 28'(step_sum >>> step_shift) + 28'(param[step_index]);
+  assign moved = 28'(step_sum >>> step_shift) + $signed({12'd0, param[step_index]});
   assign updated = moved[27] ? 16'd0 : (|moved[26:16]) ? 16'hffff : moved[15:0];
 
   for (genvar a = 0; a < 4; a++) begin : g_param

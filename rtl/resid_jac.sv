@@ -40,7 +40,7 @@ module resid_jac (
   function automatic logic signed [33:0] round14(logic signed [33:0] value);
     logic up;
     up = value[13] & (~value[33] | (|value[12:0]));
-    return (value >>> 14) + 34'(up);
+    return (value >>> 14) + $signed({33'd0, up});
   endfunction
 
   logic run;
@@ -58,8 +58,8 @@ module resid_jac (
   assign amp = in_indirect ? amp_indirect : amp_direct;
   assign cos_negative = cosine[15] & (|amp);
   assign sin_negative = sine[15] & (|amp);
-  assign cos_product_d = $signed({1'b0, amp}) * cosine + 32'sd8192 - 32'(cos_negative);
-  assign sin_product_d = $signed({1'b0, amp}) * sine + 32'sd8192 - 32'(sin_negative);
+  assign cos_product_d = $signed({1'b0, amp}) * cosine + 32'sd8192 - $signed({31'd0, cos_negative});
+  assign sin_product_d = $signed({1'b0, amp}) * sine + 32'sd8192 - $signed({31'd0, sin_negative});
 
   logic               prod_valid;
   logic [1:0]         prod_freq;
@@ -94,8 +94,8 @@ module resid_jac (
   assign hc = cos_product[31:14];
   assign hs = sin_product[31:14];
   assign gain_nonzero = |prod_gain;
-  assign range_q_sum = hc * $signed({1'b0, prod_gain}) + 35'sd32768 - 35'(hc[17] & gain_nonzero);
-  assign range_i_sum = hs * $signed({1'b0, prod_gain}) + 35'sd32768 - 35'(hs[17] & gain_nonzero);
+  assign range_q_sum = hc * $signed({1'b0, prod_gain}) + 35'sd32768 - $signed({34'd0, hc[17] & gain_nonzero});
+  assign range_i_sum = hs * $signed({1'b0, prod_gain}) + 35'sd32768 - $signed({34'd0, hs[17] & gain_nonzero});
   assign range_q = saturate16(34'(range_q_sum >>> 16));
   assign range_i = saturate16(34'(range_i_sum >>> 16));
 
@@ -111,8 +111,8 @@ module resid_jac (
   logic signed [33:0] total_i;
   logic signed [33:0] total_q;
 
-  assign partial_i_d = (34'(pixel_i[prod_freq]) <<< 18) - 34'(cos_product) + 34'sd8192 - 34'(cos_bias);
-  assign partial_q_d = (34'(pixel_q[prod_freq]) <<< 18) - 34'(sin_product) + 34'sd8192 - 34'(sin_bias);
+  assign partial_i_d = (34'(pixel_i[prod_freq]) <<< 18) - 34'(cos_product) + 34'sd8192 - $signed({33'd0, cos_bias});
+  assign partial_q_d = (34'(pixel_q[prod_freq]) <<< 18) - 34'(sin_product) + 34'sd8192 - $signed({33'd0, sin_bias});
 
   gated_reg #(.W(68), .RESET(1'b0)) u_partial (
     .clk, .rst, .test_enable,
@@ -121,8 +121,8 @@ module resid_jac (
     .q      ({partial_i, partial_q})
   );
 
-  assign total_i = partial_i - 34'(cos_product) + 34'sd8192 - 34'(cos_bias);
-  assign total_q = partial_q - 34'(sin_product) + 34'sd8192 - 34'(sin_bias);
+  assign total_i = partial_i - 34'(cos_product) + 34'sd8192 - $signed({33'd0, cos_bias});
+  assign total_q = partial_q - 34'(sin_product) + 34'sd8192 - $signed({33'd0, sin_bias});
   assign error_i = saturate16(round14(total_i));
   assign error_q = saturate16(round14(total_q));
 

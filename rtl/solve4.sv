@@ -75,7 +75,7 @@ module solve4
     logic signed [SUM_W-1:0] bias;
     bias = '0;
     if (shift != 0)
-      bias = (SUM_W'(1) <<< (shift - 5'd1)) - SUM_W'(value < 0);
+      bias = (SUM_W'(1) <<< (shift - 5'd1)) - $signed({{(SUM_W-1){1'b0}}, value[SUM_W-1]});
     return (value + bias) >>> shift;
   endfunction
 
@@ -187,7 +187,7 @@ module solve4
 
   assign lmul_sum = lmul_a * $signed({1'b0, lmul_r})
                   + (lmul_w ? 46'sd1048576 : 46'sd262144)
-                  - 46'(lmul_a < 0);
+                  - $signed({45'd0, lmul_a[19]});
   assign lmul_out = lmul_w ? saturate(48'(lmul_sum >>> 21), 24) : saturate(48'(lmul_sum >>> 19), 18);
 
   // ---- multiply-subtract units ------------------------------------------------------
@@ -199,7 +199,7 @@ module solve4
 
     assign negative = (sub_a[u][17] ^ sub_b[u][23]) & (|sub_a[u]) & (|sub_b[u]);
     assign total = (43'(sub_x[u]) <<< 14) - sub_a[u] * sub_b[u]
-                 + ((sub_mode[u] == MODE_DAMP) ? 43'sd32768 : 43'sd8191 + 43'(negative));
+                 + ((sub_mode[u] == MODE_DAMP) ? 43'sd32768 : 43'sd8191 + $signed({42'd0, negative}));
 
     always_comb begin
       case (sub_mode[u])

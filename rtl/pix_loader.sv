@@ -151,23 +151,17 @@ module pix_loader (
   assign pending_last = ({1'b0, batch_in_row} + 13'd1) >= {1'b0, pending_batches};
   assign active_last  = ({1'b0, batch_in_row} + 13'd1) >= {1'b0, active_batches};
 
-  always_comb begin
-    if (row_first && !pending_last)
-      need = 5'd11;
-    else if (!row_first && pending_last)
-      need = 5'd5;
-    else
-      need = 5'd8;
-  end
+  // Samples a batch needs beyond those of the batch before it in its row
+  function automatic logic [4:0] batch_need(logic first, logic last);
+    if (first && !last)
+      return 5'd11;
+    if (!first && last)
+      return 5'd5;
+    return 5'd8;
+  endfunction
 
-  always_comb begin
-    if (row_first && !active_last)
-      reserve_need = 5'd11;
-    else if (!row_first && active_last)
-      reserve_need = 5'd5;
-    else
-      reserve_need = 5'd8;
-  end
+  assign need         = batch_need(row_first, pending_last);
+  assign reserve_need = batch_need(row_first, active_last);
 
   assign credit_next = credit + {4'd0, prior_taken} - (reserve ? reserve_need : 5'd0);
 

@@ -375,9 +375,9 @@ Reset           Effect
 
 An APB transfer started while the APB domain is still in reset is held in
 its access phase with ``apb_ready`` low, and completes once the reset has
-been released. When both resets are asserted together, the core receives
-the reset values of section 7.2 as its first configuration once both
-domains have left reset.
+been released. When both resets are asserted while no transfer is open, the
+core receives the reset values of section 7.2 as its first configuration
+once both domains have left reset.
 
 After a core reset, upstream restarts both streams at a frame start. The
 first pixel beat and the first prior sample that transfer after the reset

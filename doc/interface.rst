@@ -109,8 +109,8 @@ is at or beyond the new W/16 - 1.
 The input queue holds three beats: the input register at the pins and a
 two-entry skid behind it. A beat leaves the queue for the tiles at an
 advancing edge. ``pix_ready`` is computed at each edge for the next edge
-from the queue occupancy and the rules below, and a beat never waits in the
-queue for a stall to end before ``pix_ready`` falls.
+from the queue occupancy and the rules below. A beat that transfers at a
+stalled edge waits in the queue.
 
 The beat that will transfer next is one of three kinds.
 
@@ -138,8 +138,9 @@ edge at which the pending copy changes.
 The prior buffer holds F = 16 samples behind the prior input register, and
 the interpolator holds a window of six samples. ``prior_ready`` is high while
 the buffer and the input register together hold at most 15 samples, and the
-core holds a configuration. A sample is taken from the buffer into the window
-at an advancing edge when the interpolator moves to the next pixel pair.
+core holds a configuration. One sample moves from the buffer into the window
+when the loader moves to the next pixel pair, and four samples at the start
+of each row.
 
 The block absorbs a lead of the prior stream of up to 16 samples without
 throttling. Both streams are counted in sample positions from the first beat
@@ -164,12 +165,12 @@ last beat when ``res_valid`` is low.
 
 ``res_ready`` is registered at the pin into ``stall_q``. At every edge at
 which ``stall_q`` is high the loader, the interpolator, the sequencer, the
-tiles and the collector hold their state. The only exception inside is the
-interpolator's sample window, which keeps refilling from the prior buffer
-after a row end or a late sample, because no pixel is loaded meanwhile. The output register ``res_valid``
-is the exception. It is loaded at every edge and is cleared at every edge at
-which ``stall_q`` is high, while ``res_data`` and the collector's position
-hold. A result beat is therefore never repeated or lost.
+tiles and the collector hold their state, with two exceptions. The
+interpolator's sample window keeps refilling from the prior buffer after a
+row end or a late sample, since no pixel is loaded meanwhile. The output
+register ``res_valid`` is loaded at every edge and is cleared at every edge
+at which ``stall_q`` is high, while ``res_data`` and the collector's
+position hold. A result beat is therefore never repeated or lost.
 
 When ``res_ready`` is sampled low at edge t, edge t + 1 is stalled. The beat
 loaded at edge t is the last one before the stall, so at most one beat
@@ -210,11 +211,12 @@ B + 4               tile 0 result into the output register, ``res_valid`` high
 B + 19              tile 15 result into the output register
 ==================  ==========================================================
 
-The start delay is D = 2, the broadcast delay of the sequencer is 2 and the
-result appears two edges after the last step, so the latency is
-D + 2 + B = B + 4 advancing edges from the edge that transfers a batch's
+The sequencer starts D = 2 advancing edges after the sixteenth beat
+transfers. The tiles perform each step two advancing edges after its launch,
+and the output register takes tile 0's result one edge after the tiles
+perform step B - 1. The latency from the edge that transfers a batch's
 sixteenth beat to the edge that loads the batch's first result beat into the
-output register. At six lanes this is 196 cycles. It is the same for every
+output register is therefore D + 2 + (B - 1) + 1 = B + 4 advancing edges. At six lanes this is 196 cycles. It is the same for every
 batch, with or without stalls, because every stage after the input queue
 moves only at advancing edges and the sixteenth beat is held at the port
 until the tiles are free.
@@ -226,7 +228,7 @@ A batch starts at most once every B advancing edges. With ``pix_valid``,
 ``prior_valid`` and ``res_ready`` always high, batches start exactly B
 cycles apart and the block returns 16 results every B cycles. The next
 batch's first beat is accepted from the second edge after the previous
-batch's start, which lets its fifteen first beats load long before its
+batch's start, which lets its first fifteen beats load long before its
 sixteenth beat is due.
 
 7 Configuration registers

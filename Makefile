@@ -144,11 +144,15 @@ test: ci-flow
 # ---------------------------------------------------------------------------
 # Pictures
 # ---------------------------------------------------------------------------
-.PHONY: pictures
-runs/%.png: build/%/detail_place/%.odb
-	QT_QPA_PLATFORM=offscreen DESIGN=$* PICTURE_DEF=build/$*/detail_place/$*.def PICTURE_PNG=$@ \
-	  openroad -no_splash -exit scripts/layout_picture.tcl > build/$*/detail_place/picture.log 2>&1
+# Pictures are drawn by OpenROAD, since the router draws none
+define picture
+runs/$(1).png: build/$(1)/detail_place/$(1).odb
+	QT_QPA_PLATFORM=offscreen DESIGN=$(1) PICTURE_DEF=build/$(1)/detail_place/$(1).def PICTURE_PNG=$$@ \
+	  openroad -no_splash -exit scripts/layout_picture.tcl > build/$(1)/detail_place/picture.log 2>&1
+endef
+$(foreach design,mpic_tile mpic_top,$(eval $(call picture,$(design))))
 
+.PHONY: pictures
 pictures: runs/mpic_tile.png runs/mpic_top.png
 
 # ---------------------------------------------------------------------------

@@ -30,6 +30,7 @@ proc read_libraries {{corner SS}} {
     read_lef     build/mpic_tile/views/mpic_tile.lef
     read_liberty build/mpic_tile/views/mpic_tile_${corner}.lib
   }
+  set_dont_use $::dont_use_cells
 }
 
 proc set_layer_values {} {
@@ -45,6 +46,7 @@ proc load_stage {stage} {
   read_libraries
   read_db $build_dir/$stage/$design.odb
   set_layer_values
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
   read_constraints
 }
 

@@ -5,7 +5,6 @@
 source flow/lib/common.tcl
 
 load_stage scan_stitch
-set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------

@@ -5,7 +5,6 @@
 source flow/lib/common.tcl
 
 load_stage power
-set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_placement -density $place_density -timing_driven -routability_driven
 

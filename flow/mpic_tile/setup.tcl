@@ -51,6 +51,9 @@ set power_pin_layer M5
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
+# Repairs take no SLVT cell, so that synthesis's SLVT share of under 32% is
+# not raised by layout, nor the small cells that crowd the pins of M1.
+set dont_use_cells {*_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*}
 set signal_layers M2-M5
 set clock_layers  M4-M5
 set place_density 0.66

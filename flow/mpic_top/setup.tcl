@@ -88,6 +88,9 @@ set macro_power_connections {
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
+# Repairs take no SLVT cell, so that synthesis's SLVT share of under 32% is
+# not raised by layout, nor the small cells that crowd the pins of M1.
+set dont_use_cells {*_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*}
 set signal_layers M2-M7
 set clock_layers  M4-M7
 set place_density 0.60

@@ -142,14 +142,14 @@ core holds a configuration. One sample moves from the buffer into the window
 when the loader moves to the next pixel pair, and four samples at the start
 of each row.
 
-The block absorbs a lead of the prior stream of up to 16 samples without
-throttling. Both streams are counted in sample positions from the first beat
-after reset, pixel c of the stream sitting at position floor(c/2). When the
-latest pixel beat that has transferred sits at position s (s = -1 before the
-first), ``prior_ready`` stays high at least until the sample at position
-s + 16 has transferred. A larger lead may hold ``prior_ready`` low until
-pixels follow. A prior stream that lags holds ``pix_ready`` low at the next
-batch's first beat.
+The prior stream may run up to 16 samples ahead of the pixel stream without
+being throttled. Both streams are counted in sample positions from the first
+beat after reset, pixel c of the stream sitting at position floor(c/2). When
+the latest pixel beat that has transferred sits at position s (s = -1 before
+the first), ``prior_ready`` stays high at least until the sample at position
+s + 16 has transferred. A prior stream further ahead may find
+``prior_ready`` low until pixels follow. A prior stream that falls behind
+holds ``pix_ready`` low at the next batch's first beat.
 
 4 Result output
 ===============

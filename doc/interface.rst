@@ -136,7 +136,9 @@ edge at which the pending copy changes.
 ---------------
 
 The prior buffer holds F = 16 samples behind the prior input register, and
-the interpolator holds a window of six samples. ``prior_ready`` is high while
+the interpolator holds a window of six samples. F covers the 13 samples that
+one batch can need (its own eight, the look-ahead M = 3 and two samples of
+history) with room to spare. ``prior_ready`` is high while
 the buffer and the input register together hold at most 15 samples, and the
 core holds a configuration. One sample moves from the buffer into the window
 when the loader moves to the next pixel pair, and four samples at the start

@@ -240,7 +240,7 @@ sixteenth beat is due.
 -----------------
 
 The APB slave follows the AMBA APB protocol with PSTRB and PSLVERR.
-Addresses are byte addresses and ``apb_addr[1:0]`` is ignored. Every
+Addresses are byte addresses of 32-bit registers. Every
 transfer has its setup phase and one access cycle, in which ``apb_ready``
 is high, so a transfer without wait states takes two ``apb_clk`` cycles. A
 write takes effect at the edge that ends the access cycle. Read data is
@@ -248,8 +248,8 @@ taken at the edge that ends the setup phase and is held through the access
 cycle.
 
 A transfer completes with ``apb_slverr`` high, and without effect, when it
-reads or writes an address not in the map, writes a read-only register, or
-writes ROW_WIDTH with a zero width. Reserved bits read 0 and ignore writes.
+reads or writes an address not in the map or not a multiple of four, writes
+a read-only register, or writes ROW_WIDTH with a zero width. Reserved bits read 0 and ignore writes.
 Write strobes apply to every writable register.
 
 7.2 Register map

@@ -79,7 +79,7 @@ module apb_regs (
     assign hit_cal[f] = word == ADDR_CAL0 + 10'(f);
   end
 
-  assign mapped = hit_id | hit_ctrl | hit_status | hit_row_width | hit_damp | (|hit_cal);
+  assign mapped = (apb_addr[1:0] == 2'd0) & (hit_id | hit_ctrl | hit_status | hit_row_width | hit_damp | (|hit_cal));
 
   for (genvar b = 0; b < 4; b++) begin : g_mask
     assign strobe_mask[8 * b +: 8] = {8{apb_strb[b]}};

@@ -3,14 +3,14 @@
 // ===========================================================================
 
 module collector (
-  input  logic             clk,
-  input  logic             rst,
-  input  logic             test_enable,
-  input  logic             stall_q,
-  input  logic             batch_done,
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              test_enable,
+  input  logic              stall_q,
+  input  logic              batch_done,
   input  logic [15:0][63:0] tile_res,
-  output logic [63:0]      res_data_q,
-  output logic             res_valid_q
+  output logic [63:0]       res_data_q,
+  output logic              res_valid_q
 );
 
   // ---- tile select -----------------------------------------------------------

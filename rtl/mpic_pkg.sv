@@ -39,7 +39,7 @@ package mpic_pkg;
   // Offsets count in steps from the first phasor step of an iteration
   localparam int PHASOR_STEPS = 8;
   localparam int MAC_FIRST    = 6;
-  localparam int SOLVE_STEPS  = 17;
+  localparam int SOLVE_STEPS  = 18;
   localparam int SOLVE_FIRST  = MAC_FIRST + MAC_CYCLES + 1;
   // The solve acts one step after its op and the update takes two more
   localparam int ITER_PITCH   = SOLVE_FIRST + SOLVE_STEPS + 3;

@@ -83,6 +83,7 @@ module mpic_tile
   logic [1:0]         wave_freq;
   logic               wave_indirect;
   logic [15:0]        wave_gain;
+  logic [15:0]        wave_amp;
   logic signed [15:0] sine;
   logic signed [15:0] cosine;
 
@@ -98,10 +99,13 @@ module mpic_tile
     .offset,
     .range_direct,
     .range_indirect,
+    .amp_direct,
+    .amp_indirect,
     .out_valid      (wave_valid),
     .out_freq       (wave_freq),
     .out_indirect   (wave_indirect),
     .out_gain       (wave_gain),
+    .out_amp        (wave_amp),
     .sine,
     .cosine
   );
@@ -128,8 +132,7 @@ module mpic_tile
     .in_gain        (wave_gain),
     .sine,
     .cosine,
-    .amp_direct,
-    .amp_indirect,
+    .amp            (wave_amp),
     .pixel_i,
     .pixel_q,
     .range_write,

@@ -14,10 +14,13 @@ module phasor_gen (
   input  logic [15:0]        offset,
   input  logic [15:0]        range_direct,
   input  logic [15:0]        range_indirect,
+  input  logic [15:0]        amp_direct,
+  input  logic [15:0]        amp_indirect,
   output logic               out_valid,
   output logic [1:0]         out_freq,
   output logic               out_indirect,
   output logic [15:0]        out_gain,
+  output logic [15:0]        out_amp,
   output logic signed [15:0] sine,
   output logic signed [15:0] cosine
 );
@@ -182,11 +185,13 @@ module phasor_gen (
     .q      ({out_valid, out_freq, out_indirect})
   );
 
-  gated_reg #(.W(48), .RESET(1'b0)) u_wave (
+  // The amplitude of the return travels with its phasor, so the residual
+  // products start from a register
+  gated_reg #(.W(64), .RESET(1'b0)) u_wave (
     .clk, .rst, .test_enable,
     .enable (tag_table[3] & run),
-    .d      ({sine_d, cosine_d, gain_table}),
-    .q      ({sine, cosine, out_gain})
+    .d      ({sine_d, cosine_d, gain_table, tag_table[0] ? amp_indirect : amp_direct}),
+    .q      ({sine, cosine, out_gain, out_amp})
   );
 
 endmodule

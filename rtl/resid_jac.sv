@@ -13,8 +13,7 @@ module resid_jac (
   input  logic [15:0]        in_gain,
   input  logic signed [15:0] sine,
   input  logic signed [15:0] cosine,
-  input  logic [15:0]        amp_direct,
-  input  logic [15:0]        amp_indirect,
+  input  logic [15:0]        amp,
   input  logic signed [11:0] pixel_i [4],
   input  logic signed [11:0] pixel_q [4],
   output logic               range_write,
@@ -49,13 +48,11 @@ module resid_jac (
   // ---- amplitude products ---------------------------------------------------------
   // The bias of rnd(., 14) is added here, so the upper bits are hc and hs;
   // the residual sum takes it out again
-  logic [15:0]        amp;
   logic               cos_negative;
   logic               sin_negative;
   logic signed [31:0] cos_product_d;
   logic signed [31:0] sin_product_d;
 
-  assign amp = in_indirect ? amp_indirect : amp_direct;
   assign cos_negative = cosine[15] & (|amp);
   assign sin_negative = sine[15] & (|amp);
   assign cos_product_d = $signed({1'b0, amp}) * cosine + 32'sd8192 - $signed({31'd0, cos_negative});

@@ -281,3 +281,151 @@ below in rows of eight, from T[0].
 --------------------
 
 Tr is defined by the formula in section 4.6, which is exact on integers.
+
+6 Micro-op program
+==================
+
+6.1 Micro-op word
+-----------------
+
+The sequencer runs every tile from one program of B(L) steps per batch, and
+launches one micro-op per step with the calibration operands of the frequency
+that the op names. The micro-op word is 17 bits wide (``BC_OP_W``). Its fields
+are listed below, from the most significant bit.
+
+=======  ==============  ==========================================================
+Bits     Field           Meaning
+=======  ==============  ==========================================================
+16       ``copy``        shadow word to working registers, start values of 4.1
+15       ``result``      result beat of 2.5 to the result register
+14       ``phasor``      phase, sine and cosine of one frequency and return
+13:12    ``freq``        frequency f of the phasor, whose G_f and O_f are sent on
+                         ``bc_gain`` and ``bc_offset``
+11       ``indirect``    return 2 when set, return 1 when clear
+10       ``mac``         MAC operand fetch
+9:5      ``mac_step``    MAC step, 0 to P - 1
+4:0      ``solve_step``  solve step, 1 to 18, or 0 for none
+=======  ==============  ==========================================================
+
+The all-zero word is the no-operation op, which the sequencer launches when it
+is idle and in the unused steps of a batch. ``bc_damp`` carries lambda in
+every step.
+
+An op launched at advancing edge t is captured by the registers at the tile
+pins at edge t + 1 and performed at edge t + 2, so the broadcast delay is
+``BC_DELAY`` = 2 advancing edges. The copy, result, phasor and MAC fields act
+at t + 2. The solve step is decoded into the solve's operand selects at
+t + 2 and performed at t + 3.
+
+6.2 Batch program
+-----------------
+
+Step 0 of a batch is the copy, and step B(L) - 1 is the result. The four
+iterations of 4.2 to 4.7 follow the copy with a pitch of I(L) = P + 28
+steps, iteration i starting at step 1 + i I(L). The fields of step s of an
+iteration, counted from its first step, are given below.
+
+================  =========================================================
+Steps s           Fields
+================  =========================================================
+0 to 7            ``phasor``, ``freq`` = floor(s / 2), ``indirect`` = s mod 2
+6 to P + 5        ``mac``, ``mac_step`` = s - 6
+P + 7 to P + 24   ``solve_step`` = s - P - 6
+================  =========================================================
+
+The last parameter update of an iteration is written at the end of its step
+P + 27, and the next iteration's first phasor reads it in the following step.
+The remaining steps of a batch carry the no-operation op. The figures for the
+lane counts that the tile supports are listed below.
+
+===  ==  =====  =========  ==========================
+L    P   I(L)   B(L)       steps without an operation
+===  ==  =====  =========  ==========================
+5    23  51     208        2
+6    19  47     192        2
+7    16  44     180        2
+8    14  42     172        2
+===  ==  =====  =========  ==========================
+
+6.3 Rows and MAC steps
+----------------------
+
+The phasor of iteration step s writes the amplitude columns of its two rows
+at the end of step s + 3 and the range columns at the end of step s + 4. The
+residual column of frequency f is written with the range columns of its
+second return, so rows 2f and 2f + 1 are complete at the end of iteration
+step 2f + 5.
+
+The range columns of the I rows are held before their negation. A lane
+applies the sign to each product whose sum takes exactly one range column
+from an I row, because the negated value can reach +32768.
+
+Each lane takes the products of 4.4 that the lane assignment gives it. It
+runs its head first (the leading products of the sum that continues in the
+next lane), then its complete sums and last its tail (the closing products of
+the sum begun in the previous lane). Every segment but the tail starts at row
+0, so row j is first needed at MAC step j and the MAC can start in iteration
+step 6. A lane's head is held in a register,
+and the next lane starts its tail from it. A lane's last segment stays in its
+accumulator, and its other complete sums go to slot registers. All sums are
+final at the end of iteration step P + 7, when the solve begins.
+
+6.4 Solve steps
+---------------
+
+The solve performs one step in each of 18 consecutive iteration steps, from
+P + 8 to P + 25, and the update takes the two steps after each of its
+values. Each step forwards the results it computes to the operations of the
+next step. The operations of each solve step are listed below.
+
+====  ==========================================================================
+Step  Operations
+====  ==========================================================================
+1     s_a of all four diagonals
+2     t_0, t_1, M_10
+3     M_00 damped, M_20, t_2, z_0
+4     rcp(d_0), M_11 damped, M_30, M_21, z_1
+5     l_10, M_22 damped, t_3, M_31, M_32
+6     l_20, M_11 and z_1 by pivot 0, M_33 damped, z_2, z_3
+7     rcp(d_1), l_30, M_22, M_21 and z_2 by pivot 0
+8     l_21, M_32, M_31 and z_3 by pivot 0
+9     l_31, M_22 by pivot 1, M_33 by pivot 0, z_2 by pivot 1
+10    rcp(d_2), w_0, M_32, M_33 and z_3 by pivot 1
+11    l_32
+12    w_1, M_33 and z_3 by pivot 2
+13    rcp(d_3), w_2
+14    w_3, which is y_3
+15    y_2, first term of y_1
+16    y_1, first term of y_0
+17    second term of y_0
+18    y_0
+====  ==========================================================================
+
+The update writes each parameter two steps after the step that produces its
+y value, so a2, r2 and a1 are written in solve steps 16, 17 and 18, and r1 at
+the end of iteration step P + 27.
+
+6.5 Sequencer
+-------------
+
+The sequencer is idle after reset, with ``steps_left`` at 0 and the
+no-operation op on ``bc_op``. At an advancing edge where ``start`` is high
+and ``steps_left`` is 0 it latches ``cfg_gain``, ``cfg_offset`` and
+``cfg_damp`` and launches step 0. It launches one further step at every
+advancing edge, without gaps, and a start at the edge after the launch of
+step B(L) - 1 begins the next batch back to back. A start while
+``steps_left`` is above 0 is an error of the loader and is caught by an
+assertion. At a stalled edge every register of the sequencer holds,
+including the launch registers. Its outputs are listed below.
+
+================  ===========================================================
+Output            Value
+================  ===========================================================
+``steps_left``    B(L) - 1 - s after the launch of step s, and 0 when idle
+``batch_done``    high from the advancing edge at which the tiles perform the
+                  result step until the next advancing edge
+``bc_op``         the launched micro-op
+``bc_gain``       G_f of the op's ``freq`` field, G_0 for ops without a phasor
+``bc_offset``     O_f of the op's ``freq`` field, O_0 for ops without a phasor
+``bc_damp``       lambda of the batch
+================  ===========================================================

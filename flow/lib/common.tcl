@@ -36,6 +36,9 @@ proc read_libraries {{corner SS}} {
 proc set_layer_values {} {
   global platform
   source $platform/setRC.tcl
+  if {[info exists ::signal_wire_layers]} {
+    set_wire_rc -signal -layers $::signal_wire_layers
+  }
 }
 
 # ---------------------------------------------------------------------------

@@ -30,7 +30,10 @@ foreach inst [$block getInsts] {
 if {[dict size $tiles] != 2 * $tile_columns} { error "found [dict size $tiles] tiles" }
 
 proc unit_region {name} {
-  global unit_regions
+  global unit_regions free_cells
+  foreach pattern $free_cells {
+    if {[string match $pattern $name]} { return "" }
+  }
   foreach {region patterns} $unit_regions {
     foreach pattern $patterns {
       if {[string match $pattern $name]} { return $region }

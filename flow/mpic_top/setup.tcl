@@ -38,6 +38,11 @@ set unit_regions {
   east   {u_collector.u_res_data.* u_collector.u_res_valid.* u_stall_ctrl.*}
 }
 
+# The loader's per-tile load enables and its active configuration are read
+# far from the west strip (by the tiles and the sequencer), so they are left
+# to the placer.
+set free_cells {u_pix_loader.u_load_en.* u_pix_loader.u_active.*}
+
 # Pin edges
 set pin_layers {M4 M5}
 set pin_sides {
@@ -93,4 +98,9 @@ set macro_power_connections {
 set dont_use_cells {*_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*}
 set signal_layers M2-M7
 set clock_layers  M4-M7
+
+# The tiles block M1 to M5 over their whole area, so every top-level net
+# that crosses a tile runs on M6 and M7. Estimates take those two layers,
+# which the long nets that set the top's timing will use.
+set signal_wire_layers {M6 M7}
 set place_density 0.60

@@ -107,8 +107,8 @@ package mpic_pkg;
     endcase
   endfunction
 
-  // Sum s ends in the lane that holds product 8s+7: in its accumulator when
-  // it is that lane's last segment, else in one of the lane's slots
+  // Sum s ends in the lane that holds product 8s+7, in its accumulator when
+  // it is that lane's last segment and otherwise in one of its slots
   function automatic int sum_lane(int sum);
     return (8 * sum + 7) / MAC_CYCLES;
   endfunction

@@ -46,8 +46,8 @@ module resid_jac (
   assign run = ~stall;
 
   // ---- amplitude products ---------------------------------------------------------
-  // The bias of rnd(., 14) is added here, so the upper bits are hc and hs;
-  // the residual sum takes it out again
+  // The bias of rnd(., 14) is added here, so the upper bits are hc and hs.
+  // The residual sum takes it out again.
   logic               cos_negative;
   logic               sin_negative;
   logic signed [31:0] cos_product_d;

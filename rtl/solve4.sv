@@ -150,7 +150,7 @@ module solve4
   end
 
   // ---- damping -------------------------------------------------------------------------
-  // t + rnd(t * lambda, 16) + 256 as one product: t * (2^16 + lambda) + 2^24 + 2^15
+  // t + rnd(t * lambda, 16) + 256 is taken as t * (2^16 + lambda) + 2^24 + 2^15
   logic [18:0] damped;
 
   assign damped = 19'((35'(damp_in) * 35'({1'b1, damp}) + 35'd16809984) >> 16);

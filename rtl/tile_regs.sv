@@ -24,8 +24,8 @@ module tile_regs (
   output logic [15:0]        rows [8][5]
 );
 
-  // Range columns of the I rows hold the value before its negation; the
-  // MAC lanes apply the sign to the products
+  // Range columns of the I rows hold the value before its negation, because
+  // the negated value can reach +32768. The MAC lanes apply the sign.
   logic run;
   assign run = ~stall;
 

@@ -106,10 +106,10 @@ Application Using Frequency Response Masking Technique: A Review", sections
 2.3 and 3. Its impulse response, in 1/32, is the 11-tap sequence below, in
 which every second coefficient except the centre one is zero.
 
-==========  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
-Tap         -5   -4   -3   -2   -1   0    1    2    3    4    5
-Coefficient 1    0    -4   0    19   32   19   0    -4   0    1
-==========  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+============  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+Tap           -5   -4   -3   -2   -1   0    1    2    3    4    5
+Coefficient   1    0    -4   0    19   32   19   0    -4   0    1
+============  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
 
 Let x[n] be sample n of the current row (range and amplitude are filtered
 alike and apart) and W the row width in pixels, so that a row has W/2
@@ -186,9 +186,10 @@ Column     Row I (j = 2f)                         Row Q (j = 2f + 1)
 3 (a2)     c2                                     s2
 =========  =====================================  =====================================
 
-In the range columns the negation is applied to the saturated value. Row j
-of the system is (J_j0, J_j1, J_j2, J_j3, e_j), five signed 16-bit values, for
-j = 0 to 7.
+In the range columns the negation is applied to the saturated value, so the
+range entries of an I row lie in -32767 .. 32768 and need 17 bits. Row j of
+the system is (J_j0, J_j1, J_j2, J_j3, e_j), for j = 0 to 7. Every other entry
+is signed 16.
 
 4.4 Normal equations
 --------------------
@@ -228,7 +229,10 @@ The solve works on a scaled copy of the system.
 5. Back substitution. For a = 3 down to 0: y_a starts at w_a, and for b = 3
    down to a + 1, y_a = ssat(y_a - rnd(l_ba y_b, 14), 24).
 
-The widths are: M and l signed 18, z signed 20, w and y signed 24.
+The widths are: l signed 18, z signed 20, w and y signed 24. Off-diagonal
+entries of M are signed 18. A diagonal entry can reach 131,327 after the
+damping of step 2, so it is held in 19 bits until its first update, which
+saturates it to signed 18.
 
 4.6 Reciprocal
 --------------
@@ -263,9 +267,7 @@ a2 = usat(a2 + D_3, 16).
 ---------------------------
 
 T[j] = round(16384 sin(pi j / 128)) for j = 0 to 64. The values are listed
-below in rows of eight, from T[0].
-
-.. code-block:: none
+below in rows of eight, from T[0]::
 
        0    402    804   1205   1606   2006   2404   2801
     3196   3590   3981   4370   4756   5139   5520   5897

@@ -126,6 +126,16 @@ test-check-floorplan: build/mpic_tile/detail_place/mpic_tile.odb
 	@grep -q "FAIL: pin res_data\[0\] on the east edge, wanted north" build/mpic_tile/detail_place/check_floorplan_bad.log
 	@echo "check_floorplan refused tests/cases/check_floorplan/tile_pin_on_east_edge.tcl as it should"
 
+# The flow's own checks must refuse an unmatched constraint, an open output,
+# an unconnected supply and a tile off the die
+.PHONY: test-flow-checks
+test-flow-checks: build/mpic_tile/power/mpic_tile.odb build/mpic_top/power/mpic_top.odb
+	for design in mpic_tile mpic_top; do \
+	  $(call pnr_script,$$design,scripts/test_flow_checks.tcl,build/$$design/power/test_flow_checks.log) \
+	    || { tail -5 build/$$design/power/test_flow_checks.log; exit 1; }; \
+	  grep -E "refused|MISSED|every" build/$$design/power/test_flow_checks.log; \
+	done
+
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------

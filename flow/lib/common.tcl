@@ -66,14 +66,15 @@ proc save_stage {stage} {
 # ---------------------------------------------------------------------------
 # The functional SDC is read with its messages captured: a pattern that
 # matches nothing or an exception left empty stops the flow.
-proc read_constraints {} {
+proc read_constraints {{file ""}} {
   global design
+  if {$file eq ""} { set file constraints/${design}_func.sdc }
   with_output_to_variable messages {
-    read_sdc constraints/${design}_func.sdc
+    read_sdc $file
   }
   puts -nonewline $messages
   if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\]} $messages]} {
-    error "constraints/${design}_func.sdc: a constraint matches nothing or does not apply"
+    error "$file: a constraint matches nothing or does not apply"
   }
 }
 

@@ -139,6 +139,10 @@ puts $out [join $report \n]
 close $out
 puts [join $report \n]
 
+check_constrained
 check_supplies
+if {$design eq "mpic_top"} {
+  check_macros
+}
 save_stage scan_stitch
 report_stage scan_stitch

@@ -23,4 +23,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-save_image -resolution 0.25 $picture
+# longer side 600 pixels
+set die [[ord::get_db_block] getDieArea]
+set resolution [expr {max([$die dx], [$die dy]) / 600.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+save_image -resolution $resolution $picture

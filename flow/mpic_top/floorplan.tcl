@@ -75,6 +75,8 @@ set core_w [snap_up $core_w $tile_x_grid]
 
 set die_w [expr {$core_w + 2 * $core_margin}]
 set die_h [expr {$core_h + 2 * $core_margin}]
+puts [format "strip scan cell area west %.1f centre %.1f east %.1f um2" \
+  [dict get $region_area west] [dict get $region_area centre] [dict get $region_area east]]
 puts [format "strips west %.2f centre %.2f east %.2f um, die %.3f x %.3f um (%.2f : 1)" \
   [dict get $width west] [dict get $width centre] [dict get $width east] $die_w $die_h [expr {$die_w / $die_h}]]
 

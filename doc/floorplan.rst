@@ -1,0 +1,285 @@
+..
+   ===========================================================================
+   floorplan.rst          MPIC floorplan, power grid, clocking and scan
+   ===========================================================================
+
+###########################################
+MPIC Floorplan and Clocking
+###########################################
+
+1 Design
+========
+
+MPIC is laid out in two levels. The solver tile ``mpic_tile`` is hardened
+once and placed sixteen times in ``mpic_top`` as a macro, in two rows of
+eight. Both levels are sized from their scan-inserted netlists, so that the
+figures below follow the RTL and are recomputed by the floorplan scripts at
+every run. The figures quoted here are those of the run recorded in
+``runs/``, on the RTL with six MAC lanes.
+
+All figures are at the slow corner (SS, 0.63 V, 100 C), with the three
+threshold flavours of the ASAP7 library. Placement rows are 0.27 um high and
+sites 0.054 um wide.
+
+2 Tile
+======
+
+2.1 Size
+--------
+
+The tile core is sized so that the cell area after the scan swap fills 58%
+of it, with the height about 114/54 times the width, as the plan estimates.
+Each flop of the synthesis netlist is counted at the area of its SDFH scan
+twin, since the swap follows the floorplan. The row count is rounded up to
+an even number, so that a tile mirrored in the top keeps its rail order,
+and the width is rounded up to whole sites. A margin of 1.08 um (four rows)
+surrounds the core.
+
+The derivation of the tile size is shown below.
+
+=====================================  ===================
+quantity                               value
+=====================================  ===================
+synthesis cells / flops                26,522 / 3,590
+cell area after scan swap              4,036.4 um2
+core area at 58%                       6,959 um2
+rows (even, 0.27 um)                   450
+core                                   57.29 x 121.50 um
+die                                    59.45 x 123.66 um
+utilisation after scan                 58.0%
+=====================================  ===================
+
+The tile is about 10% larger in each direction than the plan's first
+estimate of 54 by 114 um, because the netlist has 26,500 cells against the
+24,000 estimated.
+
+2.2 Pins
+--------
+
+Every signal pin lies on the north edge of the tile, on M5, so that the
+south row (placed R0) faces north and the north row (placed MX) faces south
+into the row channel. Pins sit on M5 tracks clear of the supply straps, in
+an even spread over the edge, with a gap of four pin places between groups.
+The groups follow the top's wires from west to east, as listed below.
+
+=====  ==========================================  =======================
+order  ports                                       comes from
+=====  ==========================================  =======================
+1      ``load_data``, ``load_en``                  loader, west strip
+2      ``rst_n``, ``test_mode``, ``scan_en``,      reset synchroniser and
+       ``scan_in``                                 south pins
+3      ``bc_op``, ``bc_gain``, ``bc_offset``,      sequencer, centre
+       ``bc_damp``
+4      ``clk``                                     clock tree, row channel
+5      ``stall``                                   ``stall_ctrl``, east
+6      ``res_data``                                collector, eastwards
+7      ``scan_out``                                south pins
+=====  ==========================================  =======================
+
+2.3 Power grid
+--------------
+
+The tile has M1 and M2 rails on every row and M5 straps 0.12 um wide in
+pairs (VDD, VSS) every 5.4 um, joined to the rails by stacked vias. The M5
+straps are the tile's supply pins. Tap cells stand in a checkerboard at a
+distance of 25 um, with end caps on every row, so that no cell is more than
+25 um from a tap in its own row.
+
+2.4 Routing layers
+------------------
+
+Tile signals route on M2 to M5 and its clock on M4 and M5. Nothing of the
+tile uses M6 or above, which is left to the top.
+
+3 Top level
+===========
+
+3.1 Die
+-------
+
+The die holds, from west to east, the west strip, four tile columns, the
+centre column, four tile columns and the east strip, with a channel of 8 um
+between neighbours. The height holds a 5.4 um band at the south (clock and
+reset entry, scan pins), two tile rows with the row channel between them,
+and a 5.4 um band at the north (APB pins). A strip is as wide as its units'
+scan cell area needs at 50% over the core height, and at least 10.8 um. Tile
+origins snap to 0.432 um in x, where sites (0.054 um) and M5 tracks
+(0.048 um) meet, so that the tile pins land on the top's tracks, and to two
+rows in y.
+
+The derivation of the die is shown below.
+
+=====================================  ===================
+quantity                               value
+=====================================  ===================
+tile                                   59.45 x 123.66 um
+strip cell area: west, centre, east    537, 279, 25 um2
+strip width (least width binds)        10.8 um each
+channels: column, row                  8.0 to 8.4, 9.72 um
+core                                   588.38 x 268.38 um
+die                                    590.54 x 270.54 um
+aspect                                 2.18 : 1
+=====================================  ===================
+
+The row channel is set to 10 um and rounded down to two rows, 9.72 um, so
+that no channel exceeds the limit of 10 um. The die is 12% wider and 13%
+taller than the plan's estimate of 528 by 240 um, as the tile is.
+
+3.2 Tiles
+---------
+
+Tile k is placed in column floor(k/2) and row k mod 2, row 0 in the south,
+found by its instance name. South tiles are placed R0 and north tiles MX,
+and all are fixed. A hard placement blockage covers each tile and a ring of
+0.54 um around it, so that no top cell abuts a tile pin or rail.
+
+3.3 Unit regions
+----------------
+
+The top's units are fenced into their strips by instance name, as the table
+below lists. The loader's per-tile load enables (``u_pix_loader.u_load_en``)
+and its active configuration (``u_pix_loader.u_active``) are left free,
+because their loads are the tiles and the sequencer: fenced in the west
+strip they cost 95 ps on the operand paths into the sequencer. The
+collector's selection register and AND-OR stages are left free too, so that
+they follow the tile pins along the row channel.
+
+=========  ================================================================
+region     instances
+=========  ================================================================
+west       ``u_pix_loader``, ``u_prior_fifo``, ``u_prior_interp``
+centre     ``u_sequencer``, ``u_apb_regs``, ``u_cfg_cdc``, ``u_rst_core``,
+           ``u_rst_apb``
+east       ``u_collector.u_res_data``, ``u_collector.u_res_valid``,
+           ``u_stall_ctrl``
+=========  ================================================================
+
+3.4 Pins
+--------
+
+Pins are placed on M4 on the west and east edges and on M5 on the north and
+south edges, as listed below. The APB pins are held above the centre column
+and ``clk`` and ``rst_n`` below it. Within its edge the pin placer orders
+the pins for wire length.
+
+=====  ==================================================================
+edge   ports
+=====  ==================================================================
+west   ``pix_valid``, ``pix_data``, ``pix_ready``, ``prior_valid``,
+       ``prior_data``, ``prior_ready``
+east   ``res_valid``, ``res_data``, ``res_ready``
+north  ``apb_*``, above the centre column
+south  ``clk``, ``rst_n`` below the centre column; ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out`` along the edge
+=====  ==================================================================
+
+3.5 Power grid
+--------------
+
+The top has M1 and M2 rails on its rows and M5 straps every 5.4 um in the
+strips and channels. M6 (horizontal) and M7 (vertical) straps run every
+10.8 um over the whole die, tiles included, and join the tiles' M5 straps
+through a macro grid. M8 and M9 straps 1.6 um wide run every 25 um and form
+the mesh that the bumps feed. The supply pins are the M9 straps. The V6
+arrays between M6 and M7 use a cut pitch of 0.34 by 0.08 um and the V8
+arrays a pitch of 0.114 um, because the grid generator's default spacing
+breaks the kit's via rules there.
+
+3.6 Routing layers
+------------------
+
+Top signals route on M2 to M7 and the clock on M4 to M7. Over a tile only
+M6 and M7 are free, so every top net that crosses a tile runs there. The
+placement estimates of the top therefore take the resistance and
+capacitance of M6 and M7 for signal wires (``signal_wire_layers``). With
+the average of M2 to M7 instead, the die-wide paths read up to 210 ps
+slower. This rests on the router keeping the long nets on M6 and M7, which
+global routing has still to show.
+
+4 Clocking
+==========
+
+The core clock enters at the south edge below the centre column. The plan
+is a buffered trunk north to the row channel under the centre column and a
+balanced tree along the row channel to each column's two tile clock pins
+and the top's leaf clusters. Each tile builds its own tree from its
+``clk`` pin, which lies in the middle of its north edge. The budget at SS
+is 280 ps from the ``clk`` pin to a tile clock pin and 280 ps inside the
+tile, with clock buffers and gates in LVT. The clock-gate cell of
+``cell_icg`` is already LVT.
+
+Clock tree synthesis is not yet part of the flow. All figures of this
+chapter are taken with ideal clocks, so hold is not repaired and clock
+gate enables are timed without the early arrival of the gated clock.
+
+5 Scan
+======
+
+5.1 Scan swap
+-------------
+
+Synthesis maps every flop to DFFHQN, which has a scan twin SDFH of the
+same drive and threshold with the same QN output, so the stored polarity
+does not change. After the floorplan a database script replaces each
+DFFHQN by its SDFH twin, connects SE to ``scan_en`` and keeps the flop in
+its unit region. The four asynchronous-reset flops of the reset
+synchronisers (DFFASRHQN) have no twin and stay off the chains.
+
+5.2 Chains
+----------
+
+The chains are stitched after global placement, by location. The flops of
+a clock domain are cut into vertical bands of equal count, one chain each,
+west to east. A chain runs down the west half of its band and back up the
+east half, so that both ends lie at the edge of its scan pins (north in the
+tile, south in the top). A chain never ends on the first stage of a
+synchroniser (``*stage1*``). The scan outputs, tied low in the RTL, are
+released from their tie cells and driven by the last flop of each chain.
+
+The chains of the recorded run are listed below.
+
+=====  =========  ===========  ======================================
+level  chains     clock        flops per chain
+=====  =========  ===========  ======================================
+tile   0 to 3     ``clk``      897, 898, 897, 898
+top    64 to 66   ``clk``      693, 693, 694
+top    67         ``apb_clk``  354
+=====  =========  ===========  ======================================
+
+6 Port budgets
+==============
+
+The tile's SDC gives each tile port its share of the usable period, 862 ps
+(889 ps less 27 ps of setup uncertainty), counted from the mean clock
+arrival at the tile's registers. The top side of each path, with OCV and
+skew, takes the rest. Outside delays are rounded up to the next picosecond,
+as listed below.
+
+===============  ===========  ==============  ====================
+port             tile share   inside (ps)     outside delay (ps)
+===============  ===========  ==============  ====================
+``load_data``    15%          129.3           733
+``load_en``      32%          275.8           587
+``bc_*``         15%          129.3           733
+``stall``        42%          362.0           500
+``res_data``     15%          129.3           733 (output)
+other ports      15%          129.3           733
+===============  ===========  ==============  ====================
+
+The top's port budgets are those of the specification: 400 ps on pixel and
+prior inputs, 445 ps on ``res_ready``, 355 ps on every core output and
+2.5 ns each way on APB. Scan chain 67 is on ``apb_clk``, so its scan ports
+take the APB budgets.
+
+7 Flow checks
+=============
+
+Each layout stage stops on a constraint that matches nothing, and from the
+scan stitch on an unconstrained endpoint. From the power grid on it stops on
+an unconnected supply pin, and at the top on a tile that leaves the die,
+leaves the manufacturing grid, overlaps another or is not fixed.
+``make test-flow-checks`` feeds each of these checks a bad input, kept in
+``tests/cases/flow_checks``. ``scripts/check_floorplan.tcl`` holds a
+stage's layout and the flow settings to the targets of this chapter, and
+``make test-check-floorplan`` shows it refusing a tile whose result pin was
+moved to the east edge.

@@ -5,7 +5,7 @@
 package mpic_pkg;
 
   // ---- sizing ---------------------------------------------------------------
-  localparam int LANES      = 6;
+  localparam int LANES      = 5;
   localparam int TILES      = 16;
   localparam int PIX_W      = 128;
   localparam int PRIOR_W    = 32;

@@ -18,10 +18,10 @@ are given in the MPIC interface description. These notes cover what the
 chip needs around the block: clocks, resets, port timing, test access and
 the views handed over.
 
-The block returns 16 results every B cycles of ``clk`` (B = 192 at six
-lanes, 93.75 Mpixel/s at 1.125 GHz). The latency from a batch's sixteenth
-pixel beat to its first result beat is B + 4 = 196 unstalled cycles, and it
-does not vary. The downstream depth filter can rely on it for frame
+The block returns 16 results every B cycles of ``clk``. The tiles have five
+MAC lanes, so B = 208 (86.5 Mpixel/s at 1.125 GHz). The latency from a
+batch's sixteenth pixel beat to its first result beat is B + 4 = 212
+unstalled cycles, and it does not vary. The downstream depth filter can rely on it for frame
 alignment.
 
 2 Pins

@@ -23,8 +23,8 @@ makes the prior of each pixel. After a fixed latency the sixteen results of a
 batch leave on the result port as 16 beats at consecutive advancing edges.
 The arithmetic is given in the MPIC block specification, sections 2 to 5.
 
-In this document B is the batch period of the specification (192 cycles at
-six lanes), W the configured row width in pixels and N = W/2 the number of
+In this document B is the batch period of the specification (208 cycles at
+the five lanes of the tile), W the configured row width in pixels and N = W/2 the number of
 prior samples in a row. An edge is a rising edge of ``clk``. An advancing
 edge is an edge at which the registered stall ``stall_q`` is low. Every
 internal state of the core except the input queues and the ready registers
@@ -218,7 +218,7 @@ transfers. The tiles perform each step two advancing edges after its launch,
 and the output register takes tile 0's result one edge after the tiles
 perform step B - 1. The latency from the edge that transfers a batch's
 sixteenth beat to the edge that loads the batch's first result beat into the
-output register is therefore D + 2 + (B - 1) + 1 = B + 4 advancing edges. At six lanes this is 196 cycles. It is the same for every
+output register is therefore D + 2 + (B - 1) + 1 = B + 4 advancing edges. At five lanes this is 212 cycles. It is the same for every
 batch, with or without stalls, because every stage after the input queue
 moves only at advancing edges and the sixteenth beat is held at the port
 until the tiles are free.

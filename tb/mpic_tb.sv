@@ -11,20 +11,24 @@ module mpic_tb;
   // ---- sizes ----------------------------------------------------------------
   localparam int LANES         = mpic_pkg::LANES;
   localparam int BATCH_CYCLES  = 4 * (29 + (112 + LANES - 1) / LANES);
+  localparam int LATENCY       = BATCH_CYCLES + 4;
   localparam int LATENCY_LIMIT = BATCH_CYCLES + 8;
   localparam int BATCH         = 16;
+  localparam int PRIOR_LEAD    = 16;
   localparam int ERROR_PRINTS  = 20;
 
   // ---- register map ---------------------------------------------------------
-  localparam logic [11:0] REG_CONTROL = 12'h000;
-  localparam logic [11:0] REG_STATUS  = 12'h004;
-  localparam logic [11:0] REG_WIDTH   = 12'h008;
-  localparam logic [11:0] REG_LAMBDA  = 12'h00c;
-  localparam logic [11:0] REG_GAIN    = 12'h010;
-  localparam logic [11:0] REG_OFFSET  = 12'h020;
+  localparam logic [11:0] REG_ID        = 12'h000;
+  localparam logic [11:0] REG_CTRL      = 12'h004;
+  localparam logic [11:0] REG_STATUS    = 12'h008;
+  localparam logic [11:0] REG_ROW_WIDTH = 12'h00c;
+  localparam logic [11:0] REG_DAMP      = 12'h010;
+  localparam logic [11:0] REG_CAL       = 12'h020;
+  localparam logic [11:0] REG_UNMAPPED  = 12'h100;
 
-  localparam int CONTROL_APPLY = 0;
-  localparam int STATUS_BUSY   = 0;
+  localparam logic [31:0] ID_VALUE        = 32'h4d50_4943;
+  localparam logic [31:0] ROW_WIDTH_RESET = 32'h0000_0500;
+  localparam int          STATUS_BUSY     = 0;
 
   // ---- ports ----------------------------------------------------------------
   logic         clk;
@@ -87,7 +91,6 @@ module mpic_tb;
   string test_name;
   int    seed;
   real   period_ns;
-  real   apb_half_ns;
   real   apb_phase_ns;
 
   // ---- clocks ---------------------------------------------------------------
@@ -100,12 +103,13 @@ module mpic_tb;
     end
   end
 
-  // The APB clock starts at an odd phase so that its edges walk over the core clock.
+  // The APB clock starts at an odd phase that moves with the seed, so that
+  // the crossings see many alignments of the two clocks.
   initial begin
     apb_clk = 1'b0;
     #0.001;
     #(apb_phase_ns);
-    forever #(apb_half_ns) apb_clk = ~apb_clk;
+    forever #2.5 apb_clk = ~apb_clk;
   end
 
   function automatic real drive_delay();
@@ -134,6 +138,7 @@ module mpic_tb;
     logic [15:0][63:0]  results;
     longint             accept_edge;
     int                 min_config;
+    int                 max_config;
     int                 index;
   } batch_t;
 
@@ -146,22 +151,24 @@ module mpic_tb;
   logic [127:0] pixel_queue [$];
   logic [31:0]  prior_queue [$];
   logic [159:0] load_queue [$];
+  bit           order_queue [$];
+  bit           merged_order;
+  int           priors_needed [$];
   batch_t       loading;
   batch_t       batches [$];
   int           pixels_accepted;
   int           priors_accepted;
-  int           priors_needed [$];
   int           batches_accepted;
   int           batches_checked;
   int           beats_in_head;
   int           row_width;
+  int           stalled_last_beats;
 
   // ---- edge counters --------------------------------------------------------
   longint cycle;
   longint advancing_edges;
   logic   stall_model;
   longint latency_first;
-  longint latency_max;
   longint first_beat_cycles [$];
   int     ready_low_streak;
   int     beats_after_fall;
@@ -169,6 +176,7 @@ module mpic_tb;
   bit     checks_armed;
   bit     pix_taken;
   bit     prior_taken;
+  bit     edge_stalled;
 
   // ---- batch check ----------------------------------------------------------
   function automatic void check_batch(batch_t batch);
@@ -176,30 +184,30 @@ module mpic_tb;
     int match;
     first = (batch.min_config > last_config) ? batch.min_config : last_config;
     match = -1;
-    for (int j = first; j < configs.size() && match < 0; j++) begin
+    for (int j = first; j <= batch.max_config && match < 0; j++) begin
       bit all_equal;
       all_equal = 1'b1;
-      for (int k = 0; k < BATCH; k++)
+      for (int k = 0; k < BATCH && all_equal; k++)
         if (fit_pixel(batch.words[k], configs[j]) !== batch.results[k])
           all_equal = 1'b0;
       if (all_equal)
         match = j;
     end
 
-    if (match < 0) begin
+    if (match >= 0) begin
+      last_config = match;
+    end else if (first > batch.max_config) begin
+      fail($sformatf("batch %0d: no configuration allowed (from %0d to %0d)", batch.index, first, batch.max_config));
+    end else begin
       for (int k = 0; k < BATCH; k++) begin
         logic [63:0] expected;
-        expected = fit_pixel(batch.words[k], configs[configs.size() - 1]);
+        expected = fit_pixel(batch.words[k], configs[batch.max_config]);
         if (expected !== batch.results[k]) begin
-          fail($sformatf("batch %0d pixel %0d: expected %h seen %h (load word %h, %0d configurations tried)",
-                         batch.index, k, expected, batch.results[k], batch.words[k], configs.size() - first));
+          fail($sformatf("batch %0d pixel %0d: expected %h seen %h, load word %h, configurations %0d to %0d tried",
+                         batch.index, k, expected, batch.results[k], batch.words[k], first, batch.max_config));
           break;
         end
       end
-      if (configs.size() == first)
-        fail($sformatf("batch %0d: no configuration to check against", batch.index));
-    end else begin
-      last_config = match;
     end
     batches_checked++;
   endfunction
@@ -217,10 +225,11 @@ module mpic_tb;
     latency = load_edge - batches[0].accept_edge - beats_in_head;
     if (beats_in_head == 0) begin
       first_beat_cycles.push_back(cycle);
-      if (latency_first < 0)
+      if (latency_first < 0) begin
         latency_first = latency;
-      if (latency > latency_max)
-        latency_max = latency;
+        if (latency != LATENCY)
+          fail($sformatf("latency %0d advancing edges, expected %0d", latency, LATENCY));
+      end
     end
     expected_edge = batches[0].accept_edge + latency_first + beats_in_head;
     if (load_edge != expected_edge)
@@ -240,20 +249,27 @@ module mpic_tb;
   function automatic void take_pixel();
     int slot;
     if (pixel_queue.size() == 0 || load_queue.size() == 0) begin
-      fail("pixel beat accepted with nothing offered");
+      fail("pixel beat taken with nothing offered");
       return;
     end
     void'(pixel_queue.pop_front());
     slot = pixels_accepted % BATCH;
     loading.words[slot] = load_queue.pop_front();
-    if (slot == 0)
+
+    if (slot == 0) begin
       loading.min_config = min_config_for_new;
-    if (slot == BATCH - 1) begin
-      if (priors_needed.size() > 0 && priors_accepted < priors_needed[0])
-        fail($sformatf("sixteenth beat of batch %0d accepted with %0d priors, %0d needed",
-                       batches_accepted, priors_accepted, priors_needed[0]));
-      if (priors_needed.size() > 0)
+      loading.max_config = configs.size() - 1;
+      if (priors_needed.size() > 0) begin
+        if (priors_accepted < priors_needed[0])
+          fail($sformatf("first beat of batch %0d taken after %0d prior samples, %0d needed",
+                         batches_accepted, priors_accepted, priors_needed[0]));
         void'(priors_needed.pop_front());
+      end
+    end
+
+    if (slot == BATCH - 1) begin
+      if (edge_stalled)
+        stalled_last_beats++;
       loading.accept_edge = advancing_edges;
       loading.index = batches_accepted;
       batches.push_back(loading);
@@ -264,11 +280,21 @@ module mpic_tb;
 
   function automatic void take_prior();
     if (prior_queue.size() == 0) begin
-      fail("prior beat accepted with nothing offered");
+      fail("prior sample taken with nothing offered");
       return;
     end
     void'(prior_queue.pop_front());
     priors_accepted++;
+  endfunction
+
+  // While the prior stream leads the latest pixel by fewer than PRIOR_LEAD
+  // samples, prior_ready must stay high once the core holds a configuration.
+  function automatic void check_prior_lead();
+    int position;
+    position = (pixels_accepted > 0) ? (pixels_accepted - 1) / 2 : -1;
+    if (priors_accepted > 0 && priors_accepted <= position + PRIOR_LEAD && prior_ready !== 1'b1)
+      fail($sformatf("prior_ready low with %0d samples taken and the latest pixel at position %0d",
+                     priors_accepted, position));
   endfunction
 
   // ---- edge monitor ---------------------------------------------------------
@@ -276,6 +302,7 @@ module mpic_tb;
     longint load_edge;
     cycle++;
     load_edge = advancing_edges;
+    edge_stalled = stall_model;
     if (!stall_model)
       advancing_edges++;
 
@@ -283,21 +310,29 @@ module mpic_tb;
     prior_taken = checks_armed && prior_valid === 1'b1 && prior_ready === 1'b1;
 
     if (checks_armed) begin
-      if ($isunknown({pix_ready, prior_ready, res_valid}) && rst_n)
+      if (rst_n && $isunknown({pix_ready, prior_ready, res_valid}))
         fail("control output unknown after reset");
       if (!rst_n && (pix_ready !== 1'b0 || prior_ready !== 1'b0 || res_valid !== 1'b0))
         fail("ready or valid high while the core is in reset");
 
-      if (pix_taken)
+      if (rst_n)
+        check_prior_lead();
+      if (pix_taken) begin
         take_pixel();
-      if (prior_taken)
+        if (merged_order)
+          void'(order_queue.pop_front());
+      end
+      if (prior_taken) begin
         take_prior();
+        if (merged_order)
+          void'(order_queue.pop_front());
+      end
 
       if (res_valid === 1'b1) begin
         if (ready_low_streak > 0) begin
           beats_after_fall++;
-          if (beats_after_fall > 2)
-            fail($sformatf("beat %0d after res_ready fell", beats_after_fall));
+          if (beats_after_fall > 1)
+            fail($sformatf("%0d beats after the cycle in which res_ready fell", beats_after_fall));
         end
         take_result(res_data, load_edge);
       end
@@ -309,7 +344,36 @@ module mpic_tb;
     end else begin
       ready_low_streak++;
     end
-    stall_model = rst_n && res_ready !== 1'b1;
+    stall_model = !core_reset_sync[1] && res_ready !== 1'b1;
+  end
+
+  // ---- reset synchronisers --------------------------------------------------
+  logic [1:0] core_reset_sync;
+  int         apb_edges_out_of_reset;
+
+  always @(posedge apb_clk)
+    if (!apb_rst_n)
+      apb_edges_out_of_reset = 0;
+    else
+      apb_edges_out_of_reset++;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      core_reset_sync <= 2'b11;
+    else
+      core_reset_sync <= {core_reset_sync[0], 1'b0};
+
+  // ---- reset assertion ------------------------------------------------------
+  always @(negedge rst_n) begin
+    #0.01;
+    if (checks_armed && (pix_ready !== 1'b0 || prior_ready !== 1'b0 || res_valid !== 1'b0))
+      fail("ready or valid still high just after rst_n fell");
+  end
+
+  always @(negedge apb_rst_n) begin
+    #0.01;
+    if (checks_armed && apb_ready !== 1'b0)
+      fail("apb_ready still high just after apb_rst_n fell");
   end
 
   // ===========================================================================
@@ -320,6 +384,7 @@ module mpic_tb;
   int pixel_wait;
   int prior_wait;
   int pixel_gap_last;
+  int pixel_gap_range;
   int pixel_throttle;
   int prior_throttle;
   bit pixel_enable;
@@ -341,11 +406,12 @@ module mpic_tb;
       if (pix_taken) begin
         pixel_wait = throttle_wait(pixel_throttle);
         if (pixels_accepted % BATCH == BATCH - 1)
-          pixel_wait += pixel_gap_last;
+          pixel_wait += pixel_gap_last + ((pixel_gap_range > 0) ? $urandom_range(0, pixel_gap_range) : 0);
       end
       if (pix_valid && !pix_taken) begin
-        // the offered beat stays until it is taken
-      end else if (pixel_wait > 0 || !pixel_enable || pixel_queue.size() == 0) begin
+        pix_valid = 1'b1;
+      end else if (pixel_wait > 0 || !pixel_enable || pixel_queue.size() == 0
+                   || (merged_order && (order_queue.size() == 0 || order_queue[0] != 1'b1))) begin
         if (pixel_wait > 0)
           pixel_wait--;
         pix_valid = 1'b0;
@@ -367,8 +433,9 @@ module mpic_tb;
       if (prior_taken)
         prior_wait = throttle_wait(prior_throttle);
       if (prior_valid && !prior_taken) begin
-        // the offered beat stays until it is taken
-      end else if (prior_wait > 0 || !prior_enable || prior_queue.size() == 0) begin
+        prior_valid = 1'b1;
+      end else if (prior_wait > 0 || !prior_enable || prior_queue.size() == 0
+                   || (merged_order && (order_queue.size() == 0 || order_queue[0] != 1'b0))) begin
         if (prior_wait > 0)
           prior_wait--;
         prior_valid = 1'b0;
@@ -381,14 +448,41 @@ module mpic_tb;
   end
 
   // ---- result ready ---------------------------------------------------------
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
   task automatic set_ready(logic value);
     @(posedge clk);
     #(drive_delay());
     res_ready = value;
   endtask
 
-  task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk);
+  // Stall for length edges just before the advancing edge that loads beat
+  // position of the batch at the head of the result queue.
+  task automatic stall_before_beat(longint first_load_edge, int position, int length);
+    if (advancing_edges >= first_load_edge + position - 2)
+      fail($sformatf("stall before beat %0d scheduled too late", position));
+    while (advancing_edges < first_load_edge + position - 2)
+      @(posedge clk);
+    #(drive_delay());
+    res_ready = 1'b0;
+    repeat (length) @(posedge clk);
+    #(drive_delay());
+    res_ready = 1'b1;
+  endtask
+
+  function automatic longint accept_edge_of(int index);
+    foreach (batches[b])
+      if (batches[b].index == index)
+        return batches[b].accept_edge;
+    fail($sformatf("batch %0d not in flight", index));
+    return 0;
+  endfunction
+
+  task automatic wait_for_batch(int index);
+    while (batches_accepted <= index)
+      @(posedge clk);
   endtask
 
   // ===========================================================================
@@ -452,18 +546,32 @@ module mpic_tb;
     endcase
   endfunction
 
+  function automatic calib_t random_cal();
+    calib_t cal;
+    for (int f = 0; f < 4; f++) begin
+      cal.gain[f]   = 16'($urandom_range(4000, 40000));
+      cal.offset[f] = 16'($urandom);
+    end
+    cal.lambda = 16'($urandom_range(0, 8000));
+    return cal;
+  endfunction
+
   // ---- frame of rows --------------------------------------------------------
   task automatic queue_frame(int rows, content_t content);
+    int samples_before;
+    samples_before = priors_accepted + prior_queue.size();
     for (int row = 0; row < rows; row++) begin
       logic [31:0] samples [$];
       logic [31:0] priors [$];
       int          base_range;
       int          base_amplitude;
+      int          row_samples;
+      row_samples    = row_width / 2;
       base_range     = $urandom_range(20000, 40000);
       base_amplitude = $urandom_range(2000, 7000);
 
       // indirect-light samples
-      for (int n = 0; n < row_width / 2; n++) begin
+      for (int n = 0; n < row_samples; n++) begin
         logic [31:0] sample;
         case (content)
           SCENE:   sample = {16'(base_amplitude + 20 * n + $urandom_range(0, 200)),
@@ -473,13 +581,22 @@ module mpic_tb;
         endcase
         samples.push_back(sample);
         prior_queue.push_back(sample);
+        order_queue.push_back(1'b0);
       end
       interp_row(samples, priors);
+
+      // samples that each batch's first beat waits for
+      for (int b = 0; b < row_width / BATCH; b++) begin
+        int last;
+        last = 8 * b + 10;
+        if (last > row_samples - 1)
+          last = row_samples - 1;
+        priors_needed.push_back(samples_before + row * row_samples + last + 1);
+      end
 
       // pixels and their load words
       for (int c = 0; c < row_width; c++) begin
         logic [127:0] beat;
-        int           need;
         case (content)
           SCENE:   beat = scene_pixel($urandom_range(4000, 18000), $urandom_range(8000, 24000),
                                       int'(priors[c][15:0]) + $urandom_range(0, 1000) - 500,
@@ -493,14 +610,7 @@ module mpic_tb;
         endcase
         pixel_queue.push_back(beat);
         load_queue.push_back({priors[c], beat});
-
-        // priors of the batch's last pixel, counted from the stream start
-        if (c % BATCH == BATCH - 1) begin
-          need = c / 2 + 4;
-          if (need > row_width / 2)
-            need = row_width / 2;
-          priors_needed.push_back(priors_accepted + prior_queue.size() - row_width / 2 + need);
-        end
+        order_queue.push_back(1'b1);
       end
     end
   endtask
@@ -509,9 +619,12 @@ module mpic_tb;
   // APB
   // ===========================================================================
 
+  // A transfer has one access cycle unless the APB domain is in reset, so
+  // a wait state outside reset is an error.
   task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
-                            output logic [31:0] rdata);
-    int waits;
+                            input bit expect_error, output logic [31:0] rdata);
+    int  waits;
+    bit  in_reset;
     @(posedge apb_clk);
     #(apb_delay());
     apb_sel    = 1'b1;
@@ -525,19 +638,23 @@ module mpic_tb;
     apb_enable = 1'b1;
 
     waits = 0;
+    in_reset = apb_edges_out_of_reset < 4;
     forever begin
       @(posedge apb_clk);
       if (apb_ready === 1'b1)
         break;
+      in_reset |= apb_edges_out_of_reset < 4;
       waits++;
-      if (waits == 2000) begin
+      if (waits == 200) begin
         fail($sformatf("APB access to %h never completed", addr));
         break;
       end
     end
     rdata = apb_rdata;
-    if (apb_slverr !== 1'b0)
-      fail($sformatf("APB access to %h ended with an error", addr));
+    if (waits > 0 && !in_reset)
+      fail($sformatf("APB access to %h took %0d wait states", addr, waits));
+    if (apb_slverr !== expect_error)
+      fail($sformatf("APB access to %h ended with slverr %b, expected %b", addr, apb_slverr, expect_error));
 
     #(apb_delay());
     apb_sel    = 1'b0;
@@ -545,58 +662,67 @@ module mpic_tb;
     apb_write  = 1'b0;
     apb_addr   = 12'($urandom);
     apb_wdata  = $urandom;
+    apb_strb   = 4'($urandom);
   endtask
 
   task automatic apb_write_reg(logic [11:0] addr, logic [31:0] data);
     logic [31:0] unused;
-    apb_access(1'b1, addr, data, unused);
+    apb_access(1'b1, addr, data, 1'b0, unused);
   endtask
 
   task automatic apb_read_reg(input logic [11:0] addr, output logic [31:0] data);
-    apb_access(1'b0, addr, 32'h0, data);
+    apb_access(1'b0, addr, 32'h0, 1'b0, data);
   endtask
 
-  task automatic apb_expect(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask);
+  task automatic apb_expect(logic [11:0] addr, logic [31:0] expected);
     logic [31:0] data;
     apb_read_reg(addr, data);
-    if ((data & mask) !== (expected & mask))
-      fail($sformatf("register %h reads %h, expected %h", addr, data & mask, expected & mask));
+    if (data !== expected)
+      fail($sformatf("register %h reads %h, expected %h", addr, data, expected));
   endtask
 
   // ---- configuration --------------------------------------------------------
   task automatic write_calibration(calib_t cal, int width);
-    for (int f = 0; f < 4; f++) begin
-      apb_write_reg(REG_GAIN + 12'(4 * f), {16'h0, cal.gain[f]});
-      apb_write_reg(REG_OFFSET + 12'(4 * f), {16'h0, cal.offset[f]});
-    end
-    apb_write_reg(REG_LAMBDA, {16'h0, cal.lambda});
-    apb_write_reg(REG_WIDTH, width);
+    for (int f = 0; f < 4; f++)
+      apb_write_reg(REG_CAL + 12'(4 * f), {cal.offset[f], cal.gain[f]});
+    apb_write_reg(REG_DAMP, {16'h0, cal.lambda});
+    apb_write_reg(REG_ROW_WIDTH, width);
+  endtask
+
+  task automatic expect_calibration(calib_t cal, int width);
+    for (int f = 0; f < 4; f++)
+      apb_expect(REG_CAL + 12'(4 * f), {cal.offset[f], cal.gain[f]});
+    apb_expect(REG_DAMP, {16'h0, cal.lambda});
+    apb_expect(REG_ROW_WIDTH, width);
   endtask
 
   task automatic apply(calib_t cal);
-    apb_write_reg(REG_CONTROL, 32'(1) << CONTROL_APPLY);
+    apb_write_reg(REG_CTRL, 32'h1);
     configs.push_back(cal);
   endtask
 
-  task automatic wait_idle_status(output bit busy_seen);
+  task automatic wait_not_busy(output bit busy_seen);
     logic [31:0] status;
     busy_seen = 1'b0;
-    for (int i = 0; i < 200; i++) begin
+    for (int i = 0; i < 100; i++) begin
       apb_read_reg(REG_STATUS, status);
-      if (status[STATUS_BUSY] === 1'b1)
+      if (status[STATUS_BUSY] === 1'b1) begin
         busy_seen = 1'b1;
-      else
+      end else begin
+        if (status[STATUS_BUSY] !== 1'b0)
+          fail($sformatf("STATUS reads %h", status));
         return;
+      end
     end
-    fail("configuration transfer still busy");
+    fail("STATUS.BUSY still high after 100 reads");
   endtask
 
-  // The new set is pending in the core once busy clears, so every batch that starts later must use it.
+  // Every batch whose first beat comes after BUSY reads 0 must use the new set.
   task automatic configure(calib_t cal, int width);
     bit busy_seen;
     write_calibration(cal, width);
     apply(cal);
-    wait_idle_status(busy_seen);
+    wait_not_busy(busy_seen);
     min_config_for_new = configs.size() - 1;
   endtask
 
@@ -610,6 +736,7 @@ module mpic_tb;
     pixel_queue.delete();
     prior_queue.delete();
     load_queue.delete();
+    order_queue.delete();
     priors_needed.delete();
     batches.delete();
     pixels_accepted = 0;
@@ -635,9 +762,18 @@ module mpic_tb;
     wait_cycles(4);
   endtask
 
+  task automatic core_reset_pulse(int length);
+    #(drive_delay() + 0.137);
+    rst_n = 1'b0;
+    clear_streams();
+    wait_cycles(length);
+    #(drive_delay());
+    rst_n = 1'b1;
+  endtask
+
   task automatic power_up();
-    rst_n       = 1'b0;
-    apb_rst_n   = 1'b0;
+    rst_n       = 1'b1;
+    apb_rst_n   = 1'b1;
     res_ready   = 1'b1;
     test_mode   = 1'b0;
     scan_en     = 1'b0;
@@ -648,6 +784,9 @@ module mpic_tb;
     apb_addr    = '0;
     apb_wdata   = '0;
     apb_strb    = '0;
+    #0.002;
+    rst_n       = 1'b0;
+    apb_rst_n   = 1'b0;
 
     wait_cycles(12);
     checks_armed = 1'b1;
@@ -665,15 +804,17 @@ module mpic_tb;
     configs.delete();
     last_config        = 0;
     min_config_for_new = 0;
+    merged_order       = 1'b0;
     clear_streams();
     batches_accepted   = 0;
     batches_checked    = 0;
     row_width          = 64;
+    stalled_last_beats = 0;
     cycle              = 0;
+    apb_edges_out_of_reset = 0;
     advancing_edges    = 0;
     stall_model        = 1'b0;
     latency_first      = -1;
-    latency_max        = -1;
     first_beat_cycles.delete();
     ready_low_streak   = 0;
     beats_after_fall   = 0;
@@ -681,9 +822,11 @@ module mpic_tb;
     checks_armed       = 1'b0;
     pix_taken          = 1'b0;
     prior_taken        = 1'b0;
+    edge_stalled       = 1'b0;
     pixel_wait         = 0;
     prior_wait         = 0;
     pixel_gap_last     = 0;
+    pixel_gap_range    = 0;
     pixel_throttle     = 0;
     prior_throttle     = 0;
     pixel_enable       = 1'b0;
@@ -694,29 +837,22 @@ module mpic_tb;
     scene_cal.lambda = 16'd3000;
   endtask
 
-  task automatic report_figures(bit throughput);
-    if (latency_first >= 0) begin
-      $display("FIGURE latency_cycles %0d", latency_first);
-      if (latency_first > LATENCY_LIMIT)
-        fail($sformatf("latency %0d above %0d", latency_first, LATENCY_LIMIT));
+  task automatic report_throughput();
+    longint spacing;
+    spacing = -1;
+    if (first_beat_cycles.size() < 8)
+      fail("too few batches to measure the batch time");
+    for (int b = 4; b < first_beat_cycles.size(); b++) begin
+      longint gap;
+      gap = first_beat_cycles[b] - first_beat_cycles[b - 1];
+      if (spacing < 0)
+        spacing = gap;
+      else if (gap != spacing)
+        fail($sformatf("batch %0d began %0d cycles after the one before, others %0d", b, gap, spacing));
     end
-    if (throughput) begin
-      longint spacing;
-      spacing = -1;
-      if (first_beat_cycles.size() < 6)
-        fail("too few batches to measure the batch time");
-      for (int b = 4; b < first_beat_cycles.size(); b++) begin
-        longint gap;
-        gap = first_beat_cycles[b] - first_beat_cycles[b - 1];
-        if (spacing < 0)
-          spacing = gap;
-        else if (gap != spacing)
-          fail($sformatf("batch %0d started %0d cycles after the one before, others %0d", b, gap, spacing));
-      end
-      $display("FIGURE batch_cycles %0d", spacing);
-      if (spacing != BATCH_CYCLES)
-        fail($sformatf("batch time %0d cycles, expected %0d", spacing, BATCH_CYCLES));
-    end
+    $display("FIGURE batch_cycles %0d", spacing);
+    if (spacing != BATCH_CYCLES)
+      fail($sformatf("batch time %0d cycles, expected %0d", spacing, BATCH_CYCLES));
   endtask
 
   // ===========================================================================
@@ -725,19 +861,350 @@ module mpic_tb;
 
   // ---- sustained workload ---------------------------------------------------
   task automatic run_workload();
-    configure(scene_cal, 64);
     row_width = 64;
+    configure(scene_cal, row_width);
     queue_frame(8, SCENE);
     start_streams();
-    drain(200000);
-    report_figures(1'b1);
+    drain(20000);
+    report_throughput();
+  endtask
+
+  // ---- stalls at every result position --------------------------------------
+  task automatic run_stall_sweep();
+    int lengths [3] = '{1, 2, 9};
+    row_width = 64;
+    configure(scene_cal, row_width);
+    queue_frame(6, SCENE);
+    start_streams();
+
+    // first batch sets the latency
+    wait_for_batch(0);
+    while (latency_first < 0)
+      @(posedge clk);
+
+    // three stalls a batch, so that each length meets every position from -2 to 17
+    for (int b = 1; b <= 20; b++) begin
+      int     positions [3];
+      int     order [3];
+      longint first_load;
+      wait_for_batch(b);
+      first_load = accept_edge_of(b) + latency_first;
+      for (int s = 0; s < 3; s++)
+        positions[s] = (b - 1 + 7 * s) % 20 - 2;
+      order = '{0, 1, 2};
+      for (int i = 0; i < 2; i++)
+        for (int j = 0; j < 2 - i; j++)
+          if (positions[order[j]] > positions[order[j + 1]])
+            {order[j], order[j + 1]} = {order[j + 1], order[j]};
+      foreach (order[s])
+        stall_before_beat(first_load, positions[order[s]], lengths[order[s]]);
+    end
+
+    // one stall longer than a batch
+    wait_for_batch(21);
+    stall_before_beat(accept_edge_of(21) + latency_first, 5, 300);
+    drain(20000);
+  endtask
+
+  // ---- random stalls --------------------------------------------------------
+  task automatic run_stall_random();
+    row_width = 64;
+    configure(scene_cal, row_width);
+    queue_frame(6, RANDOM);
+    start_streams();
+    while (batches_checked < 24 && cycle < 40000) begin
+      set_ready(1'b0);
+      wait_cycles($urandom_range(0, 11));
+      set_ready(1'b1);
+      wait_cycles($urandom_range(0, 30));
+    end
+    res_ready = 1'b1;
+    drain(2000);
+  endtask
+
+  // ---- gaps before the sixteenth beat ---------------------------------------
+  task automatic run_batch_gaps();
+    row_width = 64;
+    configure(scene_cal, row_width);
+    queue_frame(3, SCENE);
+    pixel_gap_range = 400;
+    start_streams();
+    drain(40000);
+
+    // idle tiles, sixteenth beat offered into a stall
+    pixel_gap_range = 0;
+    pixel_gap_last  = 300;
+    queue_frame(1, SCENE);
+    for (int b = 0; b < 4; b++) begin
+      int index;
+      index = batches_accepted;
+      while (pixels_accepted % BATCH != BATCH - 1)
+        @(posedge clk);
+      wait_cycles(280 - 3 * b);
+      set_ready(1'b0);
+      wait_for_batch(index);
+      wait_cycles(b);
+      set_ready(1'b1);
+    end
+    drain(4000);
+    if (stalled_last_beats == 0)
+      fail("no sixteenth beat was taken at a stalled edge");
+  endtask
+
+  // ---- core reset -----------------------------------------------------------
+  task automatic run_core_reset();
+    calib_t other;
+    row_width = 64;
+    configure(scene_cal, row_width);
+    queue_frame(4, SCENE);
+    start_streams();
+
+    // registers changed but not applied, so the core must keep the applied set
+    other = random_cal();
+    write_calibration(other, 32);
+    wait_for_batch(5);
+    wait_cycles($urandom_range(0, 150));
+    set_ready(1'b0);
+    wait_cycles(7);
+    fork
+      core_reset_pulse(10);
+      begin
+        wait_cycles(5);
+        #(drive_delay());
+        res_ready = 1'b1;
+      end
+    join
+
+    // streams restart at a frame start, offered from the first cycle
+    queue_frame(3, SCENE);
+    drain(20000);
+    expect_calibration(other, 32);
+
+    // second reset while results leave, then rows of 16 pixels
+    row_width = 16;
+    configure(scene_cal, row_width);
+    queue_frame(6, SCENE);
+    wait_for_batch(batches_accepted + 3);
+    while (beats_in_head < 7)
+      @(posedge clk);
+    core_reset_pulse(3);
+    queue_frame(4, SCENE);
+    drain(20000);
+  endtask
+
+  // ---- APB reset ------------------------------------------------------------
+  task automatic run_apb_reset();
+    calib_t      other;
+    calib_t      carried;
+    logic [31:0] data;
+    row_width = 64;
+    configure(scene_cal, row_width);
+    queue_frame(6, SCENE);
+    start_streams();
+
+    // register map and its error responses
+    apb_expect(REG_ID, ID_VALUE);
+    apb_access(1'b1, REG_ID, 32'h0, 1'b1, data);
+    apb_access(1'b0, REG_UNMAPPED, 32'h0, 1'b1, data);
+    apb_access(1'b1, REG_ROW_WIDTH, 32'h0, 1'b1, data);
+    apb_expect(REG_ROW_WIDTH, row_width);
+    apb_expect(REG_CTRL, 32'h0);
+
+    // reset in mid-traffic with res_ready low, registers changed but not applied
+    other = random_cal();
+    write_calibration(other, 32);
+    wait_for_batch(3);
+    set_ready(1'b0);
+    @(posedge apb_clk);
+    #(apb_delay() + 0.213);
+    apb_rst_n = 1'b0;
+    wait_cycles(6);
+    set_ready(1'b1);
+
+    // access started in reset waits in its access phase until release
+    fork
+      apb_expect(REG_ID, ID_VALUE);
+      begin
+        repeat (6) @(posedge apb_clk);
+        #(apb_delay());
+        apb_rst_n = 1'b1;
+      end
+    join
+
+    // registers back at reset values, traffic unchanged
+    for (int f = 0; f < 4; f++)
+      apb_expect(REG_CAL + 12'(4 * f), 32'h0);
+    apb_expect(REG_DAMP, 32'h0);
+    apb_expect(REG_ROW_WIDTH, ROW_WIDTH_RESET);
+    apb_expect(REG_STATUS, 32'h0);
+
+    // transfer open when the reset falls runs to its end
+    carried = random_cal();
+    write_calibration(carried, row_width);
+    apply(carried);
+    #0.4;
+    apb_rst_n = 1'b0;
+    repeat (20) @(posedge apb_clk);
+    #(apb_delay());
+    apb_rst_n = 1'b1;
+    @(posedge apb_clk);
+    min_config_for_new = configs.size() - 1;
+    drain(20000);
+    queue_frame(1, SCENE);
+    drain(4000);
+    if (last_config != configs.size() - 1)
+      fail("the set carried through the APB reset was not used");
+  endtask
+
+  // ---- priors ahead of the pixels -------------------------------------------
+  task automatic run_prior_lead();
+    row_width = 64;
+    configure(scene_cal, row_width);
+    queue_frame(3, SCENE);
+
+    // priors alone, then pixels throttled behind them
+    prior_enable = 1'b1;
+    wait_cycles(120);
+    if (priors_accepted < PRIOR_LEAD)
+      fail($sformatf("%0d prior samples taken with no pixel, %0d expected", priors_accepted, PRIOR_LEAD));
+    pixel_throttle = 60;
+    pixel_enable = 1'b1;
+    drain(30000);
+
+    // one upstream queue, each row's samples ahead of its pixels
+    pixel_throttle = 0;
+    row_width = 32;
+    configure(scene_cal, row_width);
+    order_queue.delete();
+    merged_order = 1'b1;
+    queue_frame(8, SCENE);
+    drain(20000);
+    merged_order = 1'b0;
+  endtask
+
+  // ---- priors behind the pixels ---------------------------------------------
+  task automatic run_prior_lag();
+    row_width = 64;
+    configure(scene_cal, row_width);
+    queue_frame(3, SCENE);
+
+    // pixels first, priors late and slow
+    pixel_enable = 1'b1;
+    wait_cycles(400);
+    prior_throttle = 80;
+    prior_enable = 1'b1;
+    drain(30000);
+
+    // pixels throttled alone
+    prior_throttle = 0;
+    pixel_throttle = 50;
+    queue_frame(2, SCENE);
+    drain(20000);
+  endtask
+
+  // ---- calibration changes --------------------------------------------------
+  task automatic run_calibration();
+    calib_t      cal;
+    bit          busy_seen;
+    int          applies;
+    logic [31:0] status;
+    row_width = 64;
+    configure(scene_cal, row_width);
+    queue_frame(6, SCENE);
+    start_streams();
+
+    // applies at random points of sustained traffic, some of them twice
+    applies = 0;
+    while (batches_accepted < 14) begin
+      wait_cycles($urandom_range(20, 260));
+      wait_not_busy(busy_seen);
+      cal = random_cal();
+      write_calibration(cal, row_width);
+      apply(cal);
+      if ($urandom_range(0, 1))
+        apply(cal);
+      applies++;
+    end
+
+    // apply while a batch is loaded, between its first and sixteenth beat
+    wait_not_busy(busy_seen);
+    cal = random_cal();
+    write_calibration(cal, row_width);
+    pixel_gap_last = 200;
+    while (pixels_accepted % BATCH != 1)
+      @(posedge clk);
+    apply(cal);
+    wait_not_busy(busy_seen);
+    min_config_for_new = configs.size() - 1;
+    pixel_gap_last = 0;
+    drain(20000);
+
+    // two applies while the core is held in reset
+    set_ready(1'b0);
+    #(drive_delay() + 0.137);
+    rst_n = 1'b0;
+    clear_streams();
+    res_ready = 1'b1;
+    cal = random_cal();
+    write_calibration(cal, row_width);
+    apply(cal);
+    apb_read_reg(REG_STATUS, status);
+    if (status[STATUS_BUSY] !== 1'b1)
+      fail("STATUS.BUSY low with a transfer waiting for the core");
+    cal = random_cal();
+    write_calibration(cal, row_width);
+    apply(cal);
+    min_config_for_new = configs.size() - 1;
+    wait_cycles(20);
+    #(drive_delay());
+    rst_n = 1'b1;
+    queue_frame(1, SCENE);
+    drain(6000);
+    if (last_config != configs.size() - 1)
+      fail("the last set applied in reset was not used");
+    $display("%0d applies during traffic", applies);
+  endtask
+
+  // ---- row ends and saturating extremes -------------------------------------
+  task automatic run_rows_extremes();
+    calib_t cal;
+    int     widths [4] = '{16, 48, 16, 64};
+    int     rows [4]   = '{4, 2, 4, 1};
+    for (int step = 0; step < 4; step++) begin
+      case (step)
+        0: begin
+          cal.gain   = '0;
+          cal.offset = '0;
+          cal.lambda = 16'h0000;
+        end
+        1: begin
+          cal.gain   = '1;
+          cal.offset = '1;
+          cal.lambda = 16'hffff;
+        end
+        2: begin
+          cal = random_cal();
+          cal.lambda = 16'hffff;
+        end
+        default: begin
+          cal.gain   = '1;
+          cal.offset = {16'h0000, 16'hffff, 16'h0000, 16'hffff};
+          cal.lambda = 16'h0000;
+        end
+      endcase
+      row_width = widths[step];
+      configure(cal, row_width);
+      queue_frame(rows[step], EXTREME);
+      start_streams();
+      drain(10000);
+    end
   endtask
 
   // ---- watchdog -------------------------------------------------------------
   initial begin
     real limit_ns;
     if (!$value$plusargs("timeout_ns=%f", limit_ns))
-      limit_ns = 200000.0;
+      limit_ns = 100000.0;
     #(limit_ns);
     $display("ERROR %0.3f ns: watchdog expired", $realtime);
     $display("BENCH FAIL");
@@ -754,7 +1221,6 @@ module mpic_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.889;
     void'($urandom(seed));
-    apb_half_ns  = 2.5;
     apb_phase_ns = 1.37 + 0.311 * (seed % 7);
     init_bench();
     power_up();
@@ -764,12 +1230,25 @@ module mpic_tb;
       fail($sformatf("model known answers: %0d errors", model_errors));
 
     case (test_name)
-      "workload": run_workload();
-      default:    fail($sformatf("unknown test %s", test_name));
+      "workload":      run_workload();
+      "stall_sweep":   run_stall_sweep();
+      "stall_random":  run_stall_random();
+      "batch_gaps":    run_batch_gaps();
+      "core_reset":    run_core_reset();
+      "apb_reset":     run_apb_reset();
+      "prior_lead":    run_prior_lead();
+      "prior_lag":     run_prior_lag();
+      "calibration":   run_calibration();
+      "rows_extremes": run_rows_extremes();
+      default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
     if (beats_taken == 0)
       fail("no result beat seen");
+    if (latency_first >= 0)
+      $display("FIGURE latency_cycles %0d", latency_first);
+    if (latency_first > LATENCY_LIMIT)
+      fail($sformatf("latency %0d above %0d", latency_first, LATENCY_LIMIT));
     $display("%0d batches checked, %0d beats, %0d errors", batches_checked, beats_taken, errors);
     if (errors == 0)
       $display("BENCH PASS");

@@ -1,0 +1,178 @@
+# ===========================================================================
+# flat_timing.tcl        top and sixteen tiles timed as one netlist
+# ===========================================================================
+
+set mode     $::env(MODE)
+set corner   $::env(CORNER)
+set clocking [expr {[info exists ::env(FLAT_CLOCKS)] ? $::env(FLAT_CLOCKS) : "propagated"}]
+set lib_dir  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set work_dir build/checks/flat_timing
+
+# Limits of the specification, in ps
+set skew_limit      100.0
+set insertion_limit 595.0
+
+set failures {}
+proc verdict {} {
+  global failures mode corner clocking
+  if {[llength $failures]} {
+    puts "FAIL: flat $mode $corner ($clocking clocks): [join $failures {, }]"
+    exit 1
+  }
+  puts "PASS: flat $mode $corner ($clocking clocks)"
+  exit 0
+}
+proc missing {text} {
+  global failures
+  lappend failures $text
+  verdict
+}
+
+# ---------------------------------------------------------------------------
+# Inputs
+# ---------------------------------------------------------------------------
+set top_netlist  $::env(TOP_NETLIST)
+set tile_netlist $::env(TILE_NETLIST)
+set top_spef     $::env(TOP_SPEF)
+set tile_spef    $::env(TILE_SPEF)
+set sdc          constraints/mpic_top_$mode.sdc
+
+foreach file [list $top_netlist $tile_netlist $top_spef $tile_spef $sdc] {
+  if {![file readable $file]} { missing "$file is missing" }
+}
+if {$corner ni {SS FF}} { missing "unknown corner $corner" }
+if {$clocking ni {propagated ideal}} { missing "unknown clocking $clocking" }
+
+# ---------------------------------------------------------------------------
+# Libraries and netlists
+# ---------------------------------------------------------------------------
+# The tile is linked from its own netlist, never from its timing view. Taps
+# and fill have no Liberty cell, so they get empty modules.
+foreach vt {RVT LVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+
+file mkdir $work_dir
+set stubs $work_dir/physical_cells.v
+set out [open $stubs w]
+foreach flavour {R L SL} {
+  foreach cell {TAPCELL FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    puts $out "module ${cell}_ASAP7_75t_$flavour;\nendmodule"
+  }
+}
+close $out
+
+read_verilog $stubs
+read_verilog $tile_netlist
+read_verilog $top_netlist
+if {![link_design mpic_top -no_black_boxes]} { missing "mpic_top does not link from the two netlists" }
+
+set tiles [get_cells u_tile_*]
+if {[llength $tiles] != 16} { missing "[llength $tiles] tile instances, wanted 16" }
+foreach tile $tiles {
+  if {![get_property $tile is_hierarchical]} { missing "[get_full_name $tile] is not linked to the tile netlist" }
+}
+
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+foreach tile $tiles {
+  read_spef -path [get_full_name $tile] $tile_spef
+}
+read_spef $top_spef
+
+with_output_to_variable annotation {
+  report_parasitic_annotation
+}
+if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]} {
+  missing "unparsed parasitic annotation report"
+}
+
+# ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
+# With the tree built the port budgets follow the mean register arrival, as
+# they do at each level.
+if {$clocking eq "propagated"} {
+  set ::clock_tree_built 1
+}
+read_sdc $sdc
+if {$clocking eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+
+# ---------------------------------------------------------------------------
+# Slack
+# ---------------------------------------------------------------------------
+set setup_wns [worst_slack -max]
+set setup_tns [total_negative_slack -max]
+set hold_wns  [worst_slack -min]
+set hold_tns  [total_negative_slack -min]
+
+puts [format "%-24s %s %s, %s clocks" run $mode $corner $clocking]
+puts [format "%-24s %10d" cells [llength [get_cells -hierarchical -filter "is_hierarchical == 0" *]]]
+puts [format "%-24s %10d" unannotated_nets $unannotated]
+puts [format "%-24s %10.1f ps" setup_wns $setup_wns]
+puts [format "%-24s %10.1f ps" setup_tns $setup_tns]
+puts [format "%-24s %10.1f ps" hold_wns $hold_wns]
+puts [format "%-24s %10.1f ps" hold_tns $hold_tns]
+
+if {$unannotated} { lappend failures "$unannotated nets without parasitics" }
+if {$setup_wns < 0} { lappend failures [format "setup WNS %.1f ps" $setup_wns] }
+if {$hold_wns < 0}  { lappend failures [format "hold WNS %.1f ps" $hold_wns] }
+
+report_checks -path_delay max -group_path_count 10 -digits 1 > $work_dir/${mode}_${corner}_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $work_dir/${mode}_${corner}_hold.rpt
+
+# ---------------------------------------------------------------------------
+# Insertion delay and skew
+# ---------------------------------------------------------------------------
+# Latency is the clock arrival at each flop's clock pin, early and late.
+# Skew is the spread of the late arrivals over every flop of a clock, in
+# the top and all tiles, which is stricter than the skew of related pairs.
+if {$clocking eq "ideal"} {
+  lappend failures "insertion delay and skew not measured with ideal clocks"
+  verdict
+}
+
+set early {}
+set late  {}
+set unclocked 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set clocks [get_property $pin clocks]
+  if {![llength $clocks]} {
+    incr unclocked
+    continue
+  }
+  foreach clock $clocks {
+    dict lappend early [get_name $clock] [get_property $pin arrival_min_rise]
+    dict lappend late  [get_name $clock] [get_property $pin arrival_max_rise]
+  }
+}
+if {$unclocked} { lappend failures "$unclocked flops without a clock" }
+
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {![dict exists $late $name]} {
+    lappend failures "no flop on $name"
+    continue
+  }
+  set lowest  [tcl::mathfunc::min {*}[dict get $early $name]]
+  set highest [tcl::mathfunc::max {*}[dict get $late $name]]
+  set skew    [expr {$highest - [tcl::mathfunc::min {*}[dict get $late $name]]}]
+  puts [format "%-24s %10d" "$name flops" [llength [dict get $late $name]]]
+  puts [format "%-24s %10.1f ps" "$name latency_min" $lowest]
+  puts [format "%-24s %10.1f ps" "$name latency_max" $highest]
+  puts [format "%-24s %10.1f ps" "$name skew" $skew]
+
+  if {$highest > $insertion_limit} { lappend failures [format "%s insertion %.1f ps" $name $highest] }
+  if {$skew > $skew_limit} { lappend failures [format "%s skew %.1f ps" $name $skew] }
+}
+
+report_clock_skew -digits 1 > $work_dir/${mode}_${corner}_skew.rpt
+
+verdict

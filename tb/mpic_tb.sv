@@ -177,6 +177,8 @@ module mpic_tb;
   bit     pix_taken;
   bit     prior_taken;
   bit     edge_stalled;
+  logic [63:0] last_beat;
+  bit     have_last_beat;
 
   // ---- batch check ----------------------------------------------------------
   function automatic void check_batch(batch_t batch);
@@ -335,6 +337,10 @@ module mpic_tb;
             fail($sformatf("%0d beats after the cycle in which res_ready fell", beats_after_fall));
         end
         take_result(res_data, load_edge);
+        last_beat = res_data;
+        have_last_beat = 1'b1;
+      end else if (rst_n && have_last_beat && res_data !== last_beat) begin
+        fail($sformatf("res_data moved from %h to %h with res_valid low", last_beat, res_data));
       end
     end
 
@@ -731,6 +737,7 @@ module mpic_tb;
   // ===========================================================================
 
   task automatic clear_streams();
+    have_last_beat = 1'b0;
     pix_valid   = 1'b0;
     prior_valid = 1'b0;
     pixel_queue.delete();
@@ -749,9 +756,13 @@ module mpic_tb;
     prior_enable = 1'b1;
   endtask
 
-  task automatic drain(int limit);
+  // The limit allows every queued batch a full batch time plus the longest gap
+  // that a run puts before a sixteenth beat.
+  task automatic drain();
     int waited;
+    int limit;
     waited = 0;
+    limit = (pixel_queue.size() / BATCH + batches.size() + 1) * (BATCH_CYCLES + 450) + 1000;
     while ((batches.size() > 0 || pixel_queue.size() > 0) && waited < limit) begin
       @(posedge clk);
       waited++;
@@ -865,7 +876,7 @@ module mpic_tb;
     configure(scene_cal, row_width);
     queue_frame(8, SCENE);
     start_streams();
-    drain(20000);
+    drain();
     report_throughput();
   endtask
 
@@ -903,7 +914,7 @@ module mpic_tb;
     // one stall longer than a batch
     wait_for_batch(21);
     stall_before_beat(accept_edge_of(21) + latency_first, 5, 300);
-    drain(20000);
+    drain();
   endtask
 
   // ---- random stalls --------------------------------------------------------
@@ -912,14 +923,14 @@ module mpic_tb;
     configure(scene_cal, row_width);
     queue_frame(6, RANDOM);
     start_streams();
-    while (batches_checked < 24 && cycle < 40000) begin
+    while (batches_checked < 24 && cycle < 16000) begin
       set_ready(1'b0);
       wait_cycles($urandom_range(0, 11));
       set_ready(1'b1);
       wait_cycles($urandom_range(0, 30));
     end
     res_ready = 1'b1;
-    drain(2000);
+    drain();
   endtask
 
   // ---- gaps before the sixteenth beat ---------------------------------------
@@ -929,7 +940,7 @@ module mpic_tb;
     queue_frame(3, SCENE);
     pixel_gap_range = 400;
     start_streams();
-    drain(40000);
+    drain();
 
     // idle tiles, sixteenth beat offered into a stall
     pixel_gap_range = 0;
@@ -946,7 +957,7 @@ module mpic_tb;
       wait_cycles(b);
       set_ready(1'b1);
     end
-    drain(4000);
+    drain();
     if (stalled_last_beats == 0)
       fail("no sixteenth beat was taken at a stalled edge");
   endtask
@@ -977,7 +988,7 @@ module mpic_tb;
 
     // streams restart at a frame start, offered from the first cycle
     queue_frame(3, SCENE);
-    drain(20000);
+    drain();
     expect_calibration(other, 32);
 
     // second reset while results leave, then rows of 16 pixels
@@ -989,7 +1000,7 @@ module mpic_tb;
       @(posedge clk);
     core_reset_pulse(3);
     queue_frame(4, SCENE);
-    drain(20000);
+    drain();
   endtask
 
   // ---- APB reset ------------------------------------------------------------
@@ -1006,6 +1017,7 @@ module mpic_tb;
     apb_expect(REG_ID, ID_VALUE);
     apb_access(1'b1, REG_ID, 32'h0, 1'b1, data);
     apb_access(1'b0, REG_UNMAPPED, 32'h0, 1'b1, data);
+    apb_access(1'b1, REG_ROW_WIDTH + 12'h1, 32'h10, 1'b1, data);
     apb_access(1'b1, REG_ROW_WIDTH, 32'h0, 1'b1, data);
     apb_expect(REG_ROW_WIDTH, row_width);
     apb_expect(REG_CTRL, 32'h0);
@@ -1049,9 +1061,9 @@ module mpic_tb;
     apb_rst_n = 1'b1;
     @(posedge apb_clk);
     min_config_for_new = configs.size() - 1;
-    drain(20000);
+    drain();
     queue_frame(1, SCENE);
-    drain(4000);
+    drain();
     if (last_config != configs.size() - 1)
       fail("the set carried through the APB reset was not used");
   endtask
@@ -1069,7 +1081,7 @@ module mpic_tb;
       fail($sformatf("%0d prior samples taken with no pixel, %0d expected", priors_accepted, PRIOR_LEAD));
     pixel_throttle = 60;
     pixel_enable = 1'b1;
-    drain(30000);
+    drain();
 
     // one upstream queue, each row's samples ahead of its pixels
     pixel_throttle = 0;
@@ -1078,7 +1090,7 @@ module mpic_tb;
     order_queue.delete();
     merged_order = 1'b1;
     queue_frame(8, SCENE);
-    drain(20000);
+    drain();
     merged_order = 1'b0;
   endtask
 
@@ -1093,13 +1105,13 @@ module mpic_tb;
     wait_cycles(400);
     prior_throttle = 80;
     prior_enable = 1'b1;
-    drain(30000);
+    drain();
 
     // pixels throttled alone
     prior_throttle = 0;
     pixel_throttle = 50;
     queue_frame(2, SCENE);
-    drain(20000);
+    drain();
   endtask
 
   // ---- calibration changes --------------------------------------------------
@@ -1137,7 +1149,7 @@ module mpic_tb;
     wait_not_busy(busy_seen);
     min_config_for_new = configs.size() - 1;
     pixel_gap_last = 0;
-    drain(20000);
+    drain();
 
     // two applies while the core is held in reset
     set_ready(1'b0);
@@ -1159,7 +1171,7 @@ module mpic_tb;
     #(drive_delay());
     rst_n = 1'b1;
     queue_frame(1, SCENE);
-    drain(6000);
+    drain();
     if (last_config != configs.size() - 1)
       fail("the last set applied in reset was not used");
     $display("%0d applies during traffic", applies);
@@ -1196,7 +1208,7 @@ module mpic_tb;
       configure(cal, row_width);
       queue_frame(rows[step], EXTREME);
       start_streams();
-      drain(10000);
+      drain();
     end
   endtask
 
@@ -1204,7 +1216,7 @@ module mpic_tb;
   initial begin
     real limit_ns;
     if (!$value$plusargs("timeout_ns=%f", limit_ns))
-      limit_ns = 100000.0;
+      limit_ns = 30000.0;
     #(limit_ns);
     $display("ERROR %0.3f ns: watchdog expired", $realtime);
     $display("BENCH FAIL");

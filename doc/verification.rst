@@ -1,0 +1,229 @@
+..
+   ===========================================================================
+   verification.rst       MPIC reference model and testbench plan
+   ===========================================================================
+
+###########################################
+MPIC Verification
+###########################################
+
+1 Design
+========
+
+The top level is verified by one self-checking testbench, ``mpic_tb``, which
+instantiates ``mpic_top`` once as ``dut`` and compares every result beat with
+a bit-exact reference model. The model is the package ``mpic_model_pkg``.
+Both were written from the MPIC block specification and the MPIC interface
+description, without reference to the RTL.
+
+The bench runs in Verilator (``--binary --timing``) and in the four-state
+simulator, once for every run name given with ``+test=NAME``. ``+seed=N``
+seeds the random stimulus, and ``+period_ns`` sets the period of ``clk``
+(0.889 ns if absent). A run passes when its last line is ``BENCH PASS``.
+It uses no DPI, writes no file and does not reach inside ``dut``. The lane
+count is read from ``mpic_pkg``, and B and the latency are derived from it.
+
+2 Reference model
+=================
+
+2.1 Functions
+-------------
+
+The package holds rnd, ssat and usat, the quarter-wave table T of
+specification section 5.1, the reciprocal table Tr by its formula, the
+phasor, one damped Gauss-Newton iteration (specification sections 4.2 to
+4.7), the four-iteration fit of one load word (``fit_pixel``) and the
+interpolator of one row of prior samples (``interp_row``). All arithmetic is
+on 64-bit integers, so no intermediate value wraps.
+
+2.2 Known answers
+-----------------
+
+The cases below were worked by hand from the specification. They run at the
+start of every bench run and in the stand-alone check
+``mpic_model_check``, which also fits 200 noiseless two-return pixels from
+perturbed seeds and prints the mean error before and after the fit. That
+error is reported and not judged.
+
+==============  ===================================  ================================================
+Function        Input                                Result
+==============  ===================================  ================================================
+rnd             (5, 1), (-5, 1), (-2, 2)             3, -3, -1
+sq              128, 8192, 16384                     201, 11585, 16384
+phasor          theta = 0x6000                       sin 11585, cos -11585
+phase           r = 4096, G = 4096, O = 0xF000       0
+rcp             256, 300, 262143                     (65408, 9), (55831, 9), (32800, 18)
+interp_row      samples 0, 0, 0, 32, 32, 32          0, 1, 0, 0, 0, 16, 32, 35, 32, 31, 32, 32
+fit_pixel       I = Q = 0, a1 = a2 = 0               r1 and r2 returned unchanged
+==============  ===================================  ================================================
+
+A second implementation of sections 2 to 5, written separately and not kept
+in the repository, agreed with the model on 3,000 random and saturating
+pixels and 200 rows.
+
+2.3 Readings of the specification
+---------------------------------
+
+The specification states widths that two exact results can exceed. The
+model keeps the exact integer in both cases, following specification section
+2.1, and the bench marks them as open questions.
+
+* A range column of the Jacobian is -ssat(x, 16). For x at or below -32768
+  it is +32768, one above the signed 16-bit range stated in section 4.3.
+* The damped diagonal t_a + rnd(t_a lambda, 16) + 256 reaches 131,327 for
+  t_a = 65536 and lambda = 65535, above the signed 18-bit range of M stated
+  in section 4.5. The value is within the domain of rcp.
+
+Both cases occur in the ``rows_extremes`` run, and the RTL agrees with the
+model there.
+
+3 Testbench
+===========
+
+3.1 Clocks and stimulus
+-----------------------
+
+``clk`` has the period given by ``+period_ns``. ``apb_clk`` has a period of
+5.0 ns and a start offset of 1.37 ns plus 0.311 ns for each step of the seed
+modulo 7, so that the crossings meet several alignments of the two clocks. Every input changes at a random delay after the rising edge of its
+clock, 10% to 35% of the period for the core inputs and 0.3 ns to 1.8 ns for
+APB. A beat stays on its port until it transfers, and data is random while
+valid is low.
+
+Pixels are made in one of three ways, chosen by the run. Scene pixels are
+two returns seen through the scene calibration with a few LSB of noise, with
+seeds near the direct return and prior samples from a smooth indirect-light
+map. Random pixels and samples have every bit random. Saturating pixels and
+samples take each field at its minimum, its maximum or a random value.
+
+3.2 Checks made in every run
+----------------------------
+
+The bench tracks ``stall_q`` from ``res_ready`` and counts advancing edges
+from it. The checks below are made at every edge of every run.
+
+==================  ==========================================================
+Check               Rule
+==================  ==========================================================
+Result values       Each batch of 16 beats equals the model's fit under one
+                    applied configuration. It is the set of the previous
+                    batch or a later one, at least the last set whose
+                    STATUS.BUSY was read as 0 before the batch's first beat,
+                    and at most the last set applied before that beat.
+Latency             Beat k of a batch is loaded B + 4 + k advancing edges
+                    after the edge that transfers its sixteenth beat.
+Stall               At most one beat follows the cycle in which
+                    ``res_ready`` falls.
+Result hold         ``res_data`` holds its last beat while ``res_valid`` is
+                    low.
+Core reset          ``pix_ready``, ``prior_ready`` and ``res_valid`` are low
+                    10 ps after ``rst_n`` falls and at every edge while it
+                    is low.
+APB reset           ``apb_ready`` is low 10 ps after ``apb_rst_n`` falls.
+Unknown values      No ready or valid output is unknown out of reset.
+Prior lead          ``prior_ready`` is high while the samples taken lead the
+                    latest pixel by at most 16 positions.
+First beat          A batch's first beat transfers only after the samples up
+                    to min(8b + 10, N - 1) of its row.
+APB transfers       A transfer outside reset has no wait state, and
+                    ``apb_slverr`` is as expected.
+Completion          Every queued pixel transfers and every batch returns
+                    within a limit derived from the queue.
+Model               The known answers of section 2.2 hold.
+==================  ==========================================================
+
+3.3 Figures
+-----------
+
+The ``workload`` run prints ``FIGURE batch_cycles N``, the cycles between
+the first result beats of consecutive batches from the fifth batch on, and
+fails unless every such gap equals B. Every run that returns results prints
+``FIGURE latency_cycles N``, the latency of its first batch, and fails if it
+differs from B + 4 or exceeds B + 8.
+
+3.4 Watchdog
+------------
+
+Every run stops with ``BENCH FAIL`` after 30 us of simulated time, and a
+run that waits for traffic fails once the completion limit has passed.
+
+4 Runs
+======
+
+The runs are listed below with the plan review findings (R) and second
+review cases (S) of the MPIC design review that each covers.
+
+==================  ====================================================  ============
+Run                 Stimulus and aim                                      Covers
+==================  ====================================================  ============
+``workload``        Eight rows of 64 scene pixels at full rate with       R3
+                    ``res_ready`` high. Batch time, latency and the
+                    activity for power.
+``stall_sweep``     Twenty batches with three stalls each, of 1, 2 and    R1
+                    9 edges, so that each length meets every beat
+                    position from -2 to 17 of a batch's return. Then
+                    one stall of 300 edges in mid-return.
+``stall_random``    ``res_ready`` low for 1 to 12 cycles and high for     R1, R2
+                    1 to 31, random fields, both inputs always valid.
+``batch_gaps``      Gaps of 0 to 400 cycles before each sixteenth beat.   R3, S1
+                    Then four batches whose sixteenth beat is offered
+                    into a stall with the tiles idle. Fails unless a
+                    sixteenth beat transfers at a stalled edge.
+``core_reset``      ``rst_n`` in mid-traffic after ``res_ready`` has      R4, R7, R8
+                    been low for 7 cycles, and streams restarted at a
+                    frame start with the first beats offered in the
+                    first cycle after release. Registers written but
+                    not applied before the reset stay out of the core
+                    and read back unchanged. A second reset in
+                    mid-return, with rows of 16 pixels.
+``apb_reset``       Register map and its error responses. ``apb_rst_n``   R4, R7
+                    in mid-traffic with ``res_ready`` low, an access
+                    started in reset that completes after release,
+                    reset values read back and traffic kept on the
+                    applied set. An APB reset while a transfer is open,
+                    whose set the core must then use.
+``prior_lead``      Priors alone for 120 cycles, then pixels at about     R5
+                    a third of full rate. Then one upstream queue
+                    serving rows of 32 pixels, each row's 16 samples
+                    ahead of its pixels.
+``prior_lag``       Pixels offered 400 cycles before the first prior,     R5, S3
+                    priors then at about a quarter rate. Then pixels
+                    throttled alone.
+``calibration``     Applies at random points of sustained traffic,        R6, S2, S4
+                    half of them repeated while the transfer is open.
+                    An apply between a batch's first and sixteenth
+                    beats. Two applies with the core held in reset,
+                    STATUS.BUSY read as 1 between them, and the first
+                    batch after release on the second set.
+``rows_extremes``   Rows of 16, 48, 16 and 64 saturating pixels under     row ends,
+                    four configurations with gains, offsets and damping   saturation
+                    at 0 and 65535.
+==================  ====================================================  ============
+
+The sign-off list of runs is ``+test=NAME +seed=N`` for each name above,
+with seeds 1 to 10 in the order of the table.
+
+5 Readings used by the bench
+============================
+
+Where the documents leave a choice, the bench takes the readings below.
+
+* The requirements allow two beats after ``res_ready`` falls, and the
+  interface description states one. The bench holds the design to one.
+* The latency is held to exactly B + 4, the interface description's value,
+  which is within the bound of B + 8.
+* For the prior lead, the latest pixel includes a beat that transferred at
+  the edge before the one checked.
+* After an APB reset that meets an open transfer, a batch whose first beat
+  transfers more than 20 ``apb_clk`` cycles after the reset asserted must
+  use the set of that transfer.
+
+6 Results
+=========
+
+All ten runs pass on the RTL with five lanes, for seeds 1 to 5 in Verilator,
+from random register states in Verilator, and for one seed in the four-state
+simulator. The figures are a batch time of 208 cycles and a latency of 212
+advancing edges. Each run simulates 4 us to 6 us and takes about 3 s in
+Verilator, about 28 s for the ten. Gate-level runs, coverage and mutants are
+left to sign-off and were not run here.

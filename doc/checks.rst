@@ -1,0 +1,221 @@
+..
+   ===========================================================================
+   checks.rst             project checks beside sign-off
+   ===========================================================================
+
+###########################################
+MPIC Project Checks
+###########################################
+
+1 Design
+========
+
+MPIC has two levels, the top ``mpic_top`` and sixteen instances
+``u_tile_0`` to ``u_tile_15`` of the hardened tile ``mpic_tile``. The
+sign-off command judges each level on its own and times the top against the
+tile's Liberty view. Five targets of the specification are left to the
+project's own scripts: the SLVT share of each level, the utilisation of the
+tile, control outputs that are never unknown after reset, scan shift through
+every chain, and timing, skew and insertion delay across both levels.
+
+Each check ends with one line that starts with ``PASS`` or ``FAIL`` and
+exits non-zero on a failure. A missing input, a report line that the script
+cannot parse, a crash or a time-out also ends in ``FAIL``. Every check has a
+bad input in ``tests/cases/`` that it must refuse.
+
+2 Running the checks
+====================
+
+The checks are make targets. They read the stage named by ``CHECK_STAGE``
+(``detail_place`` until the levels are routed) and write their logs under
+``build/checks``. They do not build the stages they read, so the layout
+stages must have run first. The targets are listed below.
+
+=========================  ====================================================
+Target                     Checks
+=========================  ====================================================
+``check-vt-share``         SLVT share of the tile and of the top's own cells
+``check-utilisation``      cell area of the placed tile over its core area
+``check-four-state``       control outputs of ``mpic_top`` in the RTL
+``check-scan-shift``       every chain of the tile and of the top, gate level
+``check-flat-timing``      both levels as one netlist, two modes, SS and FF
+``checks``                 all of the above
+``test-checks``            each check against its bad input
+=========================  ====================================================
+
+``check-scan-shift-top`` reads the tile's netlist at ``TILE_STAGE``, which
+defaults to ``CHECK_STAGE``.
+
+3 SLVT share
+============
+
+The script reads the level's DEF at the chosen stage and counts standard
+cells by the suffix of their master (``_R``, ``_L``, ``_SL``). Taps, fill
+and decap cells are left out, which makes the share slightly higher than
+over all instances. At the top, the tile instances are left out as well,
+since each tile is counted in its own run. A master of no known flavour
+fails the check. The limit is the specification's, at most 32% SLVT at each
+level.
+
+4 Tile utilisation
+==================
+
+Utilisation is the area of the tile's standard cells, without taps, fill
+and decap, over the core area of its placed DEF. The floorplan sizes the
+core from the scan-inserted netlist at 58%, so the check reads 58.0% at
+``scan_swap``. Repair and the clock tree add cells after that, and the
+figure is reported at every later stage. The check fails outside 55% to
+70%, for these reasons:
+
+* Below 55% the core was sized from a netlist other than the one placed, or
+  cells were lost. Row rounding alone moves the figure by a few tenths of a
+  point, and repair does not shrink the cell area by three points.
+* Above 70% the repair has added about a fifth of the scan netlist's area,
+  which happens only when it chases a missed clock. The tile routes its
+  signals on M2 to M5 only, and it should then be resized rather than
+  routed.
+
+5 Four-state simulation
+=======================
+
+The testbench ``tests/four_state/four_state_tb.sv`` instantiates the RTL of
+``mpic_top`` and runs in the simulator's default four-state mode, so that
+every register starts unknown. It holds every input at a defined value
+(streams idle, ``res_ready`` high, APB idle, ``test_mode`` and ``scan_en``
+low) and runs this sequence:
+
+#. Both resets are asserted before the first clock edge and held for 24
+   ``clk`` and 6 ``apb_clk`` cycles, then released apart.
+#. ROW_WIDTH (32 pixels), DAMP and CAL0 to CAL3 are written, CTRL.APPLY is
+   set, and STATUS is read until BUSY is 0.
+#. 64 pixel beats and 32 prior samples are offered with random data. The
+   batches are computed and their results leave on the result port, with
+   ``res_ready`` low for three cycles in the middle.
+
+The outputs are checked at both edges of their own clock, as listed below.
+
+=================  ===========================================================
+Outputs            Checked
+=================  ===========================================================
+``pix_ready``,     0 at every edge while ``rst_n`` is low, and neither X nor
+``prior_ready``,   Z from the sixth ``clk`` edge after ``rst_n`` rises
+``res_valid``
+``apb_ready``      0 at every edge while ``apb_rst_n`` is low, and neither X
+                   nor Z from the fourth ``apb_clk`` edge after it rises
+``apb_slverr``     neither X nor Z from the fourth ``apb_clk`` edge after
+                   ``apb_rst_n`` rises
+=================  ===========================================================
+
+The bad input ``tests/cases/four_state/undriven_res_ready.sv`` releases
+``res_ready`` to Z once the checks have started, and the run must fail.
+
+6 Scan shift simulation
+=======================
+
+The script ``scripts/scan_shift.tcl`` takes a level and a stage. It reads the
+level's netlist (at the top, the tile's netlist as well), reads the chain
+lengths from the stitch reports (``chains.rpt`` of ``scan_stitch``), and
+writes the bench's parameters and the design instance into ``build/checks``.
+The simulation runs the netlist with the PDK's behavioural cell models and
+without timing. Those models exist in RVT only, so each LVT and SLVT master
+in use gets a generated wrapper of the same ports around its RVT model.
+
+The bench ``scripts/scan_shift_tb.sv`` holds ``test_mode`` and ``scan_en``
+at 1 and every reset pin inactive, and drives both clocks together at
+10 ns. It first flushes every chain with zeros, then shifts in 64 bits: a
+walking one, a walking zero, 0101 and 0011, started at a different offset
+on each chain. A chain of length L must show bit k of its pattern at
+``scan_out`` after the (L + k)th edge, at every edge and on every chain.
+SDFH drives only QN, so every flop inverts and a chain of odd length shows
+the pattern inverted. The expected polarity therefore assumes that the
+stitch adds buffers only. A short, long, cut or swapped chain fails.
+
+The bad input ``tests/cases/scan_shift/cut_chain_2.tcl`` ties the scan
+input of the first flop of tile chain 2 to 0 in a copy of the netlist.
+
+7 Flat timing
+=============
+
+``scripts/flat_timing.tcl`` reads the ASAP7 Liberty files of one corner in
+all three flavours, the tile's netlist and the top's netlist, and links
+``mpic_top`` with every ``u_tile_N`` as an instance of the tile's own
+netlist, never of its timing view. It reads the tile's SPEF once for each
+instance with its path and the top's SPEF, then the mode's SDC, and
+propagates the clocks. Each of four runs (``func`` and ``shift``, at SS and
+FF) reports the figures below and fails on the limit given.
+
+=====================  ======================================================
+Figure                 Fails when
+=====================  ======================================================
+nets without SPEF      any driver has no parasitics
+setup WNS, TNS         WNS below 0
+hold WNS, TNS          WNS below 0
+latency min, max       the latest late arrival at a flop exceeds 595 ps
+skew                   the late arrivals at the flops of one clock spread by
+                       more than 100 ps
+=====================  ======================================================
+
+Latency is the clock arrival at the clock pin of every flip-flop of the
+top and of all sixteen tiles, with the SDC's 5% derates. Skew is taken as
+the spread of the late arrivals over all flops of a clock. This is stricter
+than the skew of launch and capture pairs, and it covers the whole 100 ps
+that is shared between the skew inside a tile, the skew between tile clock
+pins and the offset of the top's leaves (MPIC Floorplan and Clocking,
+section 4).
+Clock gates and latches are not counted. A flop that no clock reaches fails
+the run.
+
+Until the levels are routed, ``flat-inputs`` writes each level's netlist and
+its placement-estimated parasitics from the same stage database, so that
+the two match while the flow is rerun. These estimates leave out the clock
+nets and the nets that are held constant, which the check reports as nets
+without SPEF, so a run at placement never passes. Before the clock tree is
+built, the propagated latencies are those of unbuffered clock nets and mean
+nothing. ``FLAT_CLOCKS=ideal`` then gives the data-path slack alone, and
+the run still fails, since skew and insertion delay are not measured. Once
+the routed netlists and parasitics exist, they are named by
+``FLAT_TOP_NETLIST``, ``FLAT_TILE_NETLIST``, ``FLAT_TOP_SPEF`` and
+``FLAT_TILE_SPEF``.
+
+The refusal test names a SPEF file that does not exist.
+
+8 Results
+=========
+
+The results at ``detail_place`` are listed below. The clock tree is not
+built and neither level is routed, so the flat timing figures rest on
+placement estimates.
+
+===========================  ===========================================================  ======
+Check                        Figures                                                      Result
+===========================  ===========================================================  ======
+SLVT share, tile             3057 of 26840 cells SLVT (11.4%), LVT 57.8%, RVT 30.8%       PASS
+SLVT share, top              5 of 12977 own cells SLVT (0.0%), LVT 32.8%, RVT 67.2%       PASS
+utilisation, tile            4086.8 um2 of cells in 6747.2 um2 of core, 60.6%             PASS
+four-state                   3189 ``clk`` and 558 ``apb_clk`` edges, 58 in reset, no X    PASS
+scan shift, tile             4 chains of 870 and 871 flops                                PASS
+scan shift, top              68 chains of 354 to 871 flops                                PASS
+flat timing, ideal clocks    setup WNS -8.1 ps at SS, hold WNS -6.8 ps at SS, -8.3 at FF  FAIL
+flat timing, propagated      ``clk`` insertion 7938 ps and skew 641 ps at SS, no tree     FAIL
+===========================  ===========================================================  ======
+
+With ideal clocks every failing endpoint is a port register of the top.
+The setup miss is ``res_ready`` to the ``pix_ready`` register. The hold
+misses (114 endpoints at SS, 160 at FF) are the pixel and prior input
+registers fed straight from their pins against the 8 ps hold uncertainty.
+No path into, out of or between tiles fails. Every run also counts 4996
+drivers without parasitics, the clock and constant nets that the placement
+estimate leaves out. The propagated runs show the unbuffered clock nets
+and are kept only to prove the latency and skew measurement.
+
+Each check refused its bad input, as listed below.
+
+===============  =========================================  ===========================================================
+Check            Bad input                                  Refusal
+===============  =========================================  ===========================================================
+SLVT share       ``vt_share/tile_half_slvt.tcl``            SLVT share of ``mpic_tile`` 55.7%, above 32%
+utilisation      ``utilisation/tile_half_the_cells.tcl``    utilisation of ``mpic_tile`` 30.3%, outside 55 to 70%
+four-state       ``four_state/undriven_res_ready.sv``       2773 unknown control outputs, from 211 ns on
+scan shift       ``scan_shift/cut_chain_2.tcl``             chain 2 wrong in 32 bits, ``scan_out`` never changed
+flat timing      a missing SPEF file                        the SPEF file is missing, before any timing
+===============  =========================================  ===========================================================

@@ -176,12 +176,14 @@ Run                 Stimulus and aim                                      Covers
                     not applied before the reset stay out of the core
                     and read back unchanged. A second reset in
                     mid-return, with rows of 16 pixels.
-``apb_reset``       Register map and its error responses. ``apb_rst_n``   R4, R7
-                    in mid-traffic with ``res_ready`` low, an access
-                    started in reset that completes after release,
-                    reset values read back and traffic kept on the
-                    applied set. An APB reset while a transfer is open,
-                    whose set the core must then use.
+``apb_reset``       Three batches of a 1280-pixel row on the reset        R4, R7
+                    values, which the core takes after both resets.
+                    Register map, error responses and write strobes.
+                    ``apb_rst_n`` in mid-traffic with ``res_ready`` low,
+                    an access started in reset that completes after
+                    release, reset values read back and traffic kept on
+                    the applied set. An APB reset while a transfer is
+                    open, whose set the core must then use.
 ``prior_lead``      Priors alone for 120 cycles, then pixels at about     R5
                     a third of full rate. Then one upstream queue
                     serving rows of 32 pixels, each row's 16 samples
@@ -193,7 +195,7 @@ Run                 Stimulus and aim                                      Covers
                     half of them repeated while the transfer is open.
                     An apply between a batch's first and sixteenth
                     beats. Two applies with the core held in reset,
-                    STATUS.BUSY read as 1 between them, and the first
+                    STATUS read as 0x3 between them, and the first
                     batch after release on the second set.
 ``rows_extremes``   Rows of 16, 48, 16 and 64 saturating pixels under     row ends,
                     four configurations with gains, offsets and damping   saturation
@@ -217,6 +219,8 @@ Where the documents leave a choice, the bench takes the readings below.
 * After an APB reset that meets an open transfer, a batch whose first beat
   transfers more than 20 ``apb_clk`` cycles after the reset asserted must
   use the set of that transfer.
+* STATUS.CORE_WAIT reads 1 while the core is held in reset, as well as
+  while it waits for its first configuration after release.
 
 6 Results
 =========
@@ -224,6 +228,6 @@ Where the documents leave a choice, the bench takes the readings below.
 All ten runs pass on the RTL with five lanes, for seeds 1 to 5 in Verilator,
 from random register states in Verilator, and for one seed in the four-state
 simulator. The figures are a batch time of 208 cycles and a latency of 212
-advancing edges. Each run simulates 4 us to 6 us and takes about 3 s in
-Verilator, about 28 s for the ten. Gate-level runs, coverage and mutants are
+advancing edges. Each run simulates 4 us to 6 us and takes 2 s to 3 s in
+Verilator, 24 s for the ten in a row. Gate-level runs, coverage and mutants are
 left to sign-off and were not run here.

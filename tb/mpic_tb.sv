@@ -165,20 +165,22 @@ module mpic_tb;
   int           stalled_last_beats;
 
   // ---- edge counters --------------------------------------------------------
-  longint cycle;
-  longint advancing_edges;
-  logic   stall_model;
-  longint latency_first;
-  longint first_beat_cycles [$];
-  int     ready_low_streak;
-  int     beats_after_fall;
-  int     beats_taken;
-  bit     checks_armed;
-  bit     pix_taken;
-  bit     prior_taken;
-  bit     edge_stalled;
+  longint      cycle;
+  longint      advancing_edges;
+  logic        stall_model;
+  longint      latency_first;
+  longint      first_beat_cycles [$];
+  int          ready_low_streak;
+  int          beats_after_fall;
+  int          beats_taken;
+  bit          checks_armed;
+  bit          pix_taken;
+  bit          prior_taken;
+  bit          edge_stalled;
   logic [63:0] last_beat;
-  bit     have_last_beat;
+  bit          have_last_beat;
+  logic [1:0]  core_reset_sync;
+  int          apb_edges_out_of_reset;
 
   // ---- batch check ----------------------------------------------------------
   function automatic void check_batch(batch_t batch);
@@ -354,9 +356,6 @@ module mpic_tb;
   end
 
   // ---- reset synchronisers --------------------------------------------------
-  logic [1:0] core_reset_sync;
-  int         apb_edges_out_of_reset;
-
   always @(posedge apb_clk)
     if (!apb_rst_n)
       apb_edges_out_of_reset = 0;
@@ -414,17 +413,17 @@ module mpic_tb;
         if (pixels_accepted % BATCH == BATCH - 1)
           pixel_wait += pixel_gap_last + ((pixel_gap_range > 0) ? $urandom_range(0, pixel_gap_range) : 0);
       end
-      if (pix_valid && !pix_taken) begin
-        pix_valid = 1'b1;
-      end else if (pixel_wait > 0 || !pixel_enable || pixel_queue.size() == 0
-                   || (merged_order && (order_queue.size() == 0 || order_queue[0] != 1'b1))) begin
-        if (pixel_wait > 0)
-          pixel_wait--;
-        pix_valid = 1'b0;
-        pix_data  = {$urandom, $urandom, $urandom, $urandom};
-      end else begin
-        pix_valid = 1'b1;
-        pix_data  = pixel_queue[0];
+      if (!pix_valid || pix_taken) begin
+        if (pixel_wait > 0 || !pixel_enable || pixel_queue.size() == 0
+            || (merged_order && (order_queue.size() == 0 || order_queue[0] != 1'b1))) begin
+          if (pixel_wait > 0)
+            pixel_wait--;
+          pix_valid = 1'b0;
+          pix_data  = {$urandom, $urandom, $urandom, $urandom};
+        end else begin
+          pix_valid = 1'b1;
+          pix_data  = pixel_queue[0];
+        end
       end
     end
   end
@@ -438,34 +437,35 @@ module mpic_tb;
       #(drive_delay());
       if (prior_taken)
         prior_wait = throttle_wait(prior_throttle);
-      if (prior_valid && !prior_taken) begin
-        prior_valid = 1'b1;
-      end else if (prior_wait > 0 || !prior_enable || prior_queue.size() == 0
-                   || (merged_order && (order_queue.size() == 0 || order_queue[0] != 1'b0))) begin
-        if (prior_wait > 0)
-          prior_wait--;
-        prior_valid = 1'b0;
-        prior_data  = $urandom;
-      end else begin
-        prior_valid = 1'b1;
-        prior_data  = prior_queue[0];
+      if (!prior_valid || prior_taken) begin
+        if (prior_wait > 0 || !prior_enable || prior_queue.size() == 0
+            || (merged_order && (order_queue.size() == 0 || order_queue[0] != 1'b0))) begin
+          if (prior_wait > 0)
+            prior_wait--;
+          prior_valid = 1'b0;
+          prior_data  = $urandom;
+        end else begin
+          prior_valid = 1'b1;
+          prior_data  = prior_queue[0];
+        end
       end
     end
   end
 
-  // ---- result ready ---------------------------------------------------------
+  // ---- waits ----------------------------------------------------------------
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
   endtask
 
+  // ---- result ready ---------------------------------------------------------
   task automatic set_ready(logic value);
     @(posedge clk);
     #(drive_delay());
     res_ready = value;
   endtask
 
-  // Stall for length edges just before the advancing edge that loads beat
-  // position of the batch at the head of the result queue.
+  // Holds res_ready low for length edges, so that the stalled edges come just
+  // before the advancing edge that would load the given beat of a batch.
   task automatic stall_before_beat(longint first_load_edge, int position, int length);
     if (advancing_edges >= first_load_edge + position - 2)
       fail($sformatf("stall before beat %0d scheduled too late", position));
@@ -621,6 +621,34 @@ module mpic_tb;
     end
   endtask
 
+  // ---- first batches of a long row -----------------------------------------
+  // The row is cut after a few samples beyond the last batch's look-ahead, so
+  // the missing right edge cannot reach the priors of the queued pixels.
+  task automatic queue_row_start(int batch_count);
+    logic [31:0] samples [$];
+    logic [31:0] priors [$];
+    int          samples_before;
+    samples_before = priors_accepted + prior_queue.size();
+    for (int n = 0; n < 8 * batch_count + 11; n++) begin
+      logic [31:0] sample;
+      sample = {16'($urandom_range(2000, 7000)), 16'($urandom_range(20000, 40000))};
+      samples.push_back(sample);
+      prior_queue.push_back(sample);
+      order_queue.push_back(1'b0);
+    end
+    interp_row(samples, priors);
+    for (int b = 0; b < batch_count; b++)
+      priors_needed.push_back(samples_before + 8 * b + 11);
+    for (int c = 0; c < BATCH * batch_count; c++) begin
+      logic [127:0] beat;
+      beat = scene_pixel($urandom_range(4000, 18000), $urandom_range(8000, 24000),
+                         int'(priors[c][15:0]), int'(priors[c][31:16]));
+      pixel_queue.push_back(beat);
+      load_queue.push_back({priors[c], beat});
+      order_queue.push_back(1'b1);
+    end
+  endtask
+
   // ===========================================================================
   // APB
   // ===========================================================================
@@ -628,7 +656,7 @@ module mpic_tb;
   // A transfer has one access cycle unless the APB domain is in reset, so
   // a wait state outside reset is an error.
   task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
-                            input bit expect_error, output logic [31:0] rdata);
+                            input bit expect_error, output logic [31:0] rdata, input logic [3:0] strobe = 4'hf);
     int  waits;
     bit  in_reset;
     @(posedge apb_clk);
@@ -638,7 +666,7 @@ module mpic_tb;
     apb_write  = write;
     apb_addr   = addr;
     apb_wdata  = wdata;
-    apb_strb   = 4'hf;
+    apb_strb   = write ? strobe : 4'h0;
     @(posedge apb_clk);
     #(apb_delay());
     apb_enable = 1'b1;
@@ -822,7 +850,6 @@ module mpic_tb;
     row_width          = 64;
     stalled_last_beats = 0;
     cycle              = 0;
-    apb_edges_out_of_reset = 0;
     advancing_edges    = 0;
     stall_model        = 1'b0;
     latency_first      = -1;
@@ -842,6 +869,7 @@ module mpic_tb;
     prior_throttle     = 0;
     pixel_enable       = 1'b0;
     prior_enable       = 1'b0;
+    apb_edges_out_of_reset = 0;
 
     scene_cal.gain   = {16'd31000, 16'd23000, 16'd15000, 16'd9000};
     scene_cal.offset = {16'd60000, 16'd40000, 16'd20000, 16'd1000};
@@ -1008,10 +1036,18 @@ module mpic_tb;
     calib_t      other;
     calib_t      carried;
     logic [31:0] data;
+
+    // reset values reach the core after both resets
+    configs.push_back('0);
+    row_width = 1280;
+    queue_row_start(3);
+    start_streams();
+    drain();
+    core_reset_pulse(4);
+
     row_width = 64;
     configure(scene_cal, row_width);
     queue_frame(6, SCENE);
-    start_streams();
 
     // register map and its error responses
     apb_expect(REG_ID, ID_VALUE);
@@ -1021,6 +1057,15 @@ module mpic_tb;
     apb_access(1'b1, REG_ROW_WIDTH, 32'h0, 1'b1, data);
     apb_expect(REG_ROW_WIDTH, row_width);
     apb_expect(REG_CTRL, 32'h0);
+
+    // write strobes, and an apply without its strobe
+    apb_write_reg(REG_CAL, 32'haaaa_5555);
+    apb_access(1'b1, REG_CAL, 32'h1234_5678, 1'b0, data, 4'b0011);
+    apb_expect(REG_CAL, 32'haaaa_5678);
+    apb_access(1'b1, REG_CAL, 32'h9876_0000, 1'b0, data, 4'b1100);
+    apb_expect(REG_CAL, 32'h9876_5678);
+    apb_access(1'b1, REG_CTRL, 32'h1, 1'b0, data, 4'b1110);
+    apb_expect(REG_STATUS, 32'h0);
 
     // reset in mid-traffic with res_ready low, registers changed but not applied
     other = random_cal();
@@ -1119,7 +1164,6 @@ module mpic_tb;
     calib_t      cal;
     bit          busy_seen;
     int          applies;
-    logic [31:0] status;
     row_width = 64;
     configure(scene_cal, row_width);
     queue_frame(6, SCENE);
@@ -1160,9 +1204,7 @@ module mpic_tb;
     cal = random_cal();
     write_calibration(cal, row_width);
     apply(cal);
-    apb_read_reg(REG_STATUS, status);
-    if (status[STATUS_BUSY] !== 1'b1)
-      fail("STATUS.BUSY low with a transfer waiting for the core");
+    apb_expect(REG_STATUS, 32'h3);
     cal = random_cal();
     write_calibration(cal, row_width);
     apply(cal);
@@ -1172,6 +1214,7 @@ module mpic_tb;
     rst_n = 1'b1;
     queue_frame(1, SCENE);
     drain();
+    apb_expect(REG_STATUS, 32'h0);
     if (last_config != configs.size() - 1)
       fail("the last set applied in reset was not used");
     $display("%0d applies during traffic", applies);

@@ -158,7 +158,9 @@ Run                 Stimulus and aim                                      Covers
 ==================  ====================================================  ============
 ``workload``        Eight rows of 64 scene pixels at full rate with       R3
                     ``res_ready`` high. Batch time, latency and the
-                    activity for power.
+                    activity for power. Each batch's first beat must
+                    transfer 4 advancing edges after the previous
+                    batch's sixteenth beat.
 ``stall_sweep``     Twenty batches with three stalls each, of 1, 2 and    R1
                     9 edges, so that each length meets every beat
                     position from -2 to 17 of a batch's return. Then
@@ -214,6 +216,9 @@ Where the documents leave a choice, the bench takes the readings below.
   interface description states one. The bench holds the design to one.
 * The latency is held to exactly B + 4, the interface description's value,
   which is within the bound of B + 8.
+* A batch's first beat is accepted "from the second edge after the previous
+  batch's start", which the bench reads as 4 advancing edges after the
+  previous sixteenth beat, since the sequencer starts at edge 2.
 * For the prior lead, the latest pixel includes a beat that transferred at
   the edge before the one checked.
 * After an APB reset that meets an open transfer, a batch whose first beat

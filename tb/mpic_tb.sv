@@ -15,6 +15,7 @@ module mpic_tb;
   localparam int LATENCY_LIMIT = BATCH_CYCLES + 8;
   localparam int BATCH         = 16;
   localparam int PRIOR_LEAD    = 16;
+  localparam int NEXT_FIRST    = 4;
   localparam int ERROR_PRINTS  = 20;
 
   // ---- register map ---------------------------------------------------------
@@ -163,6 +164,9 @@ module mpic_tb;
   int           beats_in_head;
   int           row_width;
   int           stalled_last_beats;
+  longint       last_sixteenth_edge;
+  longint       first_beat_delay_min;
+  longint       first_beat_delay_max;
 
   // ---- edge counters --------------------------------------------------------
   longint      cycle;
@@ -261,6 +265,14 @@ module mpic_tb;
     loading.words[slot] = load_queue.pop_front();
 
     if (slot == 0) begin
+      if (batches_accepted > 0) begin
+        longint delay;
+        delay = advancing_edges - last_sixteenth_edge;
+        if (delay < first_beat_delay_min)
+          first_beat_delay_min = delay;
+        if (delay > first_beat_delay_max)
+          first_beat_delay_max = delay;
+      end
       loading.min_config = min_config_for_new;
       loading.max_config = configs.size() - 1;
       if (priors_needed.size() > 0) begin
@@ -275,6 +287,7 @@ module mpic_tb;
       if (edge_stalled)
         stalled_last_beats++;
       loading.accept_edge = advancing_edges;
+      last_sixteenth_edge = advancing_edges;
       loading.index = batches_accepted;
       batches.push_back(loading);
       batches_accepted++;
@@ -849,6 +862,9 @@ module mpic_tb;
     batches_checked    = 0;
     row_width          = 64;
     stalled_last_beats = 0;
+    last_sixteenth_edge  = 0;
+    first_beat_delay_min = 1000000;
+    first_beat_delay_max = 0;
     cycle              = 0;
     advancing_edges    = 0;
     stall_model        = 1'b0;
@@ -906,6 +922,11 @@ module mpic_tb;
     start_streams();
     drain();
     report_throughput();
+
+    // next batch's first beat at the second edge after the previous start
+    if (first_beat_delay_min != NEXT_FIRST || first_beat_delay_max != NEXT_FIRST)
+      fail($sformatf("first beats %0d to %0d edges after the previous sixteenth beat, expected %0d",
+                     first_beat_delay_min, first_beat_delay_max, NEXT_FIRST));
   endtask
 
   // ---- stalls at every result position --------------------------------------

@@ -234,5 +234,6 @@ All ten runs pass on the RTL with five lanes, for seeds 1 to 5 in Verilator,
 from random register states in Verilator, and for one seed in the four-state
 simulator. The figures are a batch time of 208 cycles and a latency of 212
 advancing edges. Each run simulates 4 us to 6 us and takes 2 s to 3 s in
-Verilator, 24 s for the ten in a row. Gate-level runs, coverage and mutants are
-left to sign-off and were not run here.
+Verilator, 24 s for the ten in a row. Verilator's line coverage of the ten
+runs reaches 87% of the RTL lines that it counts. Gate-level runs, sign-off
+coverage and mutants were not run here.

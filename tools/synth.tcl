@@ -39,7 +39,6 @@ set barred {
   *x1p*_ASAP7* *xp*_ASAP7*
   DFFHQx4_* DFFLQx4_* DFFLQN* DHL* DLL*
   SDF* ICG*
-  TAPCELL* FILLER* DECAP*
 }
 if {$design eq "mpic_tile"} {
   lappend barred DFFASRHQN*
@@ -63,6 +62,12 @@ if {$design eq "mpic_top"} {
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# The top's configuration words reach the tiles through choices whose arms
+# agree; their gates must not show x there in four-state simulation
+if {$design eq "mpic_top"} {
+  set_design_rules -needed_arms
+}
 
 link_design
 read_sdc -read_dir /opt/signoff $sdc

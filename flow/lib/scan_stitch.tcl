@@ -107,9 +107,15 @@ foreach {clock count} $scan_chains {
     set last  [expr {($band + 1) * $total / $count - 1}]
     set chain [order_band [lrange $flops $first $last] $scan_pin_edge]
 
-    # a chain must not end on the first stage of a synchroniser
-    while {[string match $sync_first_stage [[lindex $chain end 2] getName]]} {
-      set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
+    # A chain must not end on the first stage of a synchroniser: the last
+    # flop that is none moves to the end.
+    set tail [llength $chain]
+    while {$tail > 0 && [string match $sync_first_stage [[lindex $chain $tail-1 2] getName]]} {
+      incr tail -1
+    }
+    if {$tail == 0} { error "chain $chain_index holds only synchroniser stages" }
+    if {$tail < [llength $chain]} {
+      set chain [concat [lreplace $chain $tail-1 $tail-1] [list [lindex $chain $tail-1]]]
     }
 
     set previous [port_net "scan_in\[$chain_index\]"]

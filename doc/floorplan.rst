@@ -40,17 +40,17 @@ The derivation of the tile size is shown below.
 =====================================  ===================
 quantity                               value
 =====================================  ===================
-synthesis cells / flops                26,522 / 3,590
-cell area after scan swap              4,036.4 um2
-core area at 58%                       6,959 um2
-rows (even, 0.27 um)                   450
-core                                   57.29 x 121.50 um
-die                                    59.45 x 123.66 um
+synthesis cells / flops                25,807 / 3,483
+cell area after scan swap              3,911.1 um2
+core area at 58%                       6,743 um2
+rows (even, 0.27 um)                   442
+core                                   56.54 x 119.34 um
+die                                    58.70 x 121.50 um
 utilisation after scan                 58.0%
 =====================================  ===================
 
-The tile is about 10% larger in each direction than the plan's first
-estimate of 54 by 114 um, because the netlist has 26,500 cells against the
+The tile is 7 to 9% larger in each direction than the plan's first
+estimate of 54 by 114 um, because the netlist has 25,800 cells against the
 24,000 estimated.
 
 2.2 Pins
@@ -112,18 +112,18 @@ The derivation of the die is shown below.
 =====================================  ===================
 quantity                               value
 =====================================  ===================
-tile                                   59.45 x 123.66 um
+tile                                   58.70 x 121.50 um
 strip cell area: west, centre, east    537, 279, 25 um2
 strip width (least width binds)        10.8 um each
 channels: column, row                  8.0 to 8.4, 9.72 um
-core                                   588.38 x 268.38 um
-die                                    590.54 x 270.54 um
-aspect                                 2.18 : 1
+core                                   582.34 x 264.06 um
+die                                    584.50 x 266.22 um
+aspect                                 2.20 : 1
 =====================================  ===================
 
 The row channel is set to 10 um and rounded down to two rows, 9.72 um, so
-that no channel exceeds the limit of 10 um. The die is 12% wider and 13%
-taller than the plan's estimate of 528 by 240 um, as the tile is.
+that no channel exceeds the limit of 10 um. The die is 11% wider and 11%
+taller than the plan's estimate of 528 by 240 um, as the tile is larger.
 
 3.2 Tiles
 ---------
@@ -241,7 +241,7 @@ The chains of the recorded run are listed below.
 =====  =========  ===========  ======================================
 level  chains     clock        flops per chain
 =====  =========  ===========  ======================================
-tile   0 to 3     ``clk``      897, 898, 897, 898
+tile   0 to 3     ``clk``      870, 871, 871, 871
 top    64 to 66   ``clk``      693, 693, 694
 top    67         ``apb_clk``  354
 =====  =========  ===========  ======================================

@@ -28,15 +28,19 @@ run  level  stage          WNS (ps)  TNS (ps)    hold      overflow  DRC    cell
 4    top    detail_place   -218.1    -1,821.1    -6.7      not run   --     16,715  not kept     ``top_long_paths.rst``
 5    top    detail_place   -8.1      -8.1        -6.8      not run   --     12,977  5.1%         ``top_long_paths.rst``
 6    tile   detail_place   +19.2     0           -9.7      not run   --     27,542  60.5%        this table
+7    tile   detail_place   +22.3     0           -8.6      not run   --     26,840  60.6%        this table
+8    top    detail_place   +25.1     0           -6.8      not run   --     14,676  5.6%         ``top_long_paths.rst``
 ===  =====  =============  ========  ==========  ========  ========  =====  ======  ===========  ========================
 
-Run 6 is the tile on the newer RTL (26,522 cells after synthesis against
-24,662 in runs 1 and 2), from which run 5's top takes its tile views. Hold
-is not repaired before the clock tree, so its figures show only the
-short paths that the tree and hold repair will have to fix.
+The RTL changed between runs: the tile had 24,662 cells after synthesis in
+runs 1 and 2, 26,522 in run 6 and 25,807 in run 7. Run 5's top takes its
+tile views from run 6 and run 8's from run 7. Run 8 also builds the top
+with equal arms for four-state simulation (7,137 cells after synthesis
+against 6,869). Hold is not repaired before the clock tree, so its figures
+show only the short paths that the tree and hold repair will have to fix.
 
 2 Pictures
 ==========
 
-``mpic_tile.png`` and ``mpic_top.png`` show the placed tile of run 6 and
-the placed top of run 5, supply straps left out.
+``mpic_tile.png`` and ``mpic_top.png`` show the placed tile of run 7 and
+the placed top of run 8, supply straps left out.

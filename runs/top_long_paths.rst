@@ -58,10 +58,12 @@ path was buffered differently (-177.5 to -218.1 ps).
 
 The one path left in run 5 is ``res_ready`` to
 ``u_pix_loader.u_pix_ready`` (12 levels, -8.1 ps). The loader reads the
-result port's ready input without a register, so the input crosses the
-whole die from the east pins to the west strip within the cycle. This is a
-matter for the RTL: taking ``stall_q`` instead of ``res_ready`` removes
-the path.
+result port's ready input without a register (``start_slack``), so the
+input crosses the whole die from the east pins to the west strip within the
+cycle. On the newer RTL and tile of run 8 the same path is the worst of the
+top with +25.1 ps. It stays the most exposed path of the top, since its
+wire is set by the die width and routing can only lengthen it; taking
+``stall_q`` instead of ``res_ready`` in the loader would remove it.
 
 The gain of run 5 rests on the router keeping the long nets on M6 and M7,
 which global routing has still to show. Runs 3 and 4 used an older tile

@@ -14,7 +14,7 @@ set_clock_uncertainty -hold  8  [get_clocks clk]
 # ---------------------------------------------------------------------------
 # Scan enable low, so flops take D and every clock gate follows its enable
 set_case_analysis 0 [get_ports scan_en]
-# Test mode low, the functional setting of every test-only select
+# Test mode low, so the registered reset reaches the tile
 set_case_analysis 0 [get_ports test_mode]
 
 # ---------------------------------------------------------------------------

@@ -14,7 +14,7 @@ set_clock_uncertainty -hold  8  [get_clocks clk]
 # ---------------------------------------------------------------------------
 # Scan enable high, so every flop takes SI and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
-# Test mode high, as the tester holds it for the whole scan pattern
+# Test mode high, so the tile's reset is held inactive
 set_case_analysis 1 [get_ports test_mode]
 
 # ---------------------------------------------------------------------------

@@ -15,7 +15,7 @@ once and placed sixteen times in ``mpic_top`` as a macro, in two rows of
 eight. Both levels are sized from their scan-inserted netlists, so that the
 figures below follow the RTL and are recomputed by the floorplan scripts at
 every run. The figures quoted here are those of the run recorded in
-``runs/``, on the RTL with six MAC lanes.
+``runs/``, on the RTL with five MAC lanes.
 
 All figures are at the slow corner (SS, 0.63 V, 100 C), with the three
 threshold flavours of the ASAP7 library. Placement rows are 0.27 um high and

@@ -33,11 +33,12 @@ run  level  stage          WNS (ps)  TNS (ps)    hold      overflow  DRC    cell
 ===  =====  =============  ========  ==========  ========  ========  =====  ======  ===========  ========================
 
 The RTL changed between runs: the tile had 24,662 cells after synthesis in
-runs 1 and 2, 26,522 in run 6 (six lanes) and 25,807 in run 7 (five lanes). Run 5's top takes its
-tile views from run 6 and run 8's from run 7. Run 8 also builds the top
-with equal arms for four-state simulation (7,137 cells after synthesis
-against 6,869). Hold is not repaired before the clock tree, so its figures
-show only the short paths that the tree and hold repair will have to fix.
+runs 1 and 2, 26,522 in run 6 (six lanes) and 25,807 in run 7 (five lanes).
+Run 5's top takes its tile views from run 6 and run 8's from run 7. Run 8
+also builds the top with equal arms for four-state simulation (7,137 cells
+after synthesis against 6,869). Hold is not repaired before the clock tree,
+so its figures show only the short paths that the tree and hold repair will
+have to fix.
 
 2 Pictures
 ==========

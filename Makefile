@@ -3,6 +3,8 @@
 # ===========================================================================
 
 include tools/tools.mk
+include tools/checks.mk
+include ci.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -149,7 +151,6 @@ ci-flow: tile-equivalence build/mpic_tile/scan_swap/mpic_tile.odb
 	$(call check_floorplan,mpic_tile,scan_swap)
 	$(call check_floorplan,mpic_tile,scan_stitch)
 
-test: ci-flow
 
 # ---------------------------------------------------------------------------
 # Pictures

@@ -1,0 +1,48 @@
+# ===========================================================================
+# ci.mk                  continuous integration targets
+# ===========================================================================
+
+CI_DIR   = build/ci
+CI_CORES ?= 4
+
+# ---------------------------------------------------------------------------
+# Sign-off groups on the sources
+# ---------------------------------------------------------------------------
+# Each level gets its own output folder, since a run empties its folder.
+ci-function-%: FORCE
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/$* \
+	  > $(CI_DIR)/$*.function.log 2>&1 || { tail -40 $(CI_DIR)/$*.function.log; exit 1; }
+	@grep -E "^(PASS|FAIL|OPEN|SIGNOFF|figures)" $(CI_DIR)/$*.function.log
+
+# ---------------------------------------------------------------------------
+# Constraints before routing
+# ---------------------------------------------------------------------------
+ci-early-tile: build/mpic_tile/scan_stitch/mpic_tile.odb
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/mpic_tile.toml --early build/mpic_tile/scan_stitch/mpic_tile.def -j $(CI_CORES) \
+	  --out $(CI_DIR)/mpic_tile.early > $(CI_DIR)/mpic_tile.early.log 2>&1 || { tail -40 $(CI_DIR)/mpic_tile.early.log; exit 1; }
+	@grep -E "^(PASS|FAIL|OPEN|SIGNOFF)" $(CI_DIR)/mpic_tile.early.log
+
+ci-early-top: build/mpic_top/synth/mpic_top.v
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/mpic_top.toml --early build/mpic_top/synth/mpic_top.v -j $(CI_CORES) \
+	  --out $(CI_DIR)/mpic_top.early > $(CI_DIR)/mpic_top.early.log 2>&1 || { tail -40 $(CI_DIR)/mpic_top.early.log; exit 1; }
+	@grep -E "^(PASS|FAIL|OPEN|SIGNOFF)" $(CI_DIR)/mpic_top.early.log
+
+# ---------------------------------------------------------------------------
+# Everything CI runs
+# ---------------------------------------------------------------------------
+CI_TARGETS = ci-function-mpic_top ci-function-mpic_tile ci-flow test-check-floorplan \
+             ci-early-tile ci-early-top check-four-state test-check-four-state
+
+.PHONY: test ci-early-tile ci-early-top
+test:
+	@passed=0; failed=0; \
+	for target in $(CI_TARGETS); do \
+	  echo "=== $$target"; \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: $$target"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

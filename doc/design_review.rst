@@ -30,62 +30,62 @@ test or run that covers it.
      - high
      - ``res_valid`` is loaded at every edge and cleared at stalled edges,
        while ``res_data`` and the collector pointer hold.
-     - Bench stall runs (stalls of 1, 2 and many cycles at every return
-       position), counting beats.
+     - Bench runs ``stall_sweep`` (stalls of 1, 2 and 9 edges at every
+       return position, and one of 300) and ``stall_random``, counting beats.
    * - R2
      - A frozen ``pix_ready`` stays high through a stall and beats offered at
        stalled edges are lost.
      - high
      - Pin registers, skids and ready registers run through stalls. Only the
        move from the skid inward is frozen.
-     - Bench random stall run with both inputs valid, every result compared
-       with the model.
+     - Bench run ``stall_random``, with both inputs always valid and every
+       result compared with the model.
    * - R3
      - The next batch's first beat overwrites tile 0's shadow register one edge
        before the current batch copies it.
      - medium
      - The first beat of a batch is accepted only after the copy. D and p are
        derived in the interface document.
-     - Bench back-to-back run at full rate, and a run with gaps before every
-       sixteenth beat.
+     - Bench runs ``workload`` (back to back at full rate) and ``batch_gaps``
+       (gaps of 0 to 400 cycles before each sixteenth beat).
    * - R4
      - The first batch after a core reset starts before its configuration has
        crossed from the APB domain.
      - medium
      - ``pix_ready`` and ``prior_ready`` stay low after a core reset until the
        first copy is active.
-     - Bench reset run offering a batch in the first cycle after each reset,
-       with a non-default calibration.
+     - Bench runs ``core_reset`` and ``apb_reset``, offering beats and an
+       access in the first cycle after each reset ends.
    * - R5
      - An upstream that serves both ports from one queue fills the prior buffer
        and deadlocks.
      - medium
      - Neither valid waits for the other ready. M, F and the largest lead are
        stated.
-     - Bench prior runs: priors leading by F, lagging, each stream throttled
-       alone.
+     - Bench runs ``prior_lead`` and ``prior_lag``.
    * - R6
      - The configuration handshake lands in mid-batch or moves the latency.
      - high
      - Applied shadow set, pending copy in the core, one-edge switch at the
        compute start and at the next batch's first beat.
-     - Bench calibration run during sustained traffic, each batch checked
-       against one configuration.
+     - Bench run ``calibration``, each batch checked against exactly one
+       configuration.
    * - R7
      - A synchronous reset cannot reach registers behind closed gates, and a
        port accepts a beat as reset asserts.
      - high
      - Asynchronous assertion and synchronous release, reset opens every gate
        and holds ``stall_q`` low, ready and valid low from assertion.
-     - Bench reset runs with ``res_ready`` low, and the crossing check.
+     - Bench runs ``core_reset`` and ``apb_reset`` with ``res_ready`` low, and
+       the crossing check of sign-off.
    * - R8
      - A core reset in mid-frame shifts the column count and pairs pixels with
        the wrong priors.
      - medium
      - A core reset discards the stream position and upstream restarts at a
        frame start.
-     - Bench core reset run, which restarts the streams and checks the rows
-       after.
+     - Bench run ``core_reset``, which restarts both streams at a frame start
+       and checks the rows after.
    * - R9
      - Stall and load enable paths end on gate enables whose clock is early, so
        a 30% tile share is too short.
@@ -118,8 +118,8 @@ test or run that covers it.
 ===============
 
 A second reading of the plan and the requirements found the cases below.
-Nothing was run for them at the time. Each case is now covered by a directed
-bench run.
+Nothing was run for them at the time. The design was built with the fixes
+below, and each case is covered by a directed bench run, which passes.
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +137,8 @@ bench run.
      - high
      - The sixteenth beat is accepted only when the pin register and skid are
        empty, so its path to the tiles has a fixed number of advancing edges.
-     - Bench run with the sixteenth beat accepted at a stalled edge.
+     - Bench run ``batch_gaps``, which fails unless a sixteenth beat transfers
+       at a stalled edge with the tiles idle.
    * - S2
      - A configuration that becomes pending between a batch's first and
        sixteenth beats is taken by the sequencer at the compute start, while
@@ -146,7 +147,8 @@ bench run.
      - Pending moves into the loader's copy at a batch's first beat, and the
        sequencer takes its operands from the loader's copy at that batch's
        compute start.
-     - Bench run applying a calibration while a batch is being loaded.
+     - Bench run ``calibration`` (an apply between a batch's first and
+       sixteenth beats).
    * - S3
      - A late prior stream lets the sixteenth beat be accepted before the
        samples that its interpolation needs, so the batch leaves late or with
@@ -154,7 +156,8 @@ bench run.
      - high
      - A batch's first beat is accepted only when every prior sample that the
        batch needs, look-ahead included, is in the prior buffer.
-     - Bench run with priors arriving long after the pixels.
+     - Bench run ``prior_lag`` (pixels offered 400 cycles before the first
+       prior).
    * - S4
      - A second apply while a transfer is open (for example with the core in
        reset) has no defined outcome, so the core can run on a set that
@@ -163,4 +166,5 @@ bench run.
      - An apply during an open transfer is remembered and starts a new
        transfer when the first closes. A status bit shows busy, and the ready
        outputs stay low after a core reset until both transfers finish.
-     - Bench run with two applies while the core is held in reset.
+     - Bench run ``calibration`` (two applies with the core held in reset,
+       status read between them).

@@ -33,10 +33,14 @@ ci-early-top: build/mpic_top/synth/mpic_top.v
 # ---------------------------------------------------------------------------
 # Everything CI runs
 # ---------------------------------------------------------------------------
-CI_TARGETS = ci-function-mpic_top ci-function-mpic_tile ci-flow test-check-floorplan \
-             ci-early-tile ci-early-top check-four-state test-check-four-state
+# The two levels share one bench, so their function groups run side by side.
+ci-function: FORCE
+	$(MAKE) --no-print-directory -j 2 ci-function-mpic_top ci-function-mpic_tile
 
-.PHONY: test ci-early-tile ci-early-top
+CI_TARGETS = ci-function ci-flow test-check-floorplan ci-early-tile ci-early-top \
+             check-four-state test-check-four-state
+
+.PHONY: test ci-function ci-early-tile ci-early-top
 test:
 	@passed=0; failed=0; \
 	for target in $(CI_TARGETS); do \

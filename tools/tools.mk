@@ -15,7 +15,7 @@ synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(2)/synth.log 
 # Place and route
 # ---------------------------------------------------------------------------
 # $(call pnr_stage,DESIGN,STAGE): one session per stage, script flow/lib/STAGE.tcl
-PNR = laypnr -threads $(THREADS) -no_splash -exit
+PNR = PNR_HOOKS=tools/hooks laypnr -threads $(THREADS) -no_splash -exit
 pnr_stage = DESIGN=$(1) $(PNR) flow/lib/$(2).tcl > build/$(1)/$(2)/$(2).log 2>&1
 
 # $(call pnr_script,DESIGN,SCRIPT,LOG)

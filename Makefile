@@ -53,7 +53,8 @@ build/mpic_top/synth/mpic_top.v: build/mpic_top/synth/inputs.sha | build/mpic_ti
 # $(1) design, $(2) stage, $(3) stage before, $(4) its database
 define layout_stage
 build/$(1)/$(2)/inputs.sha: build/$(1)/$(3)/inputs.sha flow/lib/common.tcl flow/lib/$(2).tcl \
-                            flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl tools/tools.mk FORCE
+                            flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/clock.tcl \
+                            tools/tools.mk $(wildcard tools/hooks/*.tcl) FORCE
 	$$(hash_inputs)
 
 build/$(1)/$(2)/$(1).odb: build/$(1)/$(2)/inputs.sha | $(4)
@@ -61,36 +62,82 @@ build/$(1)/$(2)/$(1).odb: build/$(1)/$(2)/inputs.sha | $(4)
 	$$(call pnr_stage,$(1),$(2))
 endef
 
-STAGES = floorplan scan_swap power global_place scan_stitch detail_place
+STAGES = floorplan scan_swap power global_place scan_stitch detail_place cts global_route detail_route final
 
-$(foreach design,mpic_tile mpic_top,$(eval $(call layout_stage,$(design),floorplan,synth,build/$(design)/synth/$(design).v)))
-$(foreach design,mpic_tile mpic_top,$(eval $(call layout_stage,$(design),scan_swap,floorplan,build/$(design)/floorplan/$(design).odb)))
-$(foreach design,mpic_tile mpic_top,$(eval $(call layout_stage,$(design),power,scan_swap,build/$(design)/scan_swap/$(design).odb)))
-$(foreach design,mpic_tile mpic_top,$(eval $(call layout_stage,$(design),global_place,power,build/$(design)/power/$(design).odb)))
-$(foreach design,mpic_tile mpic_top,$(eval $(call layout_stage,$(design),scan_stitch,global_place,build/$(design)/global_place/$(design).odb)))
-$(foreach design,mpic_tile mpic_top,$(eval $(call layout_stage,$(design),detail_place,scan_stitch,build/$(design)/scan_stitch/$(design).odb)))
+define level_stages
+$(call layout_stage,$(1),floorplan,synth,build/$(1)/synth/$(1).v)
+$(call layout_stage,$(1),scan_swap,floorplan,build/$(1)/floorplan/$(1).odb)
+$(call layout_stage,$(1),power,scan_swap,build/$(1)/scan_swap/$(1).odb)
+$(call layout_stage,$(1),global_place,power,build/$(1)/power/$(1).odb)
+$(call layout_stage,$(1),scan_stitch,global_place,build/$(1)/global_place/$(1).odb)
+$(call layout_stage,$(1),detail_place,scan_stitch,build/$(1)/scan_stitch/$(1).odb)
+$(call layout_stage,$(1),cts,detail_place,build/$(1)/detail_place/$(1).odb)
+$(call layout_stage,$(1),global_route,cts,build/$(1)/cts/$(1).odb)
+$(call layout_stage,$(1),detail_route,global_route,build/$(1)/global_route/$(1).odb)
+$(call layout_stage,$(1),final,detail_route,build/$(1)/detail_route/$(1).odb)
+endef
+$(foreach design,mpic_tile mpic_top,$(eval $(call level_stages,$(design))))
 
 # ---------------------------------------------------------------------------
-# Tile views for the top
+# GDS
 # ---------------------------------------------------------------------------
-build/mpic_tile/views/inputs.sha: build/mpic_tile/detail_place/inputs.sha flow/lib/views.tcl FORCE
-	$(hash_inputs)
+# Streamed by KLayout with the platform's layer map, cells as instances.
+# The top's tile instances take the routed tile's GDS.
+build/mpic_tile/final/mpic_tile.gds: build/mpic_tile/final/inputs.sha flow/lib/gds.py | build/mpic_tile/final/mpic_tile.odb
+	$(PYTHON_EXE) flow/lib/gds.py mpic_tile build/mpic_tile/final/mpic_tile.def $@ > build/mpic_tile/final/gds.log 2>&1
 
-# One session for each corner, so that no view takes another corner's delays
-build/mpic_tile/views/mpic_tile_SS.lib: build/mpic_tile/views/inputs.sha | build/mpic_tile/detail_place/mpic_tile.odb
-	@mkdir -p $(@D)
+build/mpic_top/final/mpic_top.gds: build/mpic_top/final/inputs.sha flow/lib/gds.py build/mpic_tile/final/mpic_tile.gds \
+                                   | build/mpic_top/final/mpic_top.odb
+	$(PYTHON_EXE) flow/lib/gds.py mpic_top build/mpic_top/final/mpic_top.def $@ build/mpic_tile/final/mpic_tile.gds \
+	  > build/mpic_top/final/gds.log 2>&1
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+# LEF abstract and Liberty at SS, TT and FF from the routed level and its
+# extracted parasitics. One session for each corner, so that no view takes
+# another corner's delays. The top is built from the tile's views.
+define views
+build/$(1)/views/inputs.sha: build/$(1)/final/inputs.sha flow/lib/views.tcl FORCE
+	$$(hash_inputs)
+
+build/$(1)/views/$(1)_SS.lib: build/$(1)/views/inputs.sha | build/$(1)/final/$(1).odb
+	@mkdir -p $$(@D)
 	for corner in FF TT SS; do \
-	  CORNER=$$corner VIEW_STAGE=detail_place $(call pnr_script,mpic_tile,flow/lib/views.tcl,$(@D)/views_$$corner.log) || exit 1; \
+	  CORNER=$$$$corner VIEW_STAGE=final $$(call pnr_script,$(1),flow/lib/views.tcl,$$(@D)/views_$$$$corner.log) || exit 1; \
 	done
+endef
+$(foreach design,mpic_tile mpic_top,$(eval $(call views,$(design))))
+
+# ---------------------------------------------------------------------------
+# Hand-off
+# ---------------------------------------------------------------------------
+# GDS, LEF, Liberty, netlist, SPEF and SDC of each level in build/handoff
+HANDOFF_FILES = final/LEVEL.gds views/LEVEL.lef views/LEVEL_SS.lib views/LEVEL_TT.lib views/LEVEL_FF.lib \
+                final/LEVEL.v final/LEVEL.spef final/LEVEL.sdc
+
+define handoff
+build/handoff/$(1)/.done: build/$(1)/final/$(1).gds build/$(1)/views/$(1)_SS.lib
+	@mkdir -p $$(@D)
+	cp $$(foreach file,$$(HANDOFF_FILES),build/$(1)/$$(subst LEVEL,$(1),$$(file))) $$(@D)
+	@touch $$@
+endef
+$(foreach design,mpic_tile mpic_top,$(eval $(call handoff,$(design))))
 
 # ---------------------------------------------------------------------------
 # Targets by level and stage
 # ---------------------------------------------------------------------------
-.PHONY: tile-synth top-synth synth tile-views
+.PHONY: tile-synth top-synth synth tile-views top-views views tile-gds top-gds gds handoff
 tile-synth: build/mpic_tile/synth/mpic_tile.v
 top-synth:  build/mpic_top/synth/mpic_top.v
 synth:      tile-synth top-synth
 tile-views: build/mpic_tile/views/mpic_tile_SS.lib
+top-views:  build/mpic_top/views/mpic_top_SS.lib
+views:      tile-views top-views
+tile-gds:   build/mpic_tile/final/mpic_tile.gds
+top-gds:    build/mpic_top/final/mpic_top.gds
+gds:        tile-gds top-gds
+handoff:    build/handoff/mpic_tile/.done build/handoff/mpic_top/.done
 
 $(foreach stage,$(STAGES),$(eval .PHONY: tile-$(stage) top-$(stage) $(stage)))
 $(foreach stage,$(STAGES),$(eval tile-$(stage): build/mpic_tile/$(stage)/mpic_tile.odb))
@@ -169,8 +216,16 @@ pictures: runs/mpic_tile.png runs/mpic_top.png
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
-# The path to GDS is not built yet: the target stops after placement.
+# Both levels are built to GDS and their views first. The sign-off runs go
+# one at a time, the tile before the top, whose check of levels reads the
+# tile's report. The project's checks then take the routed netlists and
+# parasitics of both levels.
+ROUTED_CHECKS = CHECK_STAGE=final \
+                FLAT_TOP_NETLIST=build/mpic_top/final/mpic_top.v FLAT_TILE_NETLIST=build/mpic_tile/final/mpic_tile.v \
+                FLAT_TOP_SPEF=build/mpic_top/final/mpic_top.spef FLAT_TILE_SPEF=build/mpic_tile/final/mpic_tile.spef
+
 .PHONY: signoff
-signoff: place
-	@echo "signoff: the flow ends at detailed placement; routing and the sign-off runs are not in it yet"
-	@exit 1
+signoff: handoff
+	signoff run signoff/mpic_tile.toml
+	signoff run signoff/mpic_top.toml
+	$(MAKE) checks $(ROUTED_CHECKS)

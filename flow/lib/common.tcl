@@ -12,23 +12,34 @@ source flow/$design/setup.tcl
 # ---------------------------------------------------------------------------
 # Libraries
 # ---------------------------------------------------------------------------
-proc read_libraries {{corner SS}} {
+proc read_libraries {{corners SS}} {
   global platform lib_dir design
 
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
-  foreach vt {RVT LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  }
   if {$design eq "mpic_top"} {
-    read_lef     build/mpic_tile/views/mpic_tile.lef
-    read_liberty build/mpic_tile/views/mpic_tile_${corner}.lib
+    read_lef build/mpic_tile/views/mpic_tile.lef
+  }
+
+  # Several corners are timed side by side after the clock tree
+  set scene {}
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    if {[llength $corners] > 1} { set scene [list -corner $corner] }
+    foreach vt {RVT LVT SLVT} {
+      read_liberty {*}$scene $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+      read_liberty {*}$scene $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+      read_liberty {*}$scene $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+      read_liberty {*}$scene $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+      read_liberty {*}$scene $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    if {$design eq "mpic_top"} {
+      read_liberty {*}$scene build/mpic_tile/views/mpic_tile_${corner}.lib
+    }
   }
   set_dont_use $::dont_use_cells
 }
@@ -39,18 +50,26 @@ proc set_layer_values {} {
   if {[info exists ::signal_wire_layers]} {
     set_wire_rc -signal -layers $::signal_wire_layers
   }
+  if {[info exists ::clock_wire_layers]} {
+    set_wire_rc -clock -layers $::clock_wire_layers
+  }
+  run_hook layer_values
 }
 
 # ---------------------------------------------------------------------------
 # Stage database
 # ---------------------------------------------------------------------------
-proc load_stage {stage} {
+proc load_stage {stage {corners SS}} {
   global build_dir design
-  read_libraries
+  set ::corners $corners
+  read_libraries $corners
   read_db $build_dir/$stage/$design.odb
   set_layer_values
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
   read_constraints
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 proc save_stage {stage} {
@@ -59,6 +78,16 @@ proc save_stage {stage} {
   write_db  $build_dir/$stage/$design.odb
   write_def $build_dir/$stage/$design.def
   write_verilog $build_dir/$stage/$design.v
+}
+
+# Additions of the place-and-route tool to a stage, kept with its other
+# settings outside the flow
+proc run_hook {name} {
+  if {![info exists ::env(PNR_HOOKS)]} return
+  set file $::env(PNR_HOOKS)/$name.tcl
+  if {[file exists $file]} {
+    uplevel #0 [list source $file]
+  }
 }
 
 # ---------------------------------------------------------------------------
@@ -73,6 +102,9 @@ proc read_constraints {{file ""}} {
     read_sdc $file
   }
   puts -nonewline $messages
+  # The fast library lacks a few arcs of the slow one (STA-1122), which the
+  # first timing update reports while the SDC is read
+  regsub -all -line {^.*STA-1122.*$} $messages {} messages
   if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\]} $messages]} {
     error "$file: a constraint matches nothing or does not apply"
   }
@@ -192,13 +224,86 @@ proc report_stage {stage {timed 1}} {
   }
   puts $out [format "%-22s %.1f um2" macro_area [dict get $counts macro_area]]
   puts $out [format "%-22s %.1f%%" utilisation [expr {100.0 * [dict get $counts area] / ($core_area - [dict get $counts macro_area])}]]
-  if {$timed} {
+  if {$timed && [info exists ::corners] && [llength $::corners] > 1} {
+    foreach corner $::corners {
+      puts $out [format "%-22s %.1f ps" setup_wns_$corner [worst_slack -max -scene $corner]]
+      puts $out [format "%-22s %.1f ps" setup_tns_$corner [total_negative_slack -max -scene $corner]]
+      puts $out [format "%-22s %.1f ps" hold_wns_$corner  [worst_slack -min -scene $corner]]
+      puts $out [format "%-22s %.1f ps" hold_tns_$corner  [total_negative_slack -min -scene $corner]]
+    }
+  } elseif {$timed} {
     puts $out [format "%-22s %.1f ps" setup_wns [worst_slack -max]]
     puts $out [format "%-22s %.1f ps" setup_tns [total_negative_slack -max]]
     puts $out [format "%-22s %.1f ps" hold_wns  [worst_slack -min]]
   }
   close $out
 
+  set in [open $file]
+  puts [read $in]
+  close $in
+}
+
+# Register clock arrivals at each corner, midway between early and late as
+# the port budgets take them, with the spread about their mean
+proc report_clock_arrivals {file} {
+  set out [open $file w]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    dict for {corner pins} [::clock_arrival::sinks $name] {
+      set times [dict values $pins]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      puts $out [format "%-8s %-3s registers %5d  mean %6.1f  min %6.1f  max %6.1f  spread %5.1f ps" $name $corner \
+        [llength $times] $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+        [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+    }
+  }
+  close $out
+  set in [open $file]
+  puts [read $in]
+  close $in
+}
+
+# Arrival at each tile's clk pin, midway between early and late, against
+# the top's own registers. The tile's own latency comes from its routed
+# run, since a timing view gives its clock tree delay only to the timer.
+proc pin_arrival {pin corner} {
+  with_output_to_variable text {
+    report_arrival -scene $corner -digits 3 $pin
+  }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clk arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc report_level_clocks {file} {
+  set tile_latency {}
+  set in [open build/mpic_tile/final/clock_arrivals.rpt]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^clk\s+(\S+)\s+registers\s+\d+\s+mean\s+([0-9.]+)} $line -> corner mean]} {
+      dict set tile_latency $corner $mean
+    }
+  }
+  close $in
+
+  set out [open $file w]
+  set registers [::clock_arrival::sinks clk]
+  foreach corner $::corners {
+    set times [dict values [dict get $registers $corner]]
+    set top_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set pins {}
+    foreach pin [get_pins -hierarchical u_tile_*/clk] {
+      lappend pins [pin_arrival $pin $corner]
+    }
+    set pin_mean [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
+    set leaves [expr {$pin_mean + [dict get $tile_latency $corner]}]
+    puts $out [format "%s tile pins %2d  mean %6.1f  min %6.1f  max %6.1f  spread %5.1f ps" $corner [llength $pins] \
+      $pin_mean [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] \
+      [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]]
+    puts $out [format "%s tile leaves mean %6.1f (pin %6.1f + tile %6.1f), top registers mean %6.1f, apart %5.1f ps" $corner \
+      $leaves $pin_mean [dict get $tile_latency $corner] $top_mean [expr {$top_mean - $leaves}]]
+  }
+  close $out
   set in [open $file]
   puts [read $in]
   close $in

@@ -1,5 +1,5 @@
 # ===========================================================================
-# views.tcl              abstract and timing view of the tile, one corner
+# views.tcl              abstract and timing view of a level, one corner
 # ===========================================================================
 
 source flow/lib/common.tcl
@@ -14,8 +14,16 @@ set_layer_values
 
 # Without port drivers, which the model would count into every arc
 set ::env(MPIC_VIEW_MODEL) 1
+if {$stage eq "final"} {
+  set ::clock_tree_built 1
+}
 read_constraints
-estimate_parasitics -placement
+if {$stage eq "final"} {
+  set_propagated_clock [all_clocks]
+  read_spef $build_dir/final/$design.spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/views/${design}_$corner.lib
 if {$corner eq "SS"} {

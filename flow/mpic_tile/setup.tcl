@@ -57,3 +57,28 @@ set dont_use_cells {*_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL*
 set signal_layers M2-M5
 set clock_layers  M4-M5
 set place_density 0.66
+
+# ---------------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------------
+# Clock buffers and gates are LVT only. The tree builder's limit covers its
+# own skew; it keeps about 36 ps back for routing and cells, which fills the
+# tile's 40 ps share.
+set clock_buffers    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root       BUFx12f_ASAP7_75t_L
+set clock_max_skew   15
+set clock_dont_use   [concat $dont_use_cells {*_ASAP7_75t_R}]
+set clock_wire_layers {M5}
+set setup_margin     5
+set hold_margin      0
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+# Share of each layer's tracks kept from the global router, for the pin
+# access on M2 and M3 that the detailed router needs
+set route_adjustments {
+  M2    0.3
+  M3-M5 0.2
+}
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

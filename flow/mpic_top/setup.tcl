@@ -104,3 +104,25 @@ set clock_layers  M4-M7
 # which the long nets that set the top's timing will use.
 set signal_wire_layers {M6 M7}
 set place_density 0.60
+
+# ---------------------------------------------------------------------------
+# Clock trees and repair
+# ---------------------------------------------------------------------------
+# LVT clock buffers only. The tree builder delays the top's own registers
+# by the tiles' clock tree latency, which it reads from the tile's views.
+set clock_buffers    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root       BUFx12f_ASAP7_75t_L
+set clock_max_skew   15
+set clock_dont_use   [concat $dont_use_cells {*_ASAP7_75t_R}]
+set clock_wire_layers {M5}
+set setup_margin     5
+set hold_margin      0
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+set route_adjustments {
+  M2    0.3
+  M3-M7 0.2
+}
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -90,11 +90,23 @@ clock, 10% to 35% of the period for the core inputs and 0.3 ns to 1.8 ns for
 APB. A beat stays on its port until it transfers, and data is random while
 valid is low.
 
-Pixels are made in one of three ways, chosen by the run. Scene pixels are
+Pixels are made in one of four ways, chosen by the run. Scene pixels are
 two returns seen through the scene calibration with a few LSB of noise, with
 seeds near the direct return and prior samples from a smooth indirect-light
 map. Random pixels and samples have every bit random. Saturating pixels and
 samples take each field at its minimum, its maximum or a random value.
+
+Tie pixels test the rounding of the residual (specification section 4.3).
+They use a phase gain of 16 and a phase offset of 0x2000 - 75 in every
+frequency, lambda 4096, and prior samples of range 1000 and amplitude 0.
+The range seed lies within 64 RU of 19,200, so that return 1 is at exactly
+45 degrees (sine and cosine 11585) in every frequency. The amplitude seed
+a1 is chosen so that I_f 2^18 - a1 11585 and Q_f 2^18 - a1 11585, with I_f
+and Q_f rounded down, lie below zero with a 14-bit fraction of 0x2000 plus
+one lower bit, or of exactly 0x2000. Every row of the first iteration then
+rounds at a tie or just above it. At this low gain a residual one LSB off
+moves r1 by about 20 RU, and r1 keeps that error because it stays on one
+phase step of 256 RU.
 
 3.2 Checks made in every run
 ----------------------------
@@ -198,10 +210,17 @@ Run                 Stimulus and aim                                      Covers
                     An apply between a batch's first and sixteenth
                     beats. Two applies with the core held in reset,
                     STATUS read as 0x3 between them, and the first
-                    batch after release on the second set.
+                    batch after release on the second set. Then nine
+                    applies on an idle path. BUSY must read 1 until 6
+                    ``apb_clk`` cycles after the apply and 0 from 8
+                    cycles on, and the reads together show every cycle
+                    from 1 to 9.
 ``rows_extremes``   Rows of 16, 48, 16 and 64 saturating pixels under     row ends,
-                    four configurations with gains, offsets and damping   saturation
-                    at 0 and 65535.
+                    four configurations with gains, offsets and damping   saturation,
+                    at 0 and 65535. Then one row of 14 batches of tie     rounding
+                    pixels. Tile k of batch m takes the near-tie of bit
+                    (m + k) mod 13, so every tile meets every bit, and
+                    the last batch takes exact ties.
 ==================  ====================================================  ============
 
 The sign-off list of runs is ``+test=NAME +seed=N`` for each name above,
@@ -226,6 +245,10 @@ Where the documents leave a choice, the bench takes the readings below.
   use the set of that transfer.
 * STATUS.CORE_WAIT reads 1 while the core is held in reset, as well as
   while it waits for its first configuration after release.
+* A transfer "closes six to eight apb_clk cycles after it opens" is read
+  as BUSY falling at the 6th to 8th ``apb_clk`` edge after the edge that
+  ends the access cycle of the apply. A STATUS read shows BUSY as it stood
+  after the edge before the one that ends its setup phase.
 
 6 Results
 =========

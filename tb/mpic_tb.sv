@@ -16,6 +16,8 @@ module mpic_tb;
   localparam int BATCH         = 16;
   localparam int PRIOR_LEAD    = 16;
   localparam int NEXT_FIRST    = 4;
+  localparam int CLOSE_MIN     = 6;
+  localparam int CLOSE_MAX     = 8;
   localparam int ERROR_PRINTS  = 20;
 
   // ---- register map ---------------------------------------------------------
@@ -185,6 +187,8 @@ module mpic_tb;
   bit          have_last_beat;
   logic [1:0]  core_reset_sync;
   int          apb_edges_out_of_reset;
+  longint      apb_edges = 0;
+  longint      apb_end_edge;
 
   // ---- batch check ----------------------------------------------------------
   function automatic void check_batch(batch_t batch);
@@ -374,6 +378,9 @@ module mpic_tb;
       apb_edges_out_of_reset = 0;
     else
       apb_edges_out_of_reset++;
+
+  always @(posedge apb_clk)
+    apb_edges <= apb_edges + 1;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -662,6 +669,100 @@ module mpic_tb;
     end
   endtask
 
+  // ---- residuals at a rounding tie ------------------------------------------
+  // Return 1 sits at 45 degrees in every frequency and a2 is 0, so the first
+  // residual of all eight rows lies -(a1 * 11585) mod 2^14 below zero. The
+  // gain is so low that a one-LSB residual error moves r1 by about 20 RU,
+  // which the fit keeps because r1 stays on one phase step of 256 RU.
+  localparam int TIE_GAIN    = 16;
+  localparam int TIE_PHASE   = 75;
+  localparam int TIE_CENTRE  = TIE_PHASE * 4096 / TIE_GAIN;
+  localparam int TIE_BITS    = 13;
+  localparam int TIE_BATCHES = TIE_BITS + 1;
+
+  function automatic calib_t tie_calibration();
+    calib_t cal;
+    for (int f = 0; f < 4; f++) begin
+      cal.gain[f]   = 16'(TIE_GAIN);
+      cal.offset[f] = 16'(16'h2000 - TIE_PHASE);
+    end
+    cal.lambda = 16'd4096;
+    return cal;
+  endfunction
+
+  // Below zero, a 14-bit fraction of 0x2000 is a tie that rounds away from
+  // zero, and 0x2000 plus any lower bit must round towards zero.
+  function automatic logic [127:0] tie_pixel(int fraction);
+    logic [127:0] beat;
+    longint       range_seed;
+    longint       sine;
+    longint       cosine;
+    longint       inverse;
+    longint       amplitude;
+    calib_t       cal;
+    cal = tie_calibration();
+    range_seed = TIE_CENTRE + $urandom_range(0, 128) - 64;
+    phasor(phase(range_seed, longint'(cal.gain[0]), longint'(cal.offset[0])), sine, cosine);
+    if (sine != cosine || sine % 2 == 0)
+      fail($sformatf("tie pixel at phase with sine %0d and cosine %0d", sine, cosine));
+
+    // inverse of the sine modulo 2^14
+    inverse = sine;
+    repeat (4)
+      inverse = (inverse * (2 - sine * inverse)) & 16'h3fff;
+    amplitude = (-longint'(fraction) * inverse) & 16'h3fff;
+    if (amplitude < 6000)
+      amplitude += 16384;
+
+    // I and Q rounded down, so every residual lies below zero
+    beat = '0;
+    for (int f = 0; f < 4; f++) begin
+      beat[24 * f +: 12]      = 12'((amplitude * cosine) >>> 18);
+      beat[24 * f + 12 +: 12] = 12'((amplitude * sine) >>> 18);
+    end
+    beat[111:96]  = 16'(range_seed);
+    beat[127:112] = 16'(amplitude);
+    return beat;
+  endfunction
+
+  // Tile k of batch m meets the near-tie of bit (m + k) mod 13, and the last
+  // batch meets exact ties.
+  task automatic queue_tie_row();
+    logic [31:0] samples [$];
+    logic [31:0] priors [$];
+    int          samples_before;
+    samples_before = priors_accepted + prior_queue.size();
+    for (int n = 0; n < row_width / 2; n++) begin
+      samples.push_back({16'd0, 16'd1000});
+      prior_queue.push_back({16'd0, 16'd1000});
+      order_queue.push_back(1'b0);
+    end
+    interp_row(samples, priors);
+    for (int b = 0; b < row_width / BATCH; b++) begin
+      int last;
+      last = 8 * b + 10;
+      if (last > row_width / 2 - 1)
+        last = row_width / 2 - 1;
+      priors_needed.push_back(samples_before + last + 1);
+    end
+
+    for (int c = 0; c < row_width; c++) begin
+      logic [127:0] beat;
+      int           batch;
+      int           fraction;
+      batch = c / BATCH;
+      fraction = 16'h2000;
+      if (batch < TIE_BITS)
+        fraction += 1 << ((batch + c % BATCH) % TIE_BITS);
+      if (priors[c][31:16] != 16'd0)
+        fail($sformatf("tie pixel %0d has prior amplitude %0d", c, priors[c][31:16]));
+      beat = tie_pixel(fraction);
+      pixel_queue.push_back(beat);
+      load_queue.push_back({priors[c], beat});
+      order_queue.push_back(1'b1);
+    end
+  endtask
+
   // ===========================================================================
   // APB
   // ===========================================================================
@@ -697,6 +798,7 @@ module mpic_tb;
         break;
       end
     end
+    apb_end_edge = apb_edges;
     rdata = apb_rdata;
     if (waits > 0 && !in_reset)
       fail($sformatf("APB access to %h took %0d wait states", addr, waits));
@@ -771,6 +873,32 @@ module mpic_tb;
     apply(cal);
     wait_not_busy(busy_seen);
     min_config_for_new = configs.size() - 1;
+  endtask
+
+  // A transfer opened on an idle path must close CLOSE_MIN to CLOSE_MAX APB
+  // cycles after the apply. A read shows BUSY as it stood two edges before
+  // the read ends, after the edge before the one that ends its setup phase.
+  task automatic timed_apply(calib_t cal, int delay);
+    logic [31:0] status;
+    longint      opened;
+    longint      shown;
+    apb_expect(REG_STATUS, 32'h0);
+    apply(cal);
+    opened = apb_end_edge;
+    repeat (delay) @(posedge apb_clk);
+    for (int i = 0; i < 10; i++) begin
+      apb_read_reg(REG_STATUS, status);
+      shown = apb_end_edge - 2 - opened;
+      if (status[STATUS_BUSY] === 1'b1 && shown >= CLOSE_MAX) begin
+        fail($sformatf("STATUS.BUSY still 1 %0d APB cycles after the apply", shown));
+        return;
+      end
+      if (status[STATUS_BUSY] !== 1'b1) begin
+        if (shown < CLOSE_MIN)
+          fail($sformatf("STATUS.BUSY 0 only %0d APB cycles after the apply", shown));
+        return;
+      end
+    end
   endtask
 
   // ===========================================================================
@@ -1239,6 +1367,10 @@ module mpic_tb;
     if (last_config != configs.size() - 1)
       fail("the last set applied in reset was not used");
     $display("%0d applies during traffic", applies);
+
+    // transfer time on an idle path, read at every APB cycle after the apply
+    for (int i = 0; i < 9; i++)
+      timed_apply(cal, i % 3);
   endtask
 
   // ---- row ends and saturating extremes -------------------------------------
@@ -1274,6 +1406,12 @@ module mpic_tb;
       start_streams();
       drain();
     end
+
+    // residuals at and just above a rounding tie
+    row_width = BATCH * TIE_BATCHES;
+    configure(tie_calibration(), row_width);
+    queue_tie_row();
+    drain();
   endtask
 
   // ---- watchdog -------------------------------------------------------------

@@ -256,7 +256,98 @@ Where the documents leave a choice, the bench takes the readings below.
 All ten runs pass on the RTL with five lanes, for seeds 1 to 5 in Verilator,
 from random register states in Verilator, and for one seed in the four-state
 simulator. The figures are a batch time of 208 cycles and a latency of 212
-advancing edges. Each run simulates 4 us to 6 us and takes 2 s to 3 s in
-Verilator, 24 s for the ten in a row. Verilator's line coverage of the ten
-runs reaches 87% of the RTL lines that it counts. Gate-level runs, sign-off
-coverage and mutants were not run here.
+advancing edges. Each run simulates 4 us to 7 us and takes 1 s to 2.5 s in
+Verilator, 17 s for the ten in a row. The sign-off bench check, which runs
+four at a time on a shared machine, reports 35 s. Verilator's line coverage
+of the ten runs reaches 87% of the RTL lines that it counts. Gate-level runs
+and sign-off coverage were not run here. The mutant check is covered in
+section 7. The timed applies and the tie pixels were run in Verilator only,
+for seeds 1 to 14.
+
+7 Mutant survivors
+==================
+
+7.1 Verdicts
+------------
+
+The sign-off mutant check on ``mpic_top`` left the six survivors below. A
+survivor is either caught by a run written for it or shown to change no
+output under any input sequence that the interface allows. Mutants are
+numbered as in the check's list. All but mutant 8 sit in one tile
+instance, and tile k takes pixel k of every batch. The bench was built on
+each mutated design. Mutants 2 and 8 fail the runs named below, and the ten
+runs pass with each of the other four.
+
+======  ===============================================  ==============================
+Mutant  Change                                           Verdict
+======  ===============================================  ==============================
+2       Tile 4: bit 10 of the Q residual sum stuck at    Caught by ``rows_extremes``
+        0 before its rounding
+8       ``request`` stuck at 0 in the closing term of    Caught by ``calibration``
+        the configuration handshake
+12      Tile 13: tile reset held inactive                Unobservable, section 7.3
+31      Tile 9: bit 3 inverted in one stage of the bit   Unobservable, section 7.4
+        length of N_11
+92      Tile 3: scale register written at solve step 0   Unobservable, section 7.5
+        instead of step 1
+102     Tile 12: reset pipeline register stuck at its    Unobservable, section 7.3
+        released value
+======  ===============================================  ==============================
+
+7.2 Caught survivors
+--------------------
+
+Mutant 2 changes rnd(x, 14) of a Q residual only where x is negative and
+its 14-bit fraction is exactly 0x2400. The residual then rounds down
+instead of up. No earlier run met that fraction in tile 4, and the tie
+pixels of section 3.1 meet it in every tile and every row.
+
+Mutant 8 ends the closing phase of the handshake as soon as the
+acknowledge arrives, so STATUS.BUSY falls 3 ``apb_clk`` cycles after the
+apply instead of 6 to 8. The applied set and the core's copy move exactly
+as before, so only the BUSY timing shows the fault. The timed applies of
+the ``calibration`` run check it.
+
+7.3 Tile reset
+--------------
+
+Mutants 12 and 102 leave the reset of one tile inactive for good. Every
+register of a tile that has a reset value is a pipeline stage loaded from
+the broadcast op at every advancing edge, except the result register.
+While ``rst_n`` is low, ``stall_q`` is held low and the sequencer sends the
+no-operation op, so these stages hold the same values from the second edge
+of the reset on, with or without the tile reset.
+
+An operation that is in flight when the reset asserts can still finish in
+the mutant. It only writes the rows, sums, solve registers and parameters,
+and every batch writes each of these before it reads it, starting with
+its copy step. That copy comes at least one configuration transfer and 16
+pixel beats after the release, long after the few cycles of the tile's
+pipelines. The result register reaches ``res_data`` only through the
+collector, which selects a tile only after the result step of a batch
+loaded after the reset, and that step overwrites it. No output can
+differ.
+
+7.4 Bit length of N_11
+----------------------
+
+Mutant 31 inverts bit 3 of the running bit length at the stage for bit 18
+of N_11 in tile 9. The inverted value reaches the scale only when bits 18
+to 33 of N_11 are all 0. N_11 is the sum of c_1^2 and s_1^2 over the four
+frequencies. Sine and cosine come from the table of specification section
+5.1 with linear interpolation, so c_1^2 + s_1^2 is at least 16382^2 at
+every phase and N_11 is above 2^29. A higher stage therefore always sets
+the bit length.
+
+7.5 Scale register
+------------------
+
+Mutant 92 writes the scale register of tile 3 at every advancing edge
+with solve step 0 instead of at step 1. Step 1 takes the scales directly,
+and steps 2 to 18 read the register. The last write at step 0 comes one
+advancing edge before the correct write and sees the same diagonals. With
+five lanes N_00, N_11, N_22 and N_33 are all held in slot registers. The
+last of them, N_11 in lane 1, is written 4 advancing edges after the launch
+of iteration step P + 4, which is the edge before the last write at step
+0. No diagonal changes again before the MAC of the next iteration, and a
+stall holds both paths alike.

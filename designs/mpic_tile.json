@@ -47,7 +47,16 @@
     "inc": [],
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=stall_sweep +seed=2",
+      "+test=stall_random +seed=3",
+      "+test=batch_gaps +seed=4",
+      "+test=core_reset +seed=5",
+      "+test=apb_reset +seed=6",
+      "+test=prior_lead +seed=7",
+      "+test=prior_lag +seed=8",
+      "+test=calibration +seed=9",
+      "+test=rows_extremes +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

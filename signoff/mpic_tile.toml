@@ -23,14 +23,7 @@ sdc  = ["constraints/mpic_tile_shift.sdc"]
 # ---- partition budgets ----------------------------------------------------
 # Shares of (period - setup uncertainty) = 0.862 ns left inside the tile:
 # load data and broadcast 15%, load enable 32%, stall 42%, result 15%.
-[[timing.port]]
-name      = "*"
-modes     = ["func"]
-input_ns  = [0.0, 0.732]
-output_ns = [0.0, 0.732]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 4.0
-
+# The first entry that matches a port binds, so the wider shares come first.
 [[timing.port]]
 name     = "load_en"
 modes    = ["func"]
@@ -40,6 +33,14 @@ input_ns = [0.0, 0.586]
 name     = "stall"
 modes    = ["func"]
 input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.732]
+output_ns = [0.0, 0.732]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
 
 [[timing.port]]
 name      = "*"

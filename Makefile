@@ -202,16 +202,25 @@ ci-flow: tile-equivalence build/mpic_tile/scan_swap/mpic_tile.odb
 # ---------------------------------------------------------------------------
 # Pictures
 # ---------------------------------------------------------------------------
-# Pictures are drawn by OpenROAD, since the router draws none
+# Pictures of the routed levels are drawn by OpenROAD, since the router
+# draws none. The congestion map is drawn from the top's global routes.
 define picture
-runs/$(1).png: build/$(1)/detail_place/$(1).odb
-	QT_QPA_PLATFORM=offscreen DESIGN=$(1) PICTURE_DEF=build/$(1)/detail_place/$(1).def PICTURE_PNG=$$@ \
-	  openroad -no_splash -exit scripts/layout_picture.tcl > build/$(1)/detail_place/picture.log 2>&1
+runs/$(1).png: build/$(1)/final/$(1).odb
+	QT_QPA_PLATFORM=offscreen DESIGN=$(1) PICTURE_DEF=build/$(1)/final/$(1).def PICTURE_PNG=$$@ \
+	  openroad -no_splash -exit scripts/layout_picture.tcl > build/$(1)/final/picture.log 2>&1
+	convert $$@ -colors 64 PNG8:$$@
 endef
 $(foreach design,mpic_tile mpic_top,$(eval $(call picture,$(design))))
 
+TILE_SIZE = $(shell awk '/^die/ {print $$2 ":" $$4}' build/mpic_tile/final/summary.rpt 2>/dev/null)
+
+runs/mpic_top_congestion.png: build/mpic_top/global_route/mpic_top.odb flow/lib/congestion_map.py
+	$(PYTHON_EXE) flow/lib/congestion_map.py build/mpic_top/global_route/mpic_top.segments \
+	  build/mpic_top/global_route/mpic_top.def $@ mpic_tile:$(TILE_SIZE) > build/mpic_top/global_route/congestion_map.log 2>&1
+	convert $@ -colors 64 PNG8:$@
+
 .PHONY: pictures
-pictures: runs/mpic_tile.png runs/mpic_top.png
+pictures: runs/mpic_tile.png runs/mpic_top.png runs/mpic_top_congestion.png
 
 # ---------------------------------------------------------------------------
 # Sign-off

@@ -70,6 +70,7 @@ proc load_stage {stage {corners SS}} {
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
+  run_hook repair
 }
 
 proc save_stage {stage} {

@@ -65,11 +65,13 @@ for layer, x0, y0, x1, y1 in wires:
 # ---------------------------------------------------------------------------
 size = gcell / units
 usage = np.zeros((rows, columns))
-centre_x = (np.arange(columns) + 0.5) * size
-centre_y = (np.arange(rows) + 0.5) * size
+# A gcell counts as over a block only if it lies wholly inside it, since the
+# tiles' pins sit on their edges
+low_x = np.arange(columns) * size
+low_y = np.arange(rows) * size
 over_block = np.zeros((rows, columns), dtype=bool)
 for bx0, by0, bx1, by1 in blocks:
-    over_block |= ((centre_y[:, None] > by0) & (centre_y[:, None] < by1) & (centre_x[None, :] > bx0) & (centre_x[None, :] < bx1))
+    over_block |= ((low_y[:, None] >= by0) & (low_y[:, None] + size <= by1) & (low_x[None, :] >= bx0) & (low_x[None, :] + size <= bx1))
 worst = {}
 for layer, pitch in PITCH.items():
     capacity = np.full((rows, columns), size / pitch * (1 - ADJUSTMENT[layer]))

@@ -29,10 +29,14 @@ set_timing_derate -late  -net_delay  1.05
 # ---------------------------------------------------------------------------
 # Port environment
 # ---------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk apb_clk}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {pix_valid pix_data* prior_valid prior_data* res_ready}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {apb_sel apb_enable apb_write apb_addr* apb_wdata* apb_strb* apb_rst_n}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rst_n test_mode scan_en scan_in*}]
+# Timing views are written without drivers, since the model would count the
+# driving cell into every arc
+if {![info exists ::env(MPIC_VIEW_MODEL)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk apb_clk}]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {pix_valid pix_data* prior_valid prior_data* res_ready}]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {apb_sel apb_enable apb_write apb_addr* apb_wdata* apb_strb* apb_rst_n}]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rst_n test_mode scan_en scan_in*}]
+}
 set_load 4.0 [all_outputs]
 
 # ---------------------------------------------------------------------------

@@ -64,6 +64,18 @@ set_output_delay {*}$apb  -max 4000 $apb_outputs
 set_output_delay {*}$apb  -min 0    $apb_outputs
 
 # ---------------------------------------------------------------------------
+# Resets
+# ---------------------------------------------------------------------------
+# Both resets still reach the synchronisers' clear pins in shift, where
+# they assert asynchronously and are released through two stages. Each
+# keeps a bound of one shift period and no removal check, as in the
+# functional mode.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]
+set_false_path -hold -from [get_ports apb_rst_n]
+
+# ---------------------------------------------------------------------------
 # Clock domain crossings
 # ---------------------------------------------------------------------------
 # The tester drives the two clock pins apart, so the functional crossings

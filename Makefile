@@ -62,7 +62,7 @@ build/$(1)/$(2)/$(1).odb: build/$(1)/$(2)/inputs.sha | $(4)
 	$$(call pnr_stage,$(1),$(2))
 endef
 
-STAGES = floorplan scan_swap power global_place scan_stitch detail_place cts global_route detail_route final
+STAGES = floorplan scan_swap power global_place scan_stitch detail_place cts global_route detail_route eco final
 
 define level_stages
 $(call layout_stage,$(1),floorplan,synth,build/$(1)/synth/$(1).v)
@@ -74,7 +74,8 @@ $(call layout_stage,$(1),detail_place,scan_stitch,build/$(1)/scan_stitch/$(1).od
 $(call layout_stage,$(1),cts,detail_place,build/$(1)/detail_place/$(1).odb)
 $(call layout_stage,$(1),global_route,cts,build/$(1)/cts/$(1).odb)
 $(call layout_stage,$(1),detail_route,global_route,build/$(1)/global_route/$(1).odb)
-$(call layout_stage,$(1),final,detail_route,build/$(1)/detail_route/$(1).odb)
+$(call layout_stage,$(1),eco,detail_route,build/$(1)/detail_route/$(1).odb)
+$(call layout_stage,$(1),final,eco,build/$(1)/eco/$(1).odb)
 endef
 $(foreach design,mpic_tile mpic_top,$(eval $(call level_stages,$(design))))
 

@@ -11,7 +11,8 @@ load_stage detail_place {SS FF}
 # ---------------------------------------------------------------------------
 set_dont_use $clock_dont_use
 source flow/$design/clock.tcl
-set_dont_use $dont_use_cells
+unset_dont_use $clock_dont_use
+set_dont_use $repair_dont_use
 
 # Port budgets now count from the mean register arrival of the built tree
 set ::clock_tree_built 1
@@ -22,6 +23,25 @@ file mkdir $build_dir/cts
 report_clock_arrivals $build_dir/cts/clock_tree.rpt
 foreach corner $corners {
   puts [format "after the tree, %s: setup %.1f ps, hold %.1f ps" $corner [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+}
+
+# ---------------------------------------------------------------------------
+# Port capture registers
+# ---------------------------------------------------------------------------
+# The scan flop's setup at SS is the largest term left on these port paths
+# once the derates have taken their share, and the SLVT flop has the least
+if {[info exists slvt_port_inputs]} {
+  set db [ord::get_db]
+  set swapped 0
+  foreach path [find_timing_paths -from [get_ports $slvt_port_inputs] -path_delay max -scene SS \
+                  -group_path_count 10000 -endpoint_path_count 1] {
+    set inst [[sta::sta_to_db_pin [get_property $path endpoint]] getInst]
+    if {[regexp {^(SDFHx[0-9])_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> flop]} {
+      $inst swapMaster [$db findMaster ${flop}_ASAP7_75t_SL]
+      incr swapped
+    }
+  }
+  puts "port capture registers in SLVT: $swapped"
 }
 
 # ---------------------------------------------------------------------------

@@ -10,6 +10,10 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------------------
 # Electrical repair
 # ---------------------------------------------------------------------------
+# Every input that switches gets a buffer of its own, which sign-off asks
+# for at each port
+buffer_ports -inputs
+
 # scan_en is held by case analysis and would keep all its loads on the port:
 # it is freed for the repair alone, so that it gets a buffer tree.
 unset_case_analysis [get_ports scan_en]

@@ -5,7 +5,7 @@
 source flow/lib/common.tcl
 
 set ::clock_tree_built 1
-load_stage detail_route {SS FF}
+load_stage eco {SS FF}
 file mkdir $build_dir/final
 
 # The database and DEF are written before extraction, which drops the

@@ -6,6 +6,8 @@ source flow/lib/common.tcl
 
 set ::clock_tree_built 1
 load_stage cts {SS FF}
+unset_dont_use $dont_use_cells
+set_dont_use $repair_dont_use
 file mkdir $build_dir/global_route
 
 # ---------------------------------------------------------------------------

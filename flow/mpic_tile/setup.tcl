@@ -68,9 +68,14 @@ set clock_buffers    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUF
 set clock_root       BUFx12f_ASAP7_75t_L
 set clock_max_skew   15
 set clock_dont_use   [concat $dont_use_cells {*_ASAP7_75t_R}]
+set repair_dont_use  $dont_use_cells
 set clock_wire_layers {M5}
 set setup_margin     5
 set hold_margin      0
+
+# Inputs whose capture registers are SLVT, since their share of the period
+# holds setup at SS and hold at FF with little to spare
+set slvt_port_inputs {load_data* bc_*}
 
 # ---------------------------------------------------------------------------
 # Routing
@@ -81,4 +86,10 @@ set route_adjustments {
   M2    0.3
   M3-M5 0.2
 }
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Rows of every threshold need fillers of their own implant
+set filler_cells {
+  FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

@@ -114,6 +114,10 @@ set clock_buffers    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUF
 set clock_root       BUFx12f_ASAP7_75t_L
 set clock_max_skew   15
 set clock_dont_use   [concat $dont_use_cells {*_ASAP7_75t_R}]
+
+# Repairs after the tree may take SLVT at the top, whose cells are almost
+# all RVT and LVT, for the die-wide paths that routing leaves short
+set repair_dont_use  [lsearch -all -inline -not -exact $dont_use_cells *_ASAP7_75t_SL]
 set clock_wire_layers {M5}
 set setup_margin     5
 set hold_margin      0
@@ -125,4 +129,10 @@ set route_adjustments {
   M2    0.3
   M3-M7 0.2
 }
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Rows of every threshold need fillers of their own implant
+set filler_cells {
+  FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

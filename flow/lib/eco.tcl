@@ -1,0 +1,42 @@
+# ===========================================================================
+# eco.tcl                repair on extracted parasitics of the routed level
+# ===========================================================================
+
+source flow/lib/common.tcl
+
+set ::clock_tree_built 1
+load_stage detail_route {SS FF}
+unset_dont_use $dont_use_cells
+set_dont_use $repair_dont_use
+file mkdir $build_dir/eco
+
+# ---------------------------------------------------------------------------
+# Extracted timing
+# ---------------------------------------------------------------------------
+remove_fillers
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/eco/$design.spef
+read_spef $build_dir/eco/$design.spef
+foreach corner $corners {
+  puts [format "routed, %s: setup %.1f ps, hold %.1f ps" $corner [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+}
+
+# ---------------------------------------------------------------------------
+# Repair and reroute
+# ---------------------------------------------------------------------------
+# Only new and resized cells move, and only the nets they touch are routed
+# again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_timing -setup -setup_margin 0
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build_dir/eco/route_drc.rpt \
+  -bottom_routing_layer M1 -top_routing_layer [lindex [split $signal_layers -] end] -verbose 1
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+save_stage eco

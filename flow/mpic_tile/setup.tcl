@@ -68,7 +68,11 @@ set clock_buffers    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUF
 set clock_root       BUFx12f_ASAP7_75t_L
 set clock_max_skew   15
 set clock_dont_use   [concat $dont_use_cells {*_ASAP7_75t_R}]
-set repair_dont_use  $dont_use_cells
+
+# Repairs after the tree take no RVT either: on the port paths a hold cell
+# must add delay at FF with as little at SS as it can, and the RVT cells'
+# delay grows most from FF to SS
+set repair_dont_use  [concat $dont_use_cells {*_ASAP7_75t_R}]
 set clock_wire_layers {M5}
 set setup_margin     5
 set hold_margin      0

@@ -351,3 +351,59 @@ last of them, N_11 in lane 1, is written 4 advancing edges after the launch
 of iteration step P + 4, which is the edge before the last write at step
 0. No diagonal changes again before the MAC of the next iteration, and a
 stall holds both paths alike.
+
+Mutant 109 of the tile's check makes the same change in tile 0. Every tile
+runs the same steps on the same edges, so the argument holds there
+unchanged.
+
+7.6 Tile survivors
+------------------
+
+The sign-off mutant check on ``mpic_tile`` runs the same bench with its
+mutants in ``u_tile_0``, which takes pixel 0 of every batch. It left the
+three survivors below. The tile's broadcast inputs are driven only by the
+sequencer, whose program is fixed, so the verdicts are taken at the ports
+of the top. The ten runs pass with each of the three on the check's own
+mutated design.
+
+======  ===============================================  ==============================
+Mutant  Change                                           Verdict
+======  ===============================================  ==============================
+6       Bit 5 of the interpolation product of sq(u)      Unobservable, section 7.7
+        stuck at 1
+94      Write enable of l_32 stuck at 1                  Unobservable, section 7.8
+109     Scale register written at solve step 0           Unobservable, section 7.5
+        instead of step 1
+======  ===============================================  ==============================
+
+Each verdict was also checked in simulation on a copy of the RTL that
+carried a shadow of the mutated value beside the real one. The two were
+compared at every read, in all sixteen tiles and all ten runs, and never
+differed. Shadows altered to write one step early, or to set bit 7 instead
+of bit 5, were seen to fail.
+
+7.7 Interpolation rounding
+--------------------------
+
+Mutant 6 sets bit 5 of the product p = (T[i+1] - T[i]) fr in the first
+table read of a phasor, the one for sq(u). The rounding rnd(p, 8) is formed
+as (p + 128) >> 8. The constant has no bit below bit 7, so bits 0 to 6 of
+the sum are those of p and no carry leaves them. Bits 8 and up of the sum
+depend only on bits 7 and up of p, and setting bit 5 changes neither. The
+result is the same for all 512 by 256 pairs of table step and fraction,
+which were checked one by one. The same holds for any stuck or inverted bit
+from 0 to 6 of either interpolation product.
+
+7.8 Factor l_32
+---------------
+
+Mutant 94 loads the register of l_32 at every advancing edge instead of in
+solve step 11 alone. The register always loads the output of the l
+multiplier, whose operand register is loaded only in steps 4 to 8 and 10.
+l_32 is read once in each iteration, in step 14, which stages y_2 for step
+15. Steps 11 to 14 follow each other on consecutive advancing edges, and a
+stall holds the operand register and l_32 alike. The writes in steps 12 and
+13 therefore store the value of step 11 again, and every other write is
+overwritten in step 11 before the next read. A core reset returns the
+sequencer to idle, and every result comes from a batch that ran all its
+steps after the reset.

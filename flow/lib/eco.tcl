@@ -7,7 +7,7 @@ source flow/lib/common.tcl
 set ::clock_tree_built 1
 load_stage detail_route {SS FF}
 unset_dont_use $dont_use_cells
-set_dont_use $repair_dont_use
+set_dont_use $eco_dont_use
 file mkdir $build_dir/eco
 
 # ---------------------------------------------------------------------------

@@ -73,6 +73,9 @@ set clock_dont_use   [concat $dont_use_cells {*_ASAP7_75t_R}]
 # must add delay at FF with as little at SS as it can, and the RVT cells'
 # delay grows most from FF to SS
 set repair_dont_use  [concat $dont_use_cells {*_ASAP7_75t_R}]
+
+# The repair on the routed tile changes few cells and may take SLVT for them
+set eco_dont_use     [lsearch -all -inline -not -exact $repair_dont_use *_ASAP7_75t_SL]
 set clock_wire_layers {M5}
 set setup_margin     5
 set hold_margin      0

@@ -118,6 +118,7 @@ set clock_dont_use   [concat $dont_use_cells {*_ASAP7_75t_R}]
 # Repairs after the tree may take SLVT at the top, whose cells are almost
 # all RVT and LVT, for the die-wide paths that routing leaves short
 set repair_dont_use  [lsearch -all -inline -not -exact $dont_use_cells *_ASAP7_75t_SL]
+set eco_dont_use     $repair_dont_use
 set clock_wire_layers {M5}
 set setup_margin     5
 set hold_margin      0

@@ -22,6 +22,23 @@ foreach corner $corners {
 }
 
 # ---------------------------------------------------------------------------
+# Late register clocks
+# ---------------------------------------------------------------------------
+# Buffers in front of a register's clock pin, for a path into it that the
+# register's own output paths can pay for
+if {[info exists late_clock_pins]} {
+  set index 0
+  foreach pin $late_clock_pins {
+    foreach cell $late_clock_buffers {
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
+        -buffer_name late_clock_$index -net_name late_clock_net_$index
+      incr index
+    }
+  }
+  estimate_parasitics -global_routing
+}
+
+# ---------------------------------------------------------------------------
 # Repair and reroute
 # ---------------------------------------------------------------------------
 # Only new and resized cells move, and only the nets they touch are routed

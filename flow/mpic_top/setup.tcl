@@ -119,6 +119,13 @@ set clock_dont_use   [concat $dont_use_cells {*_ASAP7_75t_R}]
 # all RVT and LVT, for the die-wide paths that routing leaves short
 set repair_dont_use  [lsearch -all -inline -not -exact $dont_use_cells *_ASAP7_75t_SL]
 set eco_dont_use     $repair_dont_use
+
+# The loader's pix_ready register takes res_ready from the east pins across
+# the die within the cycle, and its clock comes about 20 ps before the mean.
+# Two LVT buffers delay it, which its output to pix_ready (163 ps of setup
+# slack) and the paths that it launches and captures can spare.
+set late_clock_pins    {u_pix_loader.u_pix_ready.g_group[0].bank$_DFF_P_/CLK}
+set late_clock_buffers {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set clock_wire_layers {M5}
 set setup_margin     5
 set hold_margin      0

@@ -11,11 +11,15 @@ MPIC Runs
 ======
 
 Every run below is on the full design at the slow corner, with scan flops,
-clock gates, 5% OCV and the clock uncertainty in, and ideal clocks. Setup
-and hold are the worst slack after detailed placement, on placement
-estimates. No run has reached global routing, so overflow and DRC counts
-are not measured yet. Area is given as the placed cell count and the cell
-area over the free core (the core less the tiles at the top).
+clock gates, 5% OCV and the clock uncertainty in. Runs 1 to 8 end at
+detailed placement with ideal clocks, and their setup and hold are the
+worst slack on placement estimates at SS. From run 9 on, clocks are
+propagated after the tree, setup is the worst at SS and hold the worst of
+SS and FF, on global route estimates or, at the final stage, on extracted
+parasitics. Overflow counts gcell edges over their tracks, with those over
+the router's reserve in brackets, and DRC counts the router's markers.
+Area is given as the placed cell count and the cell area over the free core
+(the core less the tiles at the top).
 
 The runs are listed below, oldest first.
 
@@ -30,6 +34,12 @@ run  level  stage          WNS (ps)  TNS (ps)    hold      overflow  DRC    cell
 6    tile   detail_place   +19.2     0           -9.7      not run   --     27,542  60.5%        this table
 7    tile   detail_place   +22.3     0           -8.6      not run   --     26,840  60.6%        this table
 8    top    detail_place   +25.1     0           -6.8      not run   --     14,676  5.6%         ``top_long_paths.rst``
+9    tile   final          -15.0     -579.3      -2.0      0 (5)     0      28,205  63.4%        ``tile_route.rst``
+10   top    global_route   -173.1    -11,011.4   +0.1      0 (200)   --     19,945  7.0%         ``top_route.rst``
+11   top    global_route   -478.4    -242,181    +0.6      0 (551)   --     --      8.1%         ``top_route.rst``
+12   top    global_route   -48.2     -371.5      +4.5      0 (543)   --     13,328  5.4%         ``top_route.rst``
+13   top    global_route   -93.5     -894.0      +11.3     0 (433)   --     12,549  5.1%         ``top_route.rst``
+14   top    final          -45.4     -282.4      +6.9      0 (543)   0      13,328  5.4%         ``top_route.rst``
 ===  =====  =============  ========  ==========  ========  ========  =====  ======  ===========  ========================
 
 The RTL changed between runs: the tile had 24,662 cells after synthesis in
@@ -37,11 +47,15 @@ runs 1 and 2, 26,522 in run 6 (six lanes) and 25,807 in run 7 (five lanes).
 Run 5's top takes its tile views from run 6 and run 8's from run 7. Run 8
 also builds the top with equal arms for four-state simulation (7,137 cells
 after synthesis against 6,869). Hold is not repaired before the clock tree,
-so its figures show only the short paths that the tree and hold repair will
-have to fix.
+so the hold figures of runs 1 to 8 show only the short paths that the tree
+and hold repair had to fix. From run 10 on, the top takes the routed tile's
+views of run 9. Run 10 was stopped before detailed routing, and runs 11 to
+13 were judged at global routing.
 
 2 Pictures
 ==========
 
-``mpic_tile.png`` and ``mpic_top.png`` show the placed tile of run 7 and
-the placed top of run 8, supply straps left out.
+``mpic_tile.png`` and ``mpic_top.png`` show the routed tile and top of the
+last runs, supply straps left out. ``mpic_top_congestion.png`` maps the
+top's global route demand over capacity, as described in
+``top_route.rst``.

@@ -193,24 +193,61 @@ M6 and M7 are free, so every top net that crosses a tile runs there. The
 placement estimates of the top therefore take the resistance and
 capacitance of M6 and M7 for signal wires (``signal_wire_layers``). With
 the average of M2 to M7 instead, the die-wide paths read up to 210 ps
-slower. This rests on the router keeping the long nets on M6 and M7, which
-global routing has still to show.
+slower. The routed top has 36% of its wire on M6 and 12% on M7, and the
+load bus, broadcast and collection run along the row channel on M6 beside
+it rather than in bands over the tile rows (``runs/top_route.rst``).
 
 4 Clocking
 ==========
 
-The core clock enters at the south edge below the centre column. The plan
-is a buffered trunk north to the row channel under the centre column and a
-balanced tree along the row channel to each column's two tile clock pins
-and the top's leaf clusters. Each tile builds its own tree from its
-``clk`` pin, which lies in the middle of its north edge. The budget at SS
-is 280 ps from the ``clk`` pin to a tile clock pin and 280 ps inside the
-tile, with clock buffers and gates in LVT. The clock-gate cell of
-``cell_icg`` is already LVT.
+4.1 Trees
+---------
 
-Clock tree synthesis is not yet part of the flow. All figures of this
-chapter are taken with ideal clocks, so hold is not repaired and clock
-gate enables are timed without the early arrival of the gated clock.
+The core clock enters at the south edge below the centre column. The tree
+builder takes it from there to the sixteen tile clock pins, which all face
+the row channel, and to the top's own registers in the strips and
+channels. It reads each tile's clock latency from the tile's Liberty view
+and delays the top's registers to match the tiles' registers. Each tile
+builds its own tree from its ``clk`` pin in the middle of its north edge.
+``apb_clk`` gets its own tree in the centre column. Clock buffers and the
+clock gates that the builder sizes are LVT at both levels, and the builder's
+skew limit is 15 ps, since it holds back about 35 ps for routing and cell
+placement out of the tile's 40 ps. ``scan_en`` gets a buffer tree in the
+placement repair.
+
+The budgets at SS and the routed figures of runs 9 and 14 are listed below.
+Arrivals are taken midway between early and late, as the port budgets take
+them.
+
+==========================================  ==========  ==========
+quantity                                    routed      budget
+==========================================  ==========  ==========
+``clk`` pin to tile clock pin, mean         180.9 ps    280 ps
+tile clock pins, spread                     22.6 ps     40 ps
+tile pin to tile registers, mean            190.6 ps    280 ps
+tile registers, spread                      9.5 ps      40 ps
+insertion to tile registers, mean           371.5 ps    595 ps
+top registers' mean less tiles' mean        -10.8 ps    20 ps
+==========================================  ==========  ==========
+
+4.2 Repair after the tree
+-------------------------
+
+Once the tree is built the SDC is read again with ``::clock_tree_built``
+set, so that every port budget counts from the mean register arrival.
+Setup and hold are then repaired with SS and FF loaded side by side, hold
+after setup. On the tile's load and broadcast inputs the clock derates of
+the reference register and of the capture register both count against the
+15% share, so setup at SS and hold at FF cannot both be met there. Hold
+repair may take setup slack, so that these ports miss setup at SS rather
+than hold at FF (``runs/tile_route.rst``). The capture registers of those
+inputs are swapped to SLVT before the repair, since their setup time is
+the largest term that the layout can still shorten.
+
+Repairs before the tree take no SLVT cell at either level. After the tree
+the top's repairs may, because its cells are almost all RVT and LVT and
+its die-wide paths are the ones that routing lengthens. Every input port
+that switches gets a buffer of its own in the placement repair.
 
 5 Scan
 ======
@@ -271,15 +308,57 @@ prior inputs, 445 ps on ``res_ready``, 355 ps on every core output and
 2.5 ns each way on APB. Scan chain 67 is on ``apb_clk``, so its scan ports
 take the APB budgets.
 
-7 Flow checks
+7 Routing
+=========
+
+Global routing keeps 30% of the M2 tracks and 20% of the others back for
+the detailed router's pin access. Timing is repaired again on the global
+routes, with the crosstalk cures of the router's repair turned off at the
+top, where they buffered every net over the tiles. Detailed routing uses
+M1 to M5 in the tile and M1 to M7 at the top. The kit has no antenna
+rules, so the antenna check is kept only to show that none applies. Filler
+cells of all three thresholds then fill every row.
+
+An ECO stage then extracts the routed level, repairs slew, setup and hold
+on the extracted parasitics with only new and resized cells moving, and
+routes the touched nets again. The final stage writes the database, DEF,
+netlist and SDC before extraction,
+which would drop the router's patches. It then extracts with the
+platform's rules, reads the SPEF back and reports timing at SS and FF. The
+routed results are listed below.
+
+=====  ===========  ======================  ===========  =====  ========
+level  run          global route overflow   router DRC   opens  wire
+=====  ===========  ======================  ===========  =====  ========
+tile   9            0                       0            0      137 mm
+top    14           0                       0            0      415 mm
+=====  ===========  ======================  ===========  =====  ========
+
+8 GDS and views
+===============
+
+Each level is streamed to GDS by KLayout from its final DEF, with the
+platform's layer map and the LEF files given by full path. The standard
+cells and, at the top, the tile are kept as instances, and their layouts
+are taken from the kit's GDS and the routed tile's GDS. Pins are drawn on
+datatype 251 with their names on datatype 2.
+
+The tile's LEF abstract and its Liberty views at SS, TT and FF are written
+from the routed tile and its extracted parasitics, one corner to a session,
+from the SDC without its ``set_driving_cell`` lines. The top is synthesised
+and laid out with these views. ``make handoff`` copies the GDS, LEF,
+Liberty, netlist, SPEF and SDC of each level to ``build/handoff``.
+
+9 Flow checks
 =============
 
 Each layout stage stops on a constraint that matches nothing, and from the
 scan stitch on an unconstrained endpoint. From the power grid on it stops on
 an unconnected supply pin, and at the top on a tile that leaves the die,
 leaves the manufacturing grid, overlaps another or is not fixed.
-``make test-flow-checks`` feeds each of these checks a bad input, kept in
-``tests/cases/flow_checks``. ``scripts/check_floorplan.tcl`` holds a
+The final stage stops on an open, a dead end or a ring in the routed
+wiring. ``make test-flow-checks`` feeds each of the placement checks a bad
+input, kept in ``tests/cases/flow_checks``. ``scripts/check_floorplan.tcl`` holds a
 stage's layout and the flow settings to the targets of this chapter, and
 ``make test-check-floorplan`` shows it refusing a tile whose result pin was
 moved to the east edge.

@@ -92,6 +92,7 @@ set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# The APB reset alike, bounded by one apb_clk period, without hold check
 set_input_delay {*}$apb -max 2500 [get_ports apb_rst_n]
 set_input_delay {*}$apb -min 0    [get_ports apb_rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports apb_rst_n]

@@ -27,6 +27,30 @@ lef  = "build/mpic_tile/views/mpic_tile.lef"
 gds  = "build/mpic_tile/final/mpic_tile.gds"
 lib  = { slow = "build/mpic_tile/views/mpic_tile_SS.lib", typical = "build/mpic_tile/views/mpic_tile_TT.lib", fast = "build/mpic_tile/views/mpic_tile_FF.lib" }
 
+# ---- scan ports in the functional mode -----------------------------------
+# The scan ports keep budgets in the functional mode, where scan_en holds
+# them off the registers. Chain 67 is clocked by apb_clk and takes the APB
+# budgets; chains 0 to 66 take those of the core's pixel ports.
+[[timing.port]]
+name      = "scan_in[[]67]"
+modes     = ["func"]
+input_ns  = [0.0, 2.5]
+
+[[timing.port]]
+name      = "scan_out[[]67]"
+modes     = ["func"]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.355]
+
 # ---- scan -----------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -29,18 +29,9 @@ lib  = { slow = "build/mpic_tile/views/mpic_tile_SS.lib", typical = "build/mpic_
 
 # ---- scan ports in the functional mode -----------------------------------
 # The scan ports keep budgets in the functional mode, where scan_en holds
-# them off the registers. Chain 67 is clocked by apb_clk and takes the APB
-# budgets; chains 0 to 66 take those of the core's pixel ports.
-[[timing.port]]
-name      = "scan_in[[]67]"
-modes     = ["func"]
-input_ns  = [0.0, 2.5]
-
-[[timing.port]]
-name      = "scan_out[[]67]"
-modes     = ["func"]
-output_ns = [0.0, 2.5]
-
+# them off the registers: those of the core's pixel ports. Chain 67 is
+# clocked by apb_clk, and its 2.5 ns APB delays give the outside more than
+# these least budgets ask.
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func"]

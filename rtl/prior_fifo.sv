@@ -51,7 +51,6 @@ module prior_fifo (
   // The input register empties into the buffer at every edge, stalled or
   // not. prior_ready guarantees the room.
   logic [PTR_W-1:0] write_ptr;
-  logic [PTR_W-1:0] read_ptr;
   logic [PTR_W:0]   count;
   logic [PTR_W:0]   count_next;
   logic [31:0]      entry [DEPTH];
@@ -87,16 +86,30 @@ module prior_fifo (
     .q           (write_ptr)
   );
 
-  gated_reg #(.W(PTR_W)) u_read_ptr (
+  // The read position is kept one-hot, so that the head is an AND-OR of the
+  // entries without a decoder in front of the interpolator's pre-add.
+  logic [DEPTH-1:0] read_sel;
+  logic [31:0]      head_terms [DEPTH];
+
+  gated_reg #(.W(DEPTH), .INIT(DEPTH'(1))) u_read_sel (
     .clk         (clk),
     .rst         (rst),
     .enable      (read),
     .test_enable (test_enable),
-    .d           (read_ptr + PTR_W'(1)),
-    .q           (read_ptr)
+    .d           ({read_sel[DEPTH-2:0], read_sel[DEPTH-1]}),
+    .q           (read_sel)
   );
 
-  assign head     = entry[read_ptr];
+  for (genvar i = 0; i < DEPTH; i++) begin : g_head
+    assign head_terms[i] = entry[i] & {32{read_sel[i]}};
+  end
+
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DEPTH; i++)
+      head = head | head_terms[i];
+  end
+
   assign nonempty = count != '0;
 
   // ---- prior ready -----------------------------------------------------------

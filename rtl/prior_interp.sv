@@ -92,10 +92,26 @@ module prior_interp (
   logic [16:0] middle [2];
   logic [16:0] outer [2];
 
+  // Only the outer pair takes the incoming sample, and consume, which the
+  // stall reaches from the east strip, selects it. Both outer sums are
+  // therefore formed ahead of that choice, and at a row start (fill of 4)
+  // every sum is twice the head sample, so that the buffer head passes
+  // through one adder at most.
+  logic        row_start;
+  logic [16:0] outer_replicated [2];
+  logic [16:0] outer_read [2];
+
+  assign row_start = fill == 3'd4;
+
   for (genvar h = 0; h < 2; h++) begin : g_preadd
-    assign inner_next[h]  = {1'b0, window_next[2][16*h +: 16]} + {1'b0, window_next[3][16*h +: 16]};
-    assign middle_next[h] = {1'b0, window_next[1][16*h +: 16]} + {1'b0, window_next[4][16*h +: 16]};
-    assign outer_next[h]  = {1'b0, window_next[0][16*h +: 16]} + {1'b0, window_next[5][16*h +: 16]};
+    assign inner_next[h]       = row_start ? {fifo_head[16*h +: 16], 1'b0}
+                                           : {1'b0, window[3][16*h +: 16]} + {1'b0, window[4][16*h +: 16]};
+    assign middle_next[h]      = row_start ? {fifo_head[16*h +: 16], 1'b0}
+                                           : {1'b0, window[2][16*h +: 16]} + {1'b0, window[5][16*h +: 16]};
+    assign outer_read[h]       = row_start ? {fifo_head[16*h +: 16], 1'b0}
+                                           : {1'b0, window[1][16*h +: 16]} + {1'b0, fifo_head[16*h +: 16]};
+    assign outer_replicated[h] = {1'b0, window_next[0][16*h +: 16]} + {1'b0, window[5][16*h +: 16]};
+    assign outer_next[h]       = replicate ? outer_replicated[h] : outer_read[h];
 
     gated_reg #(.W(51), .RESET(1'b0)) u_sums (
       .clk         (clk),
@@ -111,31 +127,25 @@ module prior_interp (
   // 19 (inner) - 4 (middle) + outer, rounded by 5 bits and saturated to
   // unsigned 16. Rounding ties upwards is exact here, because it differs from
   // ties away from zero only for negative sums, which saturate to 0 anyway.
+  // The rounded sum lies in [-16384, 81919] and keeps 18 bits: bit 17 is its
+  // sign and bit 16 is set only above 65535.
   logic signed [22:0] weighted [2];
   logic signed [22:0] rounded [2];
-  logic [15:0]        odd_prior [2];
 
   for (genvar h = 0; h < 2; h++) begin : g_tap
     assign weighted[h] = signed'({6'd0, inner[h]}) * 23'sd19
                        - signed'({4'd0, middle[h], 2'd0})
                        + signed'({6'd0, outer[h]});
     assign rounded[h]  = (weighted[h] + 23'sd16) >>> 5;
-
-    always_comb begin
-      if (rounded[h][22])
-        odd_prior[h] = 16'd0;
-      else if (rounded[h][21:16] != 6'd0)
-        odd_prior[h] = 16'hffff;
-      else
-        odd_prior[h] = rounded[h][15:0];
-    end
   end
 
-  // The odd prior is registered at the edge after each window shift. The
-  // odd pixel of a pair is loaded two edges after the shift at the earliest,
-  // behind the even one, so the filter gets a whole cycle of its own.
+  // The rounded sums are registered at the edge after each window shift,
+  // and saturated behind that register. The odd pixel of a pair is loaded
+  // two edges after the shift at the earliest, behind the even one, so the
+  // weighting gets a whole cycle of its own.
   logic        shifted;
-  logic [31:0] filtered;
+  logic [35:0] filtered;
+  logic [15:0] odd_prior [2];
 
   gated_reg #(.W(1)) u_shifted (
     .clk         (clk),
@@ -146,14 +156,25 @@ module prior_interp (
     .q           (shifted)
   );
 
-  gated_reg #(.W(32), .RESET(1'b0)) u_filtered (
+  gated_reg #(.W(36), .RESET(1'b0)) u_filtered (
     .clk         (clk),
     .rst         (rst),
     .enable      (shifted),
     .test_enable (test_enable),
-    .d           ({odd_prior[1], odd_prior[0]}),
+    .d           ({rounded[1][17:0], rounded[0][17:0]}),
     .q           (filtered)
   );
+
+  for (genvar h = 0; h < 2; h++) begin : g_saturate
+    always_comb begin
+      if (filtered[18*h + 17])
+        odd_prior[h] = 16'd0;
+      else if (filtered[18*h + 16])
+        odd_prior[h] = 16'hffff;
+      else
+        odd_prior[h] = filtered[18*h +: 16];
+    end
+  end
 
   // ---- load register ---------------------------------------------------------
   gated_reg #(.W(32), .RESET(1'b0)) u_load_prior (
@@ -161,7 +182,7 @@ module prior_interp (
     .rst         (rst),
     .enable      (consume),
     .test_enable (test_enable),
-    .d           (consume_odd ? filtered : window[2]),
+    .d           (consume_odd ? {odd_prior[1], odd_prior[0]} : window[2]),
     .q           (load_prior)
   );
 

@@ -85,12 +85,33 @@ foreach tile $tiles {
 }
 read_spef $top_spef
 
+# A driver counts only if its net has a load: the spare carry outputs of
+# adder cells and the clock gates of register banks that synthesis found
+# unread drive nothing, are not routed and have no parasitics.
 with_output_to_variable annotation {
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
 }
-if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> drivers]} {
   missing "unparsed parasitic annotation report"
 }
+set unannotated 0
+set unloaded    0
+set listed      0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} continue
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] != 1} { missing "unannotated driver $name is not a pin" }
+  incr listed
+  set net [get_nets -quiet -of_objects $pins]
+  set loads 0
+  if {[llength $net]} {
+    set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + \
+                     [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+  }
+  if {$loads} { incr unannotated } else { incr unloaded }
+}
+if {$listed != $drivers} { missing "$drivers unannotated drivers reported, $listed listed" }
 
 # ---------------------------------------------------------------------------
 # Constraints
@@ -116,6 +137,7 @@ set hold_tns  [total_negative_slack -min]
 puts [format "%-24s %s %s, %s clocks" run $mode $corner $clocking]
 puts [format "%-24s %10d" cells [llength [get_cells -hierarchical -filter "is_hierarchical == 0" *]]]
 puts [format "%-24s %10d" unannotated_nets $unannotated]
+puts [format "%-24s %10d" unloaded_drivers $unloaded]
 puts [format "%-24s %10.1f ps" setup_wns $setup_wns]
 puts [format "%-24s %10.1f ps" setup_tns $setup_tns]
 puts [format "%-24s %10.1f ps" hold_wns $hold_wns]

@@ -14,6 +14,35 @@ estimate_parasitics -placement
 # for at each port
 buffer_ports -inputs
 
+# An output port whose net also feeds logic, such as a scan output taken
+# from a chain's last flop, gets a buffer that drives the port alone
+proc buffer_shared_outputs {cell} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} { error "no cell $cell" }
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getITerms]] < 2 && [llength [$net getBTerms]] < 2} continue
+    set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    set inst [odb::dbInst_create $block $master port_buffer_$name]
+    set port_net [odb::dbNet_create $block port_net_$name]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $port_net
+    set box [$bterm getBBox]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+    incr count
+  }
+  global_connect
+  puts "output ports buffered apart from their logic: $count"
+}
+buffer_shared_outputs BUFx2_ASAP7_75t_R
+
 # scan_en is held by case analysis and would keep all its loads on the port:
 # it is freed for the repair alone, so that it gets a buffer tree.
 unset_case_analysis [get_ports scan_en]

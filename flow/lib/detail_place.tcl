@@ -33,7 +33,12 @@ proc buffer_shared_outputs {cell} {
     $bterm connect $port_net
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $port_net
+    # beside the net's driver, where the legaliser finds room more easily
+    # than among the port cells at the edge
     set box [$bterm getBBox]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set box [[$iterm getInst] getBBox] }
+    }
     $inst setLocation [$box xMin] [$box yMin]
     $inst setPlacementStatus PLACED
     incr count

@@ -66,7 +66,15 @@ module prior_fifo (
     );
   end
 
-  assign count_next = count + {{PTR_W{1'b0}}, in_valid} - {{PTR_W{1'b0}}, read};
+  // read comes from the interpolator late in the cycle, behind the stall
+  // from the east strip, so the count and the ready decision are formed for
+  // both of its values and read selects between them last.
+  logic [PTR_W:0] count_in;
+  logic [PTR_W:0] count_read;
+
+  assign count_in   = count + {{PTR_W{1'b0}}, in_valid};
+  assign count_read = count_in - (PTR_W + 1)'(1);
+  assign count_next = read ? count_read : count_in;
 
   gated_reg #(.W(PTR_W + 1)) u_count (
     .clk         (clk),
@@ -114,8 +122,12 @@ module prior_fifo (
 
   // ---- prior ready -----------------------------------------------------------
   logic prior_ready_next;
+  logic room_in;
+  logic room_read;
 
-  assign prior_ready_next = cfg_ready & ((count_next + {{PTR_W{1'b0}}, prior_accept}) < (PTR_W + 1)'(DEPTH));
+  assign room_in          = (count_in   + {{PTR_W{1'b0}}, prior_accept}) < (PTR_W + 1)'(DEPTH);
+  assign room_read        = (count_read + {{PTR_W{1'b0}}, prior_accept}) < (PTR_W + 1)'(DEPTH);
+  assign prior_ready_next = cfg_ready & (read ? room_read : room_in);
 
   gated_reg #(.W(1)) u_prior_ready (
     .clk         (clk),

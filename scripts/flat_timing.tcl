@@ -94,16 +94,27 @@ with_output_to_variable annotation {
 if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> drivers]} {
   missing "unparsed parasitic annotation report"
 }
+# Drivers whose nets are only partly annotated are listed after those with
+# none, and count alike
+if {[regexp {Found ([0-9]+) partially unannotated drivers} $annotation -> partial]} {
+  incr drivers $partial
+}
 set unannotated 0
 set unloaded    0
 set listed      0
 foreach line [split $annotation "\n"] {
   set name [string trim $line]
-  if {$name eq "" || [string match "Found *" $name]} continue
+  # the timer's own messages may come between the listed drivers
+  if {$name eq "" || [string match "Found *" $name] || [string match {\[*} $name]} continue
   set pins [get_pins -quiet $name]
-  if {[llength $pins] != 1} { missing "unannotated driver $name is not a pin" }
+  if {[llength $pins] == 1} {
+    set net [get_nets -quiet -of_objects $pins]
+  } elseif {[llength [get_ports -quiet $name]] == 1} {
+    set net [get_nets -quiet -of_objects [get_ports $name]]
+  } else {
+    missing "unannotated driver $name is neither a pin nor a port"
+  }
   incr listed
-  set net [get_nets -quiet -of_objects $pins]
   set loads 0
   if {[llength $net]} {
     set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + \

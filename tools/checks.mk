@@ -139,8 +139,11 @@ check-flat-timing: $(flat_prepare)
 	if [ $$failed -ne 0 ]; then echo "FAIL: flat timing failed in $$failed of 4 runs"; exit 1; fi; \
 	echo "PASS: flat timing in every mode and corner"
 
-test-check-flat-timing:
+# A missing tile SPEF must stop the run, and a tile SPEF without nets must
+# leave the tiles' loaded nets unannotated and fail
+test-check-flat-timing: $(flat_prepare)
 	@$(call check_refuses,$(FLAT_DIR)/bad.log,$(call flat_run,func,SS,$(FLAT_DIR)/absent.spef),is missing)
+	@$(call check_refuses,$(FLAT_DIR)/bad_spef.log,$(call flat_run,func,SS,tests/cases/flat_timing/tile_without_nets.spef),[0-9]+ nets without parasitics)
 
 # ---------------------------------------------------------------------------
 # All checks

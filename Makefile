@@ -234,8 +234,12 @@ ROUTED_CHECKS = CHECK_STAGE=final \
                 FLAT_TOP_NETLIST=build/mpic_top/final/mpic_top.v FLAT_TILE_NETLIST=build/mpic_tile/final/mpic_tile.v \
                 FLAT_TOP_SPEF=build/mpic_top/final/mpic_top.spef FLAT_TILE_SPEF=build/mpic_tile/final/mpic_tile.spef
 
+# Every run goes ahead whatever the one before gave, and the target fails
+# at the end if any failed.
 .PHONY: signoff
 signoff: handoff
-	signoff run signoff/mpic_tile.toml
-	signoff run signoff/mpic_top.toml
-	$(MAKE) checks $(ROUTED_CHECKS)
+	@failed=0; \
+	signoff run signoff/mpic_tile.toml || failed=$$((failed + 1)); \
+	signoff run signoff/mpic_top.toml || failed=$$((failed + 1)); \
+	$(MAKE) -k checks $(ROUTED_CHECKS) || failed=$$((failed + 1)); \
+	if [ $$failed -ne 0 ]; then echo "make signoff: $$failed of 3 steps failed"; exit 1; fi

@@ -6,7 +6,8 @@ set mode     $::env(MODE)
 set corner   $::env(CORNER)
 set clocking [expr {[info exists ::env(FLAT_CLOCKS)] ? $::env(FLAT_CLOCKS) : "propagated"}]
 set lib_dir  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set work_dir build/checks/flat_timing
+# Reports go to FLAT_REPORTS, so that a refusal test keeps the real ones
+set work_dir [expr {[info exists ::env(FLAT_REPORTS)] ? $::env(FLAT_REPORTS) : "build/checks/flat_timing"}]
 
 # Limits of the specification, in ps
 set skew_limit      100.0

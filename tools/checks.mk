@@ -142,8 +142,8 @@ check-flat-timing: $(flat_prepare)
 # A missing tile SPEF must stop the run, and a tile SPEF without nets must
 # leave the tiles' loaded nets unannotated and fail
 test-check-flat-timing: $(flat_prepare)
-	@$(call check_refuses,$(FLAT_DIR)/bad.log,$(call flat_run,func,SS,$(FLAT_DIR)/absent.spef),is missing)
-	@$(call check_refuses,$(FLAT_DIR)/bad_spef.log,$(call flat_run,func,SS,tests/cases/flat_timing/tile_without_nets.spef),[0-9]+ nets without parasitics)
+	@$(call check_refuses,$(FLAT_DIR)/bad.log,FLAT_REPORTS=$(FLAT_DIR)/bad $(call flat_run,func,SS,$(FLAT_DIR)/absent.spef),is missing)
+	@$(call check_refuses,$(FLAT_DIR)/bad_spef.log,FLAT_REPORTS=$(FLAT_DIR)/bad $(call flat_run,func,SS,tests/cases/flat_timing/tile_without_nets.spef),[0-9]+ nets without parasitics)
 
 # ---------------------------------------------------------------------------
 # All checks

@@ -159,6 +159,29 @@ if {$unannotated} { lappend failures "$unannotated nets without parasitics" }
 if {$setup_wns < 0} { lappend failures [format "setup WNS %.1f ps" $setup_wns] }
 if {$hold_wns < 0}  { lappend failures [format "hold WNS %.1f ps" $hold_wns] }
 
+# Worst slack through each group of tile pins, so that the load bus, the
+# broadcast, the stall tree and the collection are each seen across the
+# hierarchy. Each group must match pins and paths.
+set pin_groups {
+  load_data {u_tile_*/load_data*}
+  load_en   {u_tile_*/load_en}
+  broadcast {u_tile_*/bc_*}
+  stall     {u_tile_*/stall}
+  result    {u_tile_*/res_*}
+}
+foreach {group pattern} $pin_groups {
+  set pins [get_pins -quiet $pattern]
+  if {![llength $pins]} { missing "no tile pin matches $pattern" }
+  foreach {kind delay} {setup max hold min} {
+    set paths [find_timing_paths -through $pins -path_delay $delay -sort_by_slack -group_path_count 1]
+    if {![llength $paths]} {
+      lappend failures "no $kind path through $pattern"
+      continue
+    }
+    puts [format "%-24s %10.1f ps" "${group} ${kind}" [expr {[get_property [lindex $paths 0] slack]}]]
+  }
+}
+
 report_checks -path_delay max -group_path_count 10 -digits 1 > $work_dir/${mode}_${corner}_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $work_dir/${mode}_${corner}_hold.rpt
 

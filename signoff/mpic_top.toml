@@ -48,3 +48,29 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# ---- clock domain crossings -----------------------------------------------
+# The configuration crosses from apb_clk to clk by a four-phase handshake
+# (Interface, configuration apply and copy rules).
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_cdc.u_handshake.g_group[*].bank", "u_cfg_cdc.u_transfer.g_group[*].bank"]
+reason = "handshake bits: request and busy into clk, acknowledge and need into apb_clk, each through a cell_sync2 synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_cdc.u_applied.g_group[*].bank"]
+to     = ["u_cfg_cdc.u_pending.g_group[*].bank"]
+reason = "the applied set holds while a transfer is open, and the pending copy's clock gate opens only on take, from the synchronised request"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_rst_core.stage1", "u_rst_core.stage2"]
+reason = "core reset, asserted asynchronously and released through the two stages of its rst_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_rst_n"]
+to     = ["u_rst_apb.stage1", "u_rst_apb.stage2"]
+reason = "APB reset, asserted asynchronously and released through the two stages of its rst_sync"

@@ -14,9 +14,12 @@ estimate_parasitics -placement
 # for at each port
 buffer_ports -inputs
 
-# An output port whose net also feeds logic, such as a scan output taken
-# from a chain's last flop, gets a buffer that drives the port alone
-proc buffer_shared_outputs {cell} {
+# An output port gets a buffer of its own unless a buffer or an inverter
+# already drives it alone: where its net also feeds logic (a scan output
+# taken from a chain's last flop, a ready register read inside), or where a
+# register, a tile or a gate drives it. Tie cells, whose ports never
+# switch, are left alone.
+proc buffer_output_ports {cell} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   if {$master eq "NULL"} { error "no cell $cell" }
@@ -25,7 +28,13 @@ proc buffer_shared_outputs {cell} {
     if {[$bterm getIoType] ne "OUTPUT"} continue
     set net [$bterm getNet]
     if {$net eq "NULL"} continue
-    if {[llength [$net getITerms]] < 2 && [llength [$net getBTerms]] < 2} continue
+    set driver_master ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver_master [[[$iterm getInst] getMaster] getName] }
+    }
+    if {[string match TIE* $driver_master]} continue
+    set single [expr {[llength [$net getITerms]] < 2 && [llength [$net getBTerms]] < 2}]
+    if {$single && ([string match BUF* $driver_master] || [string match INV* $driver_master])} continue
     set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
     set inst [odb::dbInst_create $block $master port_buffer_$name]
     set port_net [odb::dbNet_create $block port_net_$name]
@@ -34,19 +43,24 @@ proc buffer_shared_outputs {cell} {
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $port_net
     # beside the net's driver, where the legaliser finds room more easily
-    # than among the port cells at the edge
+    # than among the port cells at the edge; beside the pin of a tile
     set box [$bterm getBBox]
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set box [[$iterm getInst] getBBox] }
+      if {![$iterm isOutputSignal]} continue
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+      } else {
+        set box [[$iterm getInst] getBBox]
+      }
     }
     $inst setLocation [$box xMin] [$box yMin]
     $inst setPlacementStatus PLACED
     incr count
   }
   global_connect
-  puts "output ports buffered apart from their logic: $count"
+  puts "output ports given a buffer of their own: $count"
 }
-buffer_shared_outputs BUFx2_ASAP7_75t_R
+buffer_output_ports BUFx2_ASAP7_75t_R
 
 # scan_en is held by case analysis and would keep all its loads on the port:
 # it is freed for the repair alone, so that it gets a buffer tree.

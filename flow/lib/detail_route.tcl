@@ -11,8 +11,11 @@ file mkdir $build_dir/detail_route
 # ---------------------------------------------------------------------------
 # Route
 # ---------------------------------------------------------------------------
+# Signal wires start at M2, as in global routing. The cells' pins are on
+# M1 and are reached by V1: a router wire on M1 widens a pin where its V0
+# lies, which the kit's rule V0.M1.AUX.3 forbids.
 detailed_route -output_drc $build_dir/detail_route/route_drc.rpt \
-  -bottom_routing_layer M1 -top_routing_layer [lindex [split $signal_layers -] end] -verbose 1
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] end] -verbose 1
 
 # ---------------------------------------------------------------------------
 # Antennas

@@ -48,10 +48,14 @@ repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 repair_timing -setup -setup_margin 0
+if {[info exists port_trade]} {
+  source flow/lib/eco_port_trade.tcl
+  trade_port_paths {*}$port_trade
+}
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build_dir/eco/route_drc.rpt \
-  -bottom_routing_layer M1 -top_routing_layer [lindex [split $signal_layers -] end] -verbose 1
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] end] -verbose 1
 
 filler_placement $filler_cells
 global_connect

@@ -79,6 +79,10 @@ set eco_dont_use     [lsearch -all -inline -not -exact $repair_dont_use *_ASAP7_
 set clock_wire_layers {M5}
 set setup_margin     5
 set hold_margin      0
+# The routed repair trades hold slack at FF for setup at SS on port paths:
+# setup target and hold floor in ps. Sign-off's port budgets have read up
+# to 3.4 ps of setup and 0.9 ps of hold worse than the flow's own timing.
+set port_trade       {5 2}
 
 # Inputs whose capture registers are SLVT, since their share of the period
 # holds setup at SS and hold at FF with little to spare

@@ -146,6 +146,20 @@ test-check-flat-timing: $(flat_prepare)
 	@$(call check_refuses,$(FLAT_DIR)/bad_spef.log,FLAT_REPORTS=$(FLAT_DIR)/bad $(call flat_run,func,SS,tests/cases/flat_timing/tile_without_nets.spef),[0-9]+ nets without parasitics)
 
 # ---------------------------------------------------------------------------
+# Tile port paths
+# ---------------------------------------------------------------------------
+# A report, not a check: the worst slack from each group of the tile's
+# inputs at SS and FF on the routed tile, for review finding R9
+.PHONY: report-port-slack
+report-port-slack:
+	@mkdir -p $(CHECKS_DIR)/port_slack
+	@for corner in SS FF; do \
+	  CORNER=$$corner CHECK_STAGE=final $(CHECK_PNR) scripts/port_slack.tcl > $(CHECKS_DIR)/port_slack/mpic_tile_$$corner.log 2>&1 \
+	    || { tail -5 $(CHECKS_DIR)/port_slack/mpic_tile_$$corner.log; exit 1; }; \
+	  grep -E "^(load_data|load_en|broadcast|stall) " $(CHECKS_DIR)/port_slack/mpic_tile_$$corner.log; \
+	done
+
+# ---------------------------------------------------------------------------
 # All checks
 # ---------------------------------------------------------------------------
 .PHONY: checks test-checks

@@ -35,9 +35,15 @@ proc buffer_output_ports {cell} {
     if {[string match TIE* $driver_master]} continue
     set single [expr {[llength [$net getITerms]] < 2 && [llength [$net getBTerms]] < 2}]
     if {$single && ([string match BUF* $driver_master] || [string match INV* $driver_master])} continue
+    # The port's net keeps the port's name, as the netlist writer gives it,
+    # so that netlist and parasitics name every net alike
     set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
     set inst [odb::dbInst_create $block $master port_buffer_$name]
-    set port_net [odb::dbNet_create $block port_net_$name]
+    if {[$net getName] eq [$bterm getName]} {
+      $net rename port_driver_$name
+    }
+    set port_net [odb::dbNet_create $block [$bterm getName]]
+    if {$port_net eq "NULL"} { error "no net can take the name of port [$bterm getName]" }
     $bterm disconnect
     $bterm connect $port_net
     [$inst findITerm A] connect $net

@@ -40,6 +40,14 @@ run  level  stage          WNS (ps)  TNS (ps)    hold      overflow  DRC    cell
 12   top    global_route   -48.2     -371.5      +4.5      0 (543)   --     13,328  5.4%         ``top_route.rst``
 13   top    global_route   -93.5     -894.0      +11.3     0 (433)   --     12,549  5.1%         ``top_route.rst``
 14   top    final          -45.4     -282.4      +6.9      0 (543)   0      13,328  5.4%         ``top_route.rst``
+15   tile   final          -9.5      -34.7       -1.8      --        0      28,096  62.7%        ``tile_route.rst``
+16   top    final          +53.3     0           +6.0      --        --     13,672  5.2%         ``top_route.rst``
+17   tile   eco            --        --          --        --        2,721  --      --           ``tile_route.rst``
+18   tile   final          -5.5      -13.3       -2.0      0 (8)     0      28,533  63.8%        ``tile_route.rst``
+19   top    final          -1.4      -1.4        +7.9      --        --     --      5.1%         ``top_route.rst``
+20   top    final          +15.8     0           +8.6      0 (553)   0      12,177  4.9%         ``top_route.rst``
+21   tile   final          -1.7      -5.4        -2.3      0 (8)     0      28,537  63.8%        ``tile_route.rst``
+22   top    final          +15.9     0           +8.5      0 (116)   0      12,773  5.2%         ``top_route.rst``
 ===  =====  =============  ========  ==========  ========  ========  =====  ======  ===========  ========================
 
 The RTL changed between runs: the tile had 24,662 cells after synthesis in
@@ -49,8 +57,15 @@ also builds the top with equal arms for four-state simulation (7,137 cells
 after synthesis against 6,869). Hold is not repaired before the clock tree,
 so the hold figures of runs 1 to 8 show only the short paths that the tree
 and hold repair had to fix. From run 10 on, the top takes the routed tile's
-views of run 9. Run 10 was stopped before detailed routing, and runs 11 to
+views of run 9, run 16 those of run 15, runs 19 and 20 those of run 18,
+and run 22 those of run 21. Run 10 was stopped before detailed routing, and runs 11 to
 13 were judged at global routing.
+
+The final figures of runs 15 to 22 are the flow's own, with SS and FF
+loaded in one session. Run 21's hold at FF reads +1.1 ps with FF loaded
+alone (``make report-port-slack``), and sign-off, which loads one corner
+at a time, finds hold met at every corner (+0.3 ps at FF). Runs 21 and 22
+are the levels whose sign-off is recorded in ``signoff.rst``.
 
 2 Pictures
 ==========

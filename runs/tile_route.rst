@@ -116,3 +116,43 @@ M3. 87,377 filler cells fill every row.
 Sign-off was run only for slack, electrical and clocks. The electrical
 check also failed on 18 ``bc_op`` inputs, which meet an AND gate with no
 buffer in front (``port_buffers``).
+
+6 Routed repair of the port paths (runs 15, 17, 18, 21)
+========================================================
+
+Run 15 repeats run 9 on the flow of commit 11d79bf. Its whole sign-off
+failed on setup at SS (-10.8 ps), hold at FF (-2.7 ps) and on three scan
+outputs that their chains' last flops drove beside their own logic
+(``port_buffers``). Every output port that no buffer or inverter drives
+alone now gets a buffer of its own. Placed at the north edge among the
+result-port cells, the buffers left ``res_data[21]`` without pin access and
+the routed repair ended with 2,721 markers (run 17); placed beside their
+drivers they route clean (run 18, commit a140cf9), whose sign-off failed
+only on setup at SS, by 8.9 ps, with hold met.
+
+Within the 15% share, setup at SS and hold at FF of a port path both rest
+on the few buffers between the port and its capture register. For each
+such endpoint the sum of its setup slack at SS and its hold slack at FF
+was 3 to 10 ps on the flow's own timing, so the paths can be met only by
+fine steps of delay that give up more setup at SS than hold at FF. The
+routed repair now makes those steps itself (``flow/lib/eco_port_trade.tcl``):
+on paths from input ports it swaps cells, one at a time from the port on,
+to the next faster threshold of the same size where setup at SS is under
+5 ps, keeping a swap only if hold at FF through the cell stays at 2 ps or
+more, and to the next slower one where hold is short and setup can pay.
+Swaps keep the footprint, so the routing stands. In run 21 (commit
+d851f07, and 1ed0fdd with the same layout) 112 cells were swapped faster
+and 4 slower. The worst setup at SS on the flow's timing went from -9.5 to
+-1.7 ps, and sign-off's from -8.9 to -3.9 ps on 41 endpoints, with hold
+met at every corner. Sign-off reads these paths 2 to 3 ps worse than the
+flow, since its reference register for the port budgets differs.
+
+The miss is listed in ``signoff/pending``. Timed flat, with the top's
+loader and sequencer registers in place of the budgets, the same paths
+meet setup at SS by 106.5 ps on the load bus and 133.4 ps on the
+broadcast (``flat_timing.rst``).
+
+Run 21 has 28,537 cells at 63.8% utilisation, 8.8% SLVT, and 139,244 um
+of wire on M2 to M5 with no wire on M1. Global routing left 8 gcell edges
+above the router's reserve and none short of tracks, and detailed routing
+ended with 0 violations.

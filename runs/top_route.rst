@@ -130,3 +130,59 @@ at SS (+25.3 ps) and FF (+6.9 ps).
 
 Runs 11 to 14 were made by the flow's stage scripts one after another,
 with the same scripts and settings that make runs.
+
+7 Closing the top
+=================
+
+7.1 Interpolator paths (runs 16, 19, 20)
+----------------------------------------
+
+The three west-strip groups of section 6 were mended in the RTL, each at
+the cause that its path report gave:
+
+- the outer pre-add sum is formed for both of its inputs before
+  ``consume``, which the stall reaches, selects one; at a row start every
+  sum is twice the buffer head, so the head passes one adder at most;
+- the tap weighting is registered before its saturation, which moves
+  behind the register;
+- the prior buffer's read position is one-hot, so its head is an AND-OR of
+  the entries.
+
+Run 16 (commit fb93b3d) met setup at SS by +53.3 ps after routing. With
+the tile of run 18, the top of run 19 missed by 1.4 ps from ``stall_q``
+through the interpolator's read into ``prior_ready``. The buffer's count
+and its room test are now formed for both values of the read, which
+selects last (commit 671d5d7): run 20 met setup at SS by +15.8 ps and hold
+at FF by +8.6 ps. The bench passes with 208 and 212 cycles throughout.
+
+7.2 Sign-off of run 20
+----------------------
+
+The first whole sign-off of the top (run 20) failed five checks:
+
+.. code-block:: text
+
+   FAIL crossings   164 crossings with no [[crossing]] entry
+   FAIL electrical  port_buffers: 28 ports meet logic with no buffer or pad between
+   FAIL clocks      port_skew/func/SS/clk: 0.045235 ns (at most 0.04445),
+                    u_pix_loader.u_pix_ready...CLK at 0.434, mean 0.3888
+   FAIL drc         rule/V0.M1.AUX.3: 1 at (417.82, 201.82) in mpic_top
+   FAIL levels      mpic_tile: report.json says FAIL
+
+Slack, mutants, gatesim, equivalence, LVS, IR and power passed. The
+fixes were: ``[[crossing]]`` entries for the configuration handshake, its
+held set and both resets; a buffer of its own for every output port that
+no buffer or inverter drives alone (72 ports at the top); one late-clock
+buffer in front of the ``pix_ready`` register instead of two; and signal
+routing from M2 up, since the marker lay on a router wire on M1 inside a
+tile, which widened a cell pin over its V0 cut. ``levels`` follows the
+tile's own verdict.
+
+7.3 Final run (run 22)
+----------------------
+
+Run 22 (commit 1ed0fdd) meets setup at SS by
++15.9 ps and hold at FF by +8.5 ps on the flow's own timing, with 12,773
+cells and 19.0% SLVT. Global routing leaves no gcell edge short of
+tracks, 116 edges use 123 tracks of the router's reserve, and detailed
+routing ends with 0 violations. Wire is 34% on M6 and 12% on M7.

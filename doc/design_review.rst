@@ -93,26 +93,28 @@ test or run that covers it.
      - Gates drive at most 64 registers. The stall has 42% at each level and
        the load enable 45% and 32%.
      - Placed and routed tile timing with its port budgets, and the flat timing
-       run of both levels.
+       run of both levels (``runs/review_findings.rst``, section 1).
    * - R10
      - About 1,160 west-to-east wires meet 640 tracks in a 10 um row channel.
      - medium
      - Long buses over the tile rows on M6 in bands, and an AND-OR collection
        chain of 64 wires a row.
-     - Global route of the top with no overflow, and its congestion map.
+     - Global route of the top with no overflow, and its congestion map
+       (``runs/review_findings.rst``, section 2).
    * - R11
      - A tile sized before scan insertion grows from 58% to about 62.5%.
      - medium
      - The tile is sized from the scan-inserted netlist.
      - Utilisation report of the floorplan script, held by the CI floorplan
-       check.
+       check (``runs/review_findings.rst``, section 3).
    * - R12
      - RVT clock buffers and gates give about 654 ps of insertion against
        595 ps.
      - medium
      - LVT clock cells at both levels, 280 ps at the top and 280 ps in the
        tile.
-     - Flat clock report of insertion and skew at SS.
+     - Flat clock report of insertion and skew at SS
+       (``runs/review_findings.rst``, section 4).
 
 2 Second review
 ===============

@@ -118,8 +118,13 @@ strip width (least width binds)        10.8 um each
 channels: column, row                  8.0 to 8.4, 9.72 um
 core                                   582.34 x 264.06 um
 die                                    584.50 x 266.22 um
+die area                               155,605.6 um2 (0.156 mm2)
 aspect                                 2.20 : 1
 =====================================  ===================
+
+The outline is derived from the tile sized at 58% of its scan-inserted
+netlist and from the strips, and is kept from the RTL freeze on: the die
+is 584.50 um wide and 266.22 um high, 155,605.6 um2.
 
 The row channel is set to 10 um and rounded down to two rows, 9.72 um, so
 that no channel exceeds the limit of 10 um. The die is 11% wider and 11%

@@ -259,10 +259,19 @@ simulator. The figures are a batch time of 208 cycles and a latency of 212
 advancing edges. Each run simulates 4 us to 7 us and takes 1 s to 2.5 s in
 Verilator, 17 s for the ten in a row. The sign-off bench check, which runs
 four at a time on a shared machine, reports 35 s. Verilator's line coverage
-of the ten runs reaches 87% of the RTL lines that it counts. Gate-level runs
-and sign-off coverage were not run here. The mutant check is covered in
-section 7. The timed applies and the tie pixels were run in Verilator only,
-for seeds 1 to 14.
+of the ten runs reaches 87% of the RTL lines that it counts.
+
+The whole sign-off runs of the routed levels (``runs/signoff.rst``) add
+the figures below. On ``mpic_top`` the sign-off coverage check counts
+99.6% of lines and 98.4% of branches, outside constant functions and code
+that constants switch off, and its mutant check kills 93.3% of its draw
+(90.0% of the control mutants). The surviving mutants are 12, 31, 92 and
+102 on the top and 6, 94 and 109 on the tile, each given its verdict in
+section 7. The gate-level runs of the sign-off, on the routed netlists,
+pass at both levels.
+
+The timed applies and the tie pixels were run in Verilator only, for seeds
+1 to 14.
 
 7 Mutant survivors
 ==================

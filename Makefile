@@ -227,6 +227,12 @@ pictures: runs/mpic_tile.png runs/mpic_top.png runs/mpic_top_congestion.png
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
+# The top's IR feed points at its bump sites are generated from the routed
+# top's M9 straps into signoff/mpic_top.bumps.toml, which is committed
+.PHONY: bump-sources
+bump-sources: build/mpic_top/final/mpic_top.odb
+	python3 scripts/bump_sources.py build/mpic_top/final/mpic_top.def signoff/mpic_top.bumps.toml
+
 # Both levels are built to GDS and their views first. The sign-off runs go
 # one at a time, the tile before the top, whose check of levels reads the
 # tile's report. The project's checks then take the routed netlists and

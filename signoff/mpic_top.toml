@@ -2,7 +2,7 @@
 # mpic_top.toml          sign-off of the MPIC top level
 # ===========================================================================
 
-include = "signoff/mpic_top.limits.toml"
+include = ["signoff/mpic_top.limits.toml", "signoff/mpic_top.bumps.toml"]
 design  = "designs/mpic_top.json"
 patience = 4
 

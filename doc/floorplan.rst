@@ -185,7 +185,11 @@ The top has M1 and M2 rails on its rows and M5 straps every 5.4 um in the
 strips and channels. M6 (horizontal) and M7 (vertical) straps run every
 10.8 um over the whole die, tiles included, and join the tiles' M5 straps
 through a macro grid. M8 and M9 straps 1.6 um wide run every 25 um and form
-the mesh that the bumps feed. The supply pins are the M9 straps. The V6
+the mesh that the bumps feed. The supply pins are the M9 straps. For the
+static IR analysis each rail is fed at bump sites 50 um apart on a square
+grid, the two rails' grids offset by 25 um in x and y, each bump a 16 um
+pad over one M9 strap of its rail; ``scripts/bump_sources.py`` writes
+these feed points for sign-off. The V6
 arrays between M6 and M7 use a cut pitch of 0.34 by 0.08 um and the V8
 arrays a pitch of 0.114 um, because the grid generator's default spacing
 breaks the kit's via rules there.

@@ -51,7 +51,7 @@ build/mpic_top/synth/mpic_top.v: build/mpic_top/synth/inputs.sha | build/mpic_ti
 # Layout stages
 # ---------------------------------------------------------------------------
 # $(1) design, $(2) stage, $(3) stage before, $(4) its database. A stage's
-# own helpers are flow/lib/STAGE_*.tcl.
+# own additional scripts are flow/lib/STAGE_*.tcl.
 define layout_stage
 build/$(1)/$(2)/inputs.sha: build/$(1)/$(3)/inputs.sha flow/lib/common.tcl flow/lib/$(2).tcl $(wildcard flow/lib/$(2)_*.tcl) \
                             flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/clock.tcl \

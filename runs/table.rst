@@ -21,6 +21,11 @@ the router's reserve in brackets, and DRC counts the router's markers.
 Area is given as the placed cell count and the cell area over the free core
 (the core less the tiles at the top).
 
+RTL freeze is declared at commit 671d5d7, the RTL of runs 20 to 22: the
+RTL has not changed since, and a later change needs a reason from a report,
+a review or a failing test. The die outline, 584.50 x 266.22 um, is kept
+from then on.
+
 The runs are listed below, oldest first.
 
 ===  =====  =============  ========  ==========  ========  ========  =====  ======  ===========  ========================

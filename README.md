@@ -64,8 +64,9 @@ The figures below come from the levels of runs 21 and 22 in
 - DRC is judged on a draw of windows: the tile's 36 of 78 in the recorded
   run and three further draws, the top's 319 of 1,593 in one draw. The kit
   has no LVS deck, so LVS traces metal to pins only.
-- CI takes about 25 minutes (a fresh clone with an empty HOME: 7 passed,
-  0 failed, 1,497 s), most of it the top's mutant check.
+- CI takes about 23 minutes (a fresh clone of commit f7b6846 with an
+  empty HOME: 7 passed, 0 failed, 1,352 s), most of it the top's mutant
+  check.
 - `make signoff` was run in parts: `make handoff` from a fresh clone, and
   both whole sign-off runs and `make checks` on the same commit's levels in
   the working tree.

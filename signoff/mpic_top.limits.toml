@@ -94,3 +94,9 @@ max = 8
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline, fixed at RTL freeze: 584.50 x 266.22 um, from the tiles at 58%
+# utilisation, channels of at most 10 um and a 2.2:1 rectangle
+[[goal]]
+figure = "die_area_um2"
+max = 155606

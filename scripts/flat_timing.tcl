@@ -182,6 +182,70 @@ foreach {group pattern} $pin_groups {
   }
 }
 
+# ---------------------------------------------------------------------------
+# Outside delays at the tile pins
+# ---------------------------------------------------------------------------
+# What the top's side of each tile port path takes, in the terms of the
+# tile's port budgets: counted from the mean clock arrival at the tile's own
+# registers (midway between early and late), with the usable period (period
+# less setup uncertainty) as the tile's SDC has it. For an input, the latest
+# and earliest data arrival at the pin; for an output, the period less the
+# latest arrival that the top's capture allows, and the earliest arrival
+# that its hold check allows, turned into an outside minimum delay. These
+# are the figures of the tile's port budgets (floorplan, port budgets).
+if {$mode eq "func"} {
+  set period [get_property [get_clocks clk] period]
+  set usable [expr {$period - 27.0}]
+  set tile_mean {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![regexp {^(u_tile_[^/]+)/} [get_full_name $pin] -> tile]} continue
+    if {[lsearch -exact [get_property $pin clocks] [get_clocks clk]] < 0} continue
+    set at [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    dict lappend tile_mean $tile $at
+  }
+  if {[dict size $tile_mean] != 16} { missing "clock arrivals found in [dict size $tile_mean] tiles, wanted 16" }
+  dict for {tile ats} $tile_mean {
+    dict set tile_mean $tile [expr {[tcl::mathop::+ {*}$ats] / [llength $ats]}]
+  }
+  set outside_groups {
+    load_data input  {u_tile_*/load_data*}
+    load_en   input  {u_tile_*/load_en}
+    broadcast input  {u_tile_*/bc_*}
+    stall     input  {u_tile_*/stall}
+    result    output {u_tile_*/res_*}
+    reset     input  {u_tile_*/rst_n}
+    scan_in   input  {u_tile_*/scan_in*}
+    scan_out  output {u_tile_*/scan_out*}
+  }
+  foreach {group direction pattern} $outside_groups {
+    set most  -1e9
+    set least  1e9
+    foreach pin [get_pins $pattern] {
+      regexp {^(u_tile_[^/]+)/} [get_full_name $pin] -> tile
+      set mean [dict get $tile_mean $tile]
+      set late  [tcl::mathfunc::max [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
+      set early [tcl::mathfunc::min [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]
+      if {$direction eq "input"} {
+        set long  [expr {$late - $mean}]
+        set short [expr {$early - $mean}]
+      } else {
+        set slack_max [get_property $pin slack_max]
+        set slack_min [get_property $pin slack_min]
+        # a pin that no constrained path crosses has no slack; such a pin
+        # adds nothing to the outside delays
+        if {$slack_max > 1e20 || $slack_min > 1e20} continue
+        set long  [expr {$usable + $mean - ($late + $slack_max)}]
+        set short [expr {$mean + 8.0 - ($early - $slack_min)}]
+      }
+      set most  [tcl::mathfunc::max $most $long]
+      set least [tcl::mathfunc::min $least $short]
+    }
+    if {$most < -1e8 || $least > 1e8} { missing "no outside delay measured at $pattern" }
+    puts [format "%-24s %10.1f ps" "outside ${group} max" $most]
+    puts [format "%-24s %10.1f ps" "outside ${group} min" $least]
+  }
+}
+
 report_checks -path_delay max -group_path_count 10 -digits 1 > $work_dir/${mode}_${corner}_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $work_dir/${mode}_${corner}_hold.rpt
 

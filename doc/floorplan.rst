@@ -245,13 +245,8 @@ top registers' mean less tiles' mean        -10.8 ps    20 ps
 Once the tree is built the SDC is read again with ``::clock_tree_built``
 set, so that every port budget counts from the mean register arrival.
 Setup and hold are then repaired with SS and FF loaded side by side, hold
-after setup. On the tile's load and broadcast inputs the clock derates of
-the reference register and of the capture register both count against the
-15% share, so setup at SS and hold at FF cannot both be met there. Hold
-repair may take setup slack, so that these ports miss setup at SS rather
-than hold at FF (``runs/tile_route.rst``). The capture registers of those
-inputs are swapped to SLVT before the repair, since their setup time is
-the largest term that the layout can still shorten.
+after setup. The tile's port paths need no special treatment in the repair,
+because their hold padding is budgeted to the top (section 6).
 
 Repairs before the tree take no SLVT cell at either level. After the tree
 the top's repairs may, because its cells are almost all RVT and LVT and
@@ -297,20 +292,80 @@ top    67         ``apb_clk``  354
 
 The tile's SDC gives each tile port its share of the usable period, 862 ps
 (889 ps less 27 ps of setup uncertainty), counted from the mean clock
-arrival at the tile's registers. The top side of each path, with OCV and
-skew, takes the rest. Outside delays are rounded up to the next picosecond,
-as listed below.
+arrival at the tile's registers. The top's side of each path, with OCV and
+skew, takes the rest as the outside delay. Outside delays are rounded up to
+the next picosecond.
 
-===============  ===========  ==============  ====================
-port             tile share   inside (ps)     outside delay (ps)
-===============  ===========  ==============  ====================
-``load_data``    15%          129.3           733
-``load_en``      32%          275.8           587
-``bc_*``         15%          129.3           733
-``stall``        42%          362.0           500
-``res_data``     15%          129.3           733 (output)
-other ports      15%          129.3           733
-===============  ===========  ==============  ====================
+6.1 Measured top side
+---------------------
+
+The outside delays that the routed top actually takes were measured in the
+flat timing of both levels (``make check-flat-timing``, levels of runs 21
+and 22, commit 1ed0fdd). Each is counted from the mean clock arrival at the
+registers of the tile that owns the pin. For an input the latest arrival at
+SS and the earliest at FF are given. For an output the period less the
+latest arrival that the top's capture allows, and the earliest arrival
+that its hold check allows, are turned into the same terms. The tile's side
+was read on the routed tile of run 21 (``scripts/port_paths.tcl``).
+
+==============  ==========  ==========  ==========  ==========
+pin group       old max     top, max    old min     top, min
+                (ps)        at SS (ps)  (ps)        at FF (ps)
+==============  ==========  ==========  ==========  ==========
+``load_data``   733         622.8       0           19.7
+``load_en``     587         427.9       0           53.3
+``bc_*``        733         599.4       0           41.2
+``stall``       500         401.5       0           54.4
+``res_*``       733         615.2       0           60.1
+``rst_n``       733         500.8       0           104.0
+``scan_in``     733         514.7       0           -1.8
+``scan_out``    733         621.8       0           35.6
+==============  ==========  ==========  ==========  ==========
+
+With a minimum outside delay of 0, the tile's hold repair had to pad every
+load, broadcast, reset and scan input inside the tile. On the twenty worst
+load paths at SS there were four stages, of which 2.6 on average were hold
+buffers of about 21 ps each, so that these paths missed setup by up to
+1.7 ps in the flow and 3.9 ps in sign-off. The capture registers sit 6 um
+from their pins on average and are clocked 5.6 ps after the mean, so
+neither placement nor the tile's tree was the cause. The result paths
+(register, one inverter, pin) met setup by only 3.8 ps within their 15%,
+because clock-to-output and the derates take most of 129 ps. Meanwhile the
+top left 110 ps of the load bus budget and 118 ps of the result budget
+unused.
+
+6.2 Split
+---------
+
+Hold padding is moved to the side that has setup slack, which is the top.
+On the load bus, the broadcast, the result and the reset the top now
+guarantees at least 30 ps outside the tile, and the tile's share grows
+where the top's measured use leaves room. The scan inputs keep a minimum
+of 0, since the top delivers them with no margin at FF, and get a wider
+share for the padding that stays in the tile. The budgets are listed
+below. Inside and outside add up to no more than the usable period for
+every group, and the top's margin is its budget less its measured use.
+
+==============  ======  ===========  ===========  ===========  ==========
+pin group       share   inside (ps)  outside max  outside min  top margin
+                                     (ps)         (ps)         at SS (ps)
+==============  ======  ===========  ===========  ===========  ==========
+``load_data``   20%     172          690          30           67.2
+``load_en``     32%     275          587          0            159.1
+``bc_*``        20%     172          690          30           90.6
+``stall``       42%     362          500          0            98.5
+``res_*``       20%     172          690 (out)    30           74.8
+``rst_n``       30%     258          604          30           103.2
+``scan_in``     30%     258          604          0            89.3
+``scan_out``    15%     129          733 (out)    0            111.2
+other ports     15%     129          733          0            held
+==============  ======  ===========  ===========  ===========  ==========
+
+On the load bus the top delivered 19.7 ps at FF, so its hold repair must
+add about 10 ps on the shortest load wires. It reads this from the tile's
+timing views, whose hold arcs now carry the tile's smaller internal delay.
+Test mode and scan enable are held by case analysis in the functional mode
+and keep the old budget.
 
 The top's port budgets are those of the specification: 400 ps on pixel and
 prior inputs, 445 ps on ``res_ready``, 355 ps on every core output and

@@ -22,7 +22,11 @@ sdc  = ["constraints/mpic_tile_shift.sdc"]
 
 # ---- partition budgets ----------------------------------------------------
 # Shares of (period - setup uncertainty) = 0.862 ns left inside the tile:
-# load data and broadcast 15%, load enable 32%, stall 42%, result 15%.
+# load data, broadcast and result 20%, load enable 32%, stall 42%, reset
+# and scan inputs 30%, the other test ports 15%. The top guarantees at
+# least 30 ps outside the tile on the load data, broadcast, result and
+# reset paths, so that their hold padding sits on the top's side
+# (floorplan description, port budgets).
 # The first entry that matches a port binds, so the wider shares come first.
 [[timing.port]]
 name     = "load_en"
@@ -33,6 +37,31 @@ input_ns = [0.0, 0.586]
 name     = "stall"
 modes    = ["func"]
 input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name     = "load_data*"
+modes    = ["func"]
+input_ns = [0.030, 0.690]
+
+[[timing.port]]
+name     = "bc_*"
+modes    = ["func"]
+input_ns = [0.030, 0.690]
+
+[[timing.port]]
+name      = "res_*"
+modes     = ["func"]
+output_ns = [0.030, 0.690]
+
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func"]
+input_ns = [0.030, 0.604]
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 0.604]
 
 [[timing.port]]
 name      = "*"

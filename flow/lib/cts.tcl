@@ -26,31 +26,10 @@ foreach corner $corners {
 }
 
 # ---------------------------------------------------------------------------
-# Port capture registers
-# ---------------------------------------------------------------------------
-# The scan flop's setup at SS is the largest term left on these port paths
-# once the derates have taken their share, and the SLVT flop has the least
-if {[info exists slvt_port_inputs]} {
-  set db [ord::get_db]
-  set swapped 0
-  foreach path [find_timing_paths -from [get_ports $slvt_port_inputs] -path_delay max -scene SS \
-                  -group_path_count 10000 -endpoint_path_count 1] {
-    set inst [[sta::sta_to_db_pin [get_property $path endpoint]] getInst]
-    if {[regexp {^(SDFHx[0-9])_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> flop]} {
-      $inst swapMaster [$db findMaster ${flop}_ASAP7_75t_SL]
-      incr swapped
-    }
-  }
-  puts "port capture registers in SLVT: $swapped"
-}
-
-# ---------------------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------------------
-# Hold is repaired after setup and may take setup slack: on port paths the
-# clock derates of the reference register and of the capture register both
-# count, so setup at SS and hold at FF share less than the port's share.
-# Setup is then repaired again with what hold left.
+# Hold is repaired after setup and may take setup slack, so setup is then
+# repaired again with what hold left.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations

@@ -45,13 +45,9 @@ if {[info exists late_clock_pins]} {
 # again
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0}]
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 repair_timing -setup -setup_margin 0
-if {[info exists port_trade]} {
-  source flow/lib/eco_port_trade.tcl
-  trade_port_paths {*}$port_trade
-}
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build_dir/eco/route_drc.rpt \

@@ -78,15 +78,11 @@ set repair_dont_use  [concat $dont_use_cells {*_ASAP7_75t_R}]
 set eco_dont_use     [lsearch -all -inline -not -exact $repair_dont_use *_ASAP7_75t_SL]
 set clock_wire_layers {M5}
 set setup_margin     5
-set hold_margin      0
-# The routed repair trades hold slack at FF for setup at SS on port paths:
-# setup target and hold floor in ps. Sign-off's port budgets have read up
-# to 3.4 ps of setup and 0.9 ps of hold worse than the flow's own timing.
-set port_trade       {5 2}
-
-# Inputs whose capture registers are SLVT, since their share of the period
-# holds setup at SS and hold at FF with little to spare
-set slvt_port_inputs {load_data* bc_*}
+# Flat timing reads hold inside a tile a few ps worse than the tile alone,
+# and left the tile's worst register path +0.5 ps at SS (runs 21 and 22):
+# the tile keeps margins of its own in the routed repair too
+set hold_margin      4
+set eco_setup_margin 5
 
 # ---------------------------------------------------------------------------
 # Routing

@@ -5,6 +5,14 @@
 CI_DIR   = build/ci
 CI_CORES ?= 4
 
+# The top's mutants take most of CI, so its function group gets the largest
+# share of the machine's 15 cores, and the flow runs beside it
+CI_TOP_CORES    ?= 8
+CI_TILE_CORES   ?= 3
+CI_FLOW_THREADS ?= 4
+ci-function-mpic_top:  CI_CORES = $(CI_TOP_CORES)
+ci-function-mpic_tile: CI_CORES = $(CI_TILE_CORES)
+
 # ---------------------------------------------------------------------------
 # Sign-off groups on the sources
 # ---------------------------------------------------------------------------
@@ -37,16 +45,23 @@ ci-early-top: build/mpic_top/synth/mpic_top.v
 ci-function: FORCE
 	$(MAKE) --no-print-directory -j 2 ci-function-mpic_top ci-function-mpic_tile
 
-CI_TARGETS = ci-function ci-flow test-check-floorplan ci-early-tile ci-early-top \
-             check-four-state test-check-four-state
+CI_FLOW_TARGETS = ci-flow test-check-floorplan ci-early-tile ci-early-top \
+                  check-four-state test-check-four-state
 
+# The function groups run in the background while the flow targets run one
+# after another, and every target counts even after a failure
 .PHONY: test ci-function ci-early-tile ci-early-top
 test:
-	@passed=0; failed=0; \
-	for target in $(CI_TARGETS); do \
+	@mkdir -p $(CI_DIR); \
+	( $(MAKE) --no-print-directory ci-function > $(CI_DIR)/ci-function.log 2>&1 ) & function=$$!; \
+	passed=0; failed=0; \
+	for target in $(CI_FLOW_TARGETS); do \
 	  echo "=== $$target"; \
-	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory THREADS=$(CI_FLOW_THREADS) $$target; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "FAILED: $$target"; fi; \
 	done; \
+	echo "=== ci-function"; \
+	if wait $$function; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: ci-function"; fi; \
+	cat $(CI_DIR)/ci-function.log; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -42,23 +42,24 @@ set_load 4.0 [all_outputs]
 # uncertainty) and the top takes the rest, counted from the mean register
 # clock arrival. Outside delays are rounded up to the next picosecond. The
 # shares and the outside minimum delays are derived from the routed top in
-# the floorplan description (port budgets): on the load bus, the broadcast,
-# the result and the reset the top guarantees at least 30 ps outside the
-# tile, so that hold padding for these paths sits on the top's side, which
-# has the setup slack for it.
+# the floorplan description (port budgets). On the load bus, the broadcast,
+# the result and the reset the top delivers at least 15 ps outside the
+# tile, which takes part of the hold padding off the tile. The scan inputs
+# can arrive up to 15 ps before the mean clock, from the last flop of a
+# short chain link.
 source /opt/signoff/sdc.tcl
 set core   [at_mean_arrival clk]
 set usable [expr {889.0 - 27.0}]
 
 # load bus
 set_input_delay {*}$core -max [expr {ceil($usable * (1.0 - 0.20))}] [get_ports load_data*]
-set_input_delay {*}$core -min 30                                     [get_ports load_data*]
+set_input_delay {*}$core -min 15                                     [get_ports load_data*]
 set_input_delay {*}$core -max [expr {ceil($usable * (1.0 - 0.32))}] [get_ports load_en]
 set_input_delay {*}$core -min 0                                      [get_ports load_en]
 
 # broadcast
 set_input_delay {*}$core -max [expr {ceil($usable * (1.0 - 0.20))}] [get_ports bc_*]
-set_input_delay {*}$core -min 30                                     [get_ports bc_*]
+set_input_delay {*}$core -min 15                                     [get_ports bc_*]
 
 # stall
 set_input_delay {*}$core -max [expr {ceil($usable * (1.0 - 0.42))}] [get_ports stall]
@@ -66,15 +67,15 @@ set_input_delay {*}$core -min 0                                      [get_ports 
 
 # result
 set_output_delay {*}$core -max [expr {ceil($usable * (1.0 - 0.20))}] [get_ports res_*]
-set_output_delay {*}$core -min 30                                     [get_ports res_*]
+set_output_delay {*}$core -min 15                                     [get_ports res_*]
 
 # reset
 set_input_delay {*}$core -max [expr {ceil($usable * (1.0 - 0.30))}] [get_ports rst_n]
-set_input_delay {*}$core -min 30                                     [get_ports rst_n]
+set_input_delay {*}$core -min 15                                     [get_ports rst_n]
 
 # test ports
 set_input_delay {*}$core -max [expr {ceil($usable * (1.0 - 0.30))}] [get_ports scan_in*]
-set_input_delay {*}$core -min 0                                      [get_ports scan_in*]
+set_input_delay {*}$core -min -15                                    [get_ports scan_in*]
 set_input_delay {*}$core -max [expr {ceil($usable * (1.0 - 0.15))}] [get_ports {test_mode scan_en}]
 set_input_delay {*}$core -min 0                                      [get_ports {test_mode scan_en}]
 set_output_delay {*}$core -max [expr {ceil($usable * (1.0 - 0.15))}] [get_ports scan_out*]

@@ -34,11 +34,20 @@ set_load 4.0 [all_outputs]
 # ---------------------------------------------------------------------------
 # Tester budgets
 # ---------------------------------------------------------------------------
+# The outside minimum delays of the functional mode hold here too, since the
+# top's side of these paths is the same wiring whatever the mode
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
-set data_inputs [get_ports {load_* bc_* stall rst_n test_mode scan_en scan_in*}]
+set padded_inputs [get_ports {load_data* bc_* rst_n}]
+set data_inputs   [get_ports {load_en stall test_mode scan_en}]
 
+set_input_delay  {*}$core -max 4000 $padded_inputs
+set_input_delay  {*}$core -min 15   $padded_inputs
 set_input_delay  {*}$core -max 4000 $data_inputs
 set_input_delay  {*}$core -min 0    $data_inputs
-set_output_delay {*}$core -max 4000 [all_outputs]
-set_output_delay {*}$core -min 0    [all_outputs]
+set_input_delay  {*}$core -max 4000 [get_ports scan_in*]
+set_input_delay  {*}$core -min -15  [get_ports scan_in*]
+set_output_delay {*}$core -max 4000 [get_ports res_*]
+set_output_delay {*}$core -min 15   [get_ports res_*]
+set_output_delay {*}$core -max 4000 [get_ports scan_out*]
+set_output_delay {*}$core -min 0    [get_ports scan_out*]

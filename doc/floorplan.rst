@@ -49,6 +49,13 @@ die                                    58.70 x 121.50 um
 utilisation after scan                 58.0%
 =====================================  ===================
 
+The table gives the sizing at RTL freeze. Since then the core is held at
+those 1,047 sites and 442 rows, because a new synthesis of the same RTL
+(for example under new port budgets) can change the cell area by a few
+tenths of a percent and would otherwise move the tile's width by a site
+and the top's outline with it. The tile of run 37 fills 57.9% of that
+core after the scan swap.
+
 The tile is 7 to 9% larger in each direction than the plan's first
 estimate of 54 by 114 um, because the netlist has 25,800 cells against the
 24,000 estimated.
@@ -296,6 +303,11 @@ arrival at the tile's registers. The top's side of each path, with OCV and
 skew, takes the rest as the outside delay. Outside delays are rounded up to
 the next picosecond.
 
+The top's port budgets are those of the specification: 400 ps on pixel and
+prior inputs, 445 ps on ``res_ready``, 355 ps on every core output and
+2.5 ns each way on APB. Scan chain 67 is on ``apb_clk``, so its scan ports
+take the APB budgets.
+
 6.1 Measured top side
 ---------------------
 
@@ -337,40 +349,62 @@ unused.
 6.2 Split
 ---------
 
-Hold padding is moved to the side that has setup slack, which is the top.
-On the load bus, the broadcast, the result and the reset the top now
-guarantees at least 30 ps outside the tile, and the tile's share grows
-where the top's measured use leaves room. The scan inputs keep a minimum
-of 0, since the top delivers them with no margin at FF, and get a wider
-share for the padding that stays in the tile. The budgets are listed
-below. Inside and outside add up to no more than the usable period for
-every group, and the top's margin is its budget less its measured use.
+Hold padding belongs on the side that has setup slack, which is the top,
+and the tile's share grows where the top's measured use leaves room. With
+30 ps assumed outside, the tile of run 27 needed no hold buffer on its load
+and broadcast paths. The top's repair, however, sees the tile's internal
+hold through the hold arcs of the tile's timing views rather than through
+the budget, so the minimum that it delivers changes from build to build. On
+the load bus it was 19.7 ps at FF in run 22, 27.7 ps in run 28 and 21.7 ps
+in run 31. The tile therefore assumes 15 ps, below each of them, on the
+load bus, the broadcast, the result and the reset, and pads the rest
+itself, which the wider share pays for. The flat run checks the combined
+paths. The scan inputs keep their padding in the tile, because they come
+from the last flop of a short chain link and arrived up to 7.5 ps before
+the mean clock at FF (run 28), so their minimum is -15 ps. The budgets are
+listed below. Inside and outside add up to no more than the usable period
+for every group, and the top's margin is its budget less its measured use
+in section 6.1.
 
 ==============  ======  ===========  ===========  ===========  ==========
 pin group       share   inside (ps)  outside max  outside min  top margin
                                      (ps)         (ps)         at SS (ps)
 ==============  ======  ===========  ===========  ===========  ==========
-``load_data``   20%     172          690          30           67.2
+``load_data``   20%     172          690          15           67.2
 ``load_en``     32%     275          587          0            159.1
-``bc_*``        20%     172          690          30           90.6
+``bc_*``        20%     172          690          15           90.6
 ``stall``       42%     362          500          0            98.5
-``res_*``       20%     172          690 (out)    30           74.8
-``rst_n``       30%     258          604          30           103.2
-``scan_in``     30%     258          604          0            89.3
+``res_*``       20%     172          690 (out)    15           74.8
+``rst_n``       30%     258          604          15           103.2
+``scan_in``     30%     258          604          -15          89.3
 ``scan_out``    15%     129          733 (out)    0            111.2
 other ports     15%     129          733          0            held
 ==============  ======  ===========  ===========  ===========  ==========
 
-On the load bus the top delivered 19.7 ps at FF, so its hold repair must
-add about 10 ps on the shortest load wires. It reads this from the tile's
-timing views, whose hold arcs now carry the tile's smaller internal delay.
-Test mode and scan enable are held by case analysis in the functional mode
-and keep the old budget.
+The shift mode takes the same minimum outside delays, since the top's side
+of these paths is the same wiring in both modes. Test mode and scan enable
+are held by case analysis in the functional mode and keep the old budget.
 
-The top's port budgets are those of the specification: 400 ps on pixel and
-prior inputs, 445 ps on ``res_ready``, 355 ps on every core output and
-2.5 ns each way on APB. Scan chain 67 is on ``apb_clk``, so its scan ports
-take the APB budgets.
+6.3 Closed levels
+-----------------
+
+The outside delays that the closed top takes (run 40, on the tile of run
+37) are listed below against the budgets, from the flat run. Every group
+stays within its budget at both corners.
+
+==============  ===========  ===========  ===========  ===========
+pin group       outside max  top, max     outside min  top, min
+                (ps)         at SS (ps)   (ps)         at FF (ps)
+==============  ===========  ===========  ===========  ===========
+``load_data``   690          636.3        15           19.3
+``load_en``     587          459.3        0            37.8
+``bc_*``        690          614.3        15           50.5
+``stall``       500          431.1        0            108.9
+``res_*``       690 (out)    623.1        15           93.0
+``rst_n``       604          489.7        15           55.8
+``scan_in``     604          506.5        -15          -5.1
+``scan_out``    733 (out)    648.3        0            34.4
+==============  ===========  ===========  ===========  ===========
 
 7 Routing
 =========

@@ -24,6 +24,14 @@ set core_target [expr {$cell_area / $utilisation}]
 set rows        [expr {2 * int(ceil(sqrt($core_target * $aspect_ratio) / $row_height / 2.0))}]
 set core_height [expr {$rows * $row_height}]
 set sites       [expr {int(ceil($core_target / $core_height / $site_width))}]
+
+# The outline stays as it was fixed at RTL freeze
+if {[info exists core_sites_rows]} {
+  lassign $core_sites_rows sites rows
+  set core_height [expr {$rows * $row_height}]
+  puts [format "outline fixed: %d sites, %d rows, %.1f%% of the core filled at start" \
+    $sites $rows [expr {100.0 * $cell_area / ($sites * $site_width * $core_height)}]]
+}
 set core_width  [expr {$sites * $site_width}]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]

@@ -8,6 +8,9 @@
 set utilisation  0.58
 set aspect_ratio [expr {114.0 / 54.0}]
 set core_margin  1.08
+# Core of the outline fixed at RTL freeze (58.70 x 121.50 um die), in
+# sites and rows
+set core_sites_rows {1047 442}
 set site         asap7sc7p5t
 set tap_cell     TAPCELL_ASAP7_75t_R
 set tap_distance 25

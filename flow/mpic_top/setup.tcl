@@ -121,15 +121,17 @@ set repair_dont_use  [lsearch -all -inline -not -exact $dont_use_cells *_ASAP7_7
 set eco_dont_use     $repair_dont_use
 
 # The loader's pix_ready register takes res_ready from the east pins across
-# the die within the cycle. One LVT buffer delays its clock, which its
-# output to pix_ready and the paths that it launches can spare. Two put it
-# 45.2 ps after the port registers' mean, over the 5% of the period that
-# sign-off allows a port register.
+# the die within the cycle, and that path's slack has moved by tens of ps
+# from one build's repair to the next. An LVT and an SLVT buffer delay its
+# clock, which its output to pix_ready and the paths that it launches can
+# spare. They put it 39.4 ps after the mean register arrival at SS (run
+# 40), within the 5% of the period that sign-off allows a port register.
 set late_clock_pins    {u_pix_loader.u_pix_ready.g_group[0].bank$_DFF_P_/CLK}
-set late_clock_buffers {BUFx2_ASAP7_75t_L}
+set late_clock_buffers {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 set clock_wire_layers {M5}
 set setup_margin     5
 set hold_margin      0
+set eco_setup_margin 5
 
 # ---------------------------------------------------------------------------
 # Routing

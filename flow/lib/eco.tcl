@@ -50,8 +50,31 @@ repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 repair_timing -setup -setup_margin 0
 detailed_placement
 global_route -end_incremental
-detailed_route -output_drc $build_dir/eco/route_drc.rpt \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] end] -verbose 1
+set route_layers [list -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+                       -top_routing_layer [lindex [split $signal_layers -] end]]
+detailed_route -output_drc $build_dir/eco/route_drc.rpt {*}$route_layers -verbose 1
+
+# ---------------------------------------------------------------------------
+# Slew and capacitance on the routed nets
+# ---------------------------------------------------------------------------
+# A net that the repair above buffered can route longer or lower than its
+# estimate (run 40: 218 um and 381 ps of slew into rebuffer4901/A), so the
+# limits are checked again on extracted parasitics, and any miss gets one
+# more incremental round
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/eco/${design}_routed.spef
+read_spef $build_dir/eco/${design}_routed.spef
+with_output_to_variable electrical {
+  report_check_types -max_slew -max_capacitance -violators
+}
+if {[regexp {VIOLATED} $electrical]} {
+  puts -nonewline $electrical
+  global_route -start_incremental
+  repair_design
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/eco/route_drc_electrical.rpt {*}$route_layers -verbose 1
+}
 
 filler_placement $filler_cells
 global_connect

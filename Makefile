@@ -114,17 +114,85 @@ $(foreach design,mpic_tile mpic_top,$(eval $(call views,$(design))))
 # ---------------------------------------------------------------------------
 # Hand-off
 # ---------------------------------------------------------------------------
-# GDS, LEF, Liberty, netlist, SPEF and SDC of each level in build/handoff
-HANDOFF_FILES = final/LEVEL.gds views/LEVEL.lef views/LEVEL_SS.lib views/LEVEL_TT.lib views/LEVEL_FF.lib \
-                final/LEVEL.v final/LEVEL.spef final/LEVEL.sdc
+# GDS, LEF, Liberty, netlist, SPEF and SDC of each level in build/handoff,
+# with a manifest. Each mode's SDC is read on the routed level with the tree
+# built and written out with a literal reference register on every port
+# delay, beside the flow's worst setup and hold slack at each corner. Each
+# mode and corner is then timed from the handed files twice: by the
+# place-and-route timer, which must give the flow's figures within
+# HANDOFF_TOLERANCE ps, and by OpenSTA, which must stay within the bounds
+# that scripts/handoff_sta.tcl derives from the known differences of the
+# two timers. Every read-back runs, and the level fails after its manifest
+# if any missed.
+HANDOFF_FILES     = final/LEVEL.gds views/LEVEL.lef views/LEVEL_SS.lib views/LEVEL_TT.lib views/LEVEL_FF.lib \
+                    final/LEVEL.v final/LEVEL.spef
+HANDOFF_MODES     = func shift
+HANDOFF_CORNERS   = SS FF
+HANDOFF_TOLERANCE = 0.1
+HANDOFF_CHECKS    = $(CHECKS_DIR)/handoff
+HANDOFF_STA       = timeout $(CHECK_TIMEOUT) sta -no_splash -exit
 
+# $(call handoff_env,LEVEL,MODE,CORNER,WORK_DIR)
+handoff_env = DESIGN=$(1) MODE=$(2) CORNER=$(3) HANDOFF_DIR=build/handoff/$(1) HANDOFF_WORK=$(4) \
+              HANDOFF_TILE_DIR=build/handoff/mpic_tile
+
+# $(call handoff_readback,LEVEL,MODE,CORNER,WORK_DIR), and handoff_sta alike
+handoff_readback = $(call handoff_env,$(1),$(2),$(3),$(4)) HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) \
+                   $(CHECK_PNR) scripts/handoff_readback.tcl
+handoff_sta      = $(call handoff_env,$(1),$(2),$(3),$(4)) $(HANDOFF_STA) scripts/handoff_sta.tcl
+
+# $(1) level, $(2) hand-off files of other levels that its read-back takes
 define handoff
-build/handoff/$(1)/.done: build/$(1)/final/$(1).gds build/$(1)/views/$(1)_SS.lib
-	@mkdir -p $$(@D)
+build/handoff/$(1)/.files: build/$(1)/final/$(1).gds build/$(1)/views/$(1)_SS.lib \
+                           $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) scripts/handoff_sdc.tcl
+	@rm -rf $$(@D) $(HANDOFF_CHECKS)/$(1)
+	@mkdir -p $$(@D) $(HANDOFF_CHECKS)/$(1)
 	cp $$(foreach file,$$(HANDOFF_FILES),build/$(1)/$$(subst LEVEL,$(1),$$(file))) $$(@D)
+	for mode in $(HANDOFF_MODES); do \
+	  MODE=$$$$mode HANDOFF_DIR=$$(@D) HANDOFF_WORK=$(HANDOFF_CHECKS)/$(1) \
+	    $$(call pnr_script,$(1),scripts/handoff_sdc.tcl,$(HANDOFF_CHECKS)/$(1)/sdc_$$$$mode.log) \
+	    || { grep -E "^FAIL|Error" $(HANDOFF_CHECKS)/$(1)/sdc_$$$$mode.log; exit 1; }; \
+	done
+	@touch $$@
+
+build/handoff/$(1)/.done: build/handoff/$(1)/.files $(2) \
+                          scripts/handoff_readback.tcl scripts/handoff_sta.tcl scripts/handoff_manifest.tcl
+	@failed=0; \
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    ( $$(call check_run,$(HANDOFF_CHECKS)/$(1)/readback_$$$${mode}_$$$${corner}.log,$$(call handoff_readback,$(1),$$$$mode,$$$$corner,$(HANDOFF_CHECKS)/$(1))) ) \
+	      || failed=$$$$((failed + 1)); \
+	    ( $$(call check_run,$(HANDOFF_CHECKS)/$(1)/sta_$$$${mode}_$$$${corner}.log,$$(call handoff_sta,$(1),$$$$mode,$$$$corner,$(HANDOFF_CHECKS)/$(1))) ) \
+	      || failed=$$$$((failed + 1)); \
+	  done; \
+	done; \
+	tclsh scripts/handoff_manifest.tcl $(1) $$(@D) $(HANDOFF_CHECKS)/$(1) $(HANDOFF_TOLERANCE) || exit 1; \
+	if [ $$$$failed -ne 0 ]; then echo "FAIL: $(1) read-back missed in $$$$failed runs"; exit 1; fi
 	@touch $$@
 endef
-$(foreach design,mpic_tile mpic_top,$(eval $(call handoff,$(design))))
+$(eval $(call handoff,mpic_tile,))
+$(eval $(call handoff,mpic_top,build/handoff/mpic_tile/.files))
+
+# A changed delay in a handed SDC must fail: every maximum output delay of
+# the tile's functional SDC 1 ps larger for the place-and-route timer, and
+# 100 ps larger for OpenSTA, whose allowance on outputs takes in the spread
+# of the reference register's clock arrival
+HANDOFF_BAD = $(HANDOFF_CHECKS)/bad
+
+# $(call handoff_bad_sdc,PS)
+handoff_bad_sdc = awk -v add=$(1) '/^set_output_delay .* -max / { $$2 = sprintf("%.4f", $$2 + add) } { print }' \
+                    build/handoff/mpic_tile/mpic_tile_func.sdc > $(HANDOFF_BAD)/mpic_tile_func_$(1).sdc
+handoff_bad_readback = HANDOFF_SDC=$(HANDOFF_BAD)/mpic_tile_func_1.sdc $(call handoff_readback,mpic_tile,func,SS,$(HANDOFF_BAD))
+handoff_bad_sta      = HANDOFF_SDC=$(HANDOFF_BAD)/mpic_tile_func_100.sdc $(call handoff_sta,mpic_tile,func,SS,$(HANDOFF_BAD))
+
+.PHONY: test-handoff
+test-handoff: build/handoff/mpic_tile/.files
+	@mkdir -p $(HANDOFF_BAD)
+	@cp $(HANDOFF_CHECKS)/mpic_tile/flow_func.txt $(HANDOFF_BAD)
+	@$(call handoff_bad_sdc,1)
+	@$(call handoff_bad_sdc,100)
+	@$(call check_refuses,$(HANDOFF_BAD)/readback.log,$(handoff_bad_readback),setup outputs differs by -1\.0)
+	@$(call check_refuses,$(HANDOFF_BAD)/sta.log,$(handoff_bad_sta),setup outputs differs by -[0-9.]+ ps)
 
 # ---------------------------------------------------------------------------
 # Targets by level and stage

@@ -53,7 +53,7 @@ The table gives the sizing at RTL freeze. Since then the core is held at
 those 1,047 sites and 442 rows, because a new synthesis of the same RTL
 (for example under new port budgets) can change the cell area by a few
 tenths of a percent and would otherwise move the tile's width by a site
-and the top's outline with it. The tile of run 37 fills 57.9% of that
+and the top's outline with it. The tile of run 41 fills 57.9% of that
 core after the scan swap.
 
 The tile is 7 to 9% larger in each direction than the plan's first
@@ -388,22 +388,22 @@ are held by case analysis in the functional mode and keep the old budget.
 6.3 Closed levels
 -----------------
 
-The outside delays that the closed top takes (run 40, on the tile of run
-37) are listed below against the budgets, from the flat run. Every group
+The outside delays that the closed top takes (run 42, on the tile of run
+41) are listed below against the budgets, from the flat run. Every group
 stays within its budget at both corners.
 
 ==============  ===========  ===========  ===========  ===========
 pin group       outside max  top, max     outside min  top, min
                 (ps)         at SS (ps)   (ps)         at FF (ps)
 ==============  ===========  ===========  ===========  ===========
-``load_data``   690          636.3        15           19.3
+``load_data``   690          636.2        15           19.3
 ``load_en``     587          459.3        0            37.8
-``bc_*``        690          614.3        15           50.5
-``stall``       500          431.1        0            108.9
-``res_*``       690 (out)    623.1        15           93.0
-``rst_n``       604          489.7        15           55.8
-``scan_in``     604          506.5        -15          -5.1
-``scan_out``    733 (out)    648.3        0            34.4
+``bc_*``        690          613.9        15           50.5
+``stall``       500          431.2        0            108.9
+``res_*``       690 (out)    623.0        15           93.0
+``rst_n``       604          489.8        15           55.8
+``scan_in``     604          504.4        -15          -5.0
+``scan_out``    733 (out)    646.2        0            34.4
 ==============  ===========  ===========  ===========  ===========
 
 7 Routing

@@ -53,6 +53,26 @@ run  level  stage          WNS (ps)  TNS (ps)    hold      overflow  DRC    cell
 20   top    final          +15.8     0           +8.6      0 (553)   0      12,177  4.9%         ``top_route.rst``
 21   tile   final          -1.7      -5.4        -2.3      0 (8)     0      28,537  63.8%        ``tile_route.rst``
 22   top    final          +15.9     0           +8.5      0 (116)   0      12,773  5.2%         ``top_route.rst``
+23   tile   final          +5.9      0           +9.8      --        0      28,209  63.1%        ``tile_port_budgets.rst``
+24   tile   final          +5.9      0           +9.8      --        0      28,209  63.1%        ``tile_port_budgets.rst``
+25   tile   final          +7.8      0           +9.0      --        0      28,003  62.8%        ``tile_port_budgets.rst``
+26   top    final          -8.2      -8.2        +8.6      --        0      12,880  5.1%         ``top_ready_path.rst``
+27   tile   final          +8.2      0           +9.3      --        0      28,043  62.6%        ``tile_port_budgets.rst``
+28   top    final          +0.4      0           +8.7      --        0      12,389  5.0%         ``top_ready_path.rst``
+29   top    final          -33.4     --          +7.4      --        --     --      --           ``top_ready_path.rst``
+30   tile   final          +7.7      0           +9.7      --        0      28,022  62.4%        ``tile_port_budgets.rst``
+31   top    final          +26.3     0           +7.7      --        0      12,551  5.1%         ``top_ready_path.rst``
+32   tile   final          +5.4      0           +6.3      --        0      28,108  62.6%        ``tile_port_budgets.rst``
+33   top    final          -4.2      -4.2        +7.5      --        0      12,896  5.1%         ``top_ready_path.rst``
+34   top    final          -16.3     --          +8.9      --        0      12,485  5.1%         ``top_ready_path.rst``
+35   top    final          -4.0      -4.0        +5.1      --        0      12,499  5.1%         ``top_ready_path.rst``
+36   top    final          +9.7      0           +7.5      --        0      12,905  5.1%         ``top_ready_path.rst``
+37   tile   final          +6.8      0           +10.6     --        0      28,054  62.5%        ``tile_port_budgets.rst``
+38   top    final          -14.8     -21.5       +8.4      --        0      12,560  5.1%         ``top_ready_path.rst``
+39   top    final          +0.5      0           +8.4      --        0      12,743  5.1%         ``top_ready_path.rst``
+40   top    final          +35.6     0           +6.7      --        0      13,921  5.1%         ``top_ready_path.rst``
+41   tile   final          +6.8      0           +10.6     --        0      28,054  62.5%        ``tile_port_budgets.rst``
+42   top    final          +35.6     0           +6.7      --        0      13,922  5.1%         ``top_ready_path.rst``
 ===  =====  =============  ========  ==========  ========  ========  =====  ======  ===========  ========================
 
 The RTL changed between runs: the tile had 24,662 cells after synthesis in
@@ -64,13 +84,22 @@ so the hold figures of runs 1 to 8 show only the short paths that the tree
 and hold repair had to fix. From run 10 on, the top takes the routed tile's
 views of run 9, run 16 those of run 15, runs 19 and 20 those of run 18,
 and run 22 those of run 21. Run 10 was stopped before detailed routing, and runs 11 to
-13 were judged at global routing.
+13 were judged at global routing. Runs 23 to 37 follow the tile's new port
+budgets (``tile_port_budgets.rst``): run 26 takes the views of run 25, runs
+28 and 29 those of run 27, run 31 those of run 30, runs 33 to 36 those of
+run 32, and runs 38 to 40 those of run 37. Run 24 is run 23 without the
+routed threshold trade, and came out the same. Run 41 adds a second
+electrical round to the routed repair and leaves the tile of run 37
+unchanged; run 42 takes its views, and that round mends the one slew miss
+of run 40. Run 40 was repeated with eight threads instead of seven and gave
+the same netlist. Runs 41 and 42 are the closed levels.
 
-The final figures of runs 15 to 22 are the flow's own, with SS and FF
+The final figures of runs 15 to 42 are the flow's own, with SS and FF
 loaded in one session. Run 21's hold at FF reads +1.1 ps with FF loaded
 alone (``make report-port-slack``), and sign-off, which loads one corner
-at a time, finds hold met at every corner (+0.3 ps at FF). Runs 21 and 22
-are the levels whose sign-off is recorded in ``signoff.rst``.
+at a time, found hold met at every corner (+0.3 ps at FF). The sign-off of
+the closed levels, runs 41 and 42 as ``make signoff`` rebuilt them from a
+clean clone, is recorded in ``signoff.rst`` and ``release_1_0.rst``.
 
 2 Pictures
 ==========

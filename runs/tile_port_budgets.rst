@@ -97,7 +97,8 @@ its size at RTL freeze (run 27 on).
 ==================
 
 The figures of the flow's own timing on extracted parasitics are listed
-below for run 21 and for run 37, the closed tile. The worst slacks are the
+below for run 21 and for run 37, the closed tile (run 41 rebuilt it
+unchanged). The worst slacks are the
 final stage's, with SS and FF loaded together. Port paths are the load and
 broadcast inputs, read by ``scripts/port_paths.tcl`` with one corner
 loaded.

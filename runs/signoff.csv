@@ -1,33 +1,33 @@
 name,figure,value
 mpic_tile,bench_batch_cycles,208
 mpic_tile,bench_latency_cycles,212
-mpic_tile,cell_area_um2,4304.38
+mpic_tile,cell_area_um2,4219.03
 mpic_tile,core_area_um2,6747.24
 mpic_tile,die_area_um2,7131.81
 mpic_tile,excepted_endpoints,0
 mpic_tile,exceptions,4
-mpic_tile,hold_slack_ns,0.000311
+mpic_tile,hold_slack_ns,0.010027
 mpic_tile,period_ns,0.889
-mpic_tile,power_mw,4.56868
-mpic_tile,setup_slack_ns,-0.00392
-mpic_tile,synth_cells,25807
+mpic_tile,power_mw,4.54406
+mpic_tile,setup_slack_ns,0.010902
+mpic_tile,synth_cells,25725
 mpic_tile,timed_endpoints,14316
-mpic_tile,wire_length_um,139045
+mpic_tile,wire_length_um,137464
 mpic_top,bench_batch_cycles,208
 mpic_top,bench_latency_cycles,212
-mpic_top,cell_area_um2,2043.28
+mpic_top,cell_area_um2,2114.81
 mpic_top,core_area_um2,153772
 mpic_top,die_area_um2,155605
 mpic_top,excepted_endpoints,656
 mpic_top,exceptions,20
-mpic_top,hold_slack_ns,0.008479
+mpic_top,hold_slack_ns,0.006648
 mpic_top,latency_overhead_cycles,4
 mpic_top,latency_spread_cycles,0
 mpic_top,max_delays_ns,15.889
 mpic_top,period_ns,0.889
 mpic_top,pixel_rate_mpix_s,86.5385
-mpic_top,power_mw,75.395
-mpic_top,setup_slack_ns,0.026475
-mpic_top,synth_cells,7156
+mpic_top,power_mw,75.0095
+mpic_top,setup_slack_ns,0.035279
+mpic_top,synth_cells,7182
 mpic_top,timed_endpoints,17702
-mpic_top,wire_length_um,387435
+mpic_top,wire_length_um,425632

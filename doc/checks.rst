@@ -179,34 +179,43 @@ the routed netlists and parasitics exist, they are named by
 
 The refusal test names a SPEF file that does not exist.
 
-8 Results
+8 Hand-off read-back
+====================
+
+``make handoff`` writes each level's SDC of each mode with a literal
+reference register on every port delay and reads the handed files back at
+SS and FF, once with the place-and-route timer and once with OpenSTA, each
+in a session that loads only the handed Liberty, netlist, SPEF and SDC (and
+the LEF that the first timer links against). The first must give the
+flow's worst setup and hold within 0.1 ps, in two classes, paths to output
+ports and all others. OpenSTA must stay within bounds written in
+``scripts/handoff_sta.tcl`` from the known differences of the two timers:
+1.5 ps of delay calculation on every class, and on output ports the
+spread of the reference register's clock arrival, since OpenSTA takes its
+late arrival for setup without pessimism removal. OpenSTA times clock gates
+whose enable is held at 1 only from a copy of the cell library without the
+gates' falling-edge condition, which the read-back writes in its own work
+folder. ``make test-handoff`` gives both timers an SDC with the tile's
+output delays changed and must see both refuse it.
+
+9 Results
 =========
 
-The results at ``detail_place`` are listed below. The clock tree is not
-built and neither level is routed, so the flat timing figures rest on
-placement estimates.
+The checks of ``make signoff`` in a fresh clone of commit 1e4efeb, on the
+closed levels of runs 41 and 42, gave the results below.
 
 ===========================  ===========================================================  ======
-Check                        Figures                                                      Result
+Check                        Result                                                       Verdict
 ===========================  ===========================================================  ======
-SLVT share, tile             3057 of 26840 cells SLVT (11.4%), LVT 57.8%, RVT 30.8%       PASS
-SLVT share, top              5 of 12977 own cells SLVT (0.0%), LVT 32.8%, RVT 67.2%       PASS
-utilisation, tile            4086.8 um2 of cells in 6747.2 um2 of core, 60.6%             PASS
-four-state                   3189 ``clk`` and 558 ``apb_clk`` edges, 58 in reset, no X    PASS
-scan shift, tile             4 chains of 870 and 871 flops                                PASS
-scan shift, top              68 chains of 354 to 871 flops                                PASS
-flat timing, ideal clocks    setup WNS -8.1 ps at SS, hold WNS -6.8 ps at SS, -8.3 at FF  FAIL
-flat timing, propagated      ``clk`` insertion 7938 ps and skew 641 ps at SS, no tree     FAIL
+SLVT share, tile             9.5% of the tile's cells SLVT                                PASS
+SLVT share, top              20.7% of the top's own cells SLVT                            PASS
+utilisation, tile            62.5% of the core                                            PASS
+four-state                   3189 ``clk`` and 558 ``apb_clk`` edges, no unknown output    PASS
+scan shift, tile             4 chains shift the pattern in their length                   PASS
+scan shift, top              68 chains shift the pattern in their length                  PASS
+flat timing                  func and shift at SS and FF, setup +6.8 ps, hold +6.7 ps     PASS
+hand-off read-back           16 read-backs of both levels, two timers                     PASS
 ===========================  ===========================================================  ======
-
-With ideal clocks every failing endpoint is a port register of the top.
-The setup miss is ``res_ready`` to the ``pix_ready`` register. The hold
-misses (114 endpoints at SS, 160 at FF) are the pixel and prior input
-registers fed straight from their pins against the 8 ps hold uncertainty.
-No path into, out of or between tiles fails. Every run also counts 4996
-drivers without parasitics, the clock and constant nets that the placement
-estimate leaves out. The propagated runs show the unbuffered clock nets
-and are kept only to prove the latency and skew measurement.
 
 Each check refused its bad input, as listed below.
 
@@ -218,4 +227,6 @@ utilisation      ``utilisation/tile_half_the_cells.tcl``    utilisation of ``mpi
 four-state       ``four_state/undriven_res_ready.sv``       2773 unknown control outputs, from 211 ns on
 scan shift       ``scan_shift/cut_chain_2.tcl``             chain 2 wrong in 32 bits, ``scan_out`` never changed
 flat timing      a missing SPEF file                        the SPEF file is missing, before any timing
+hand-off         tile SDC, output delays 1 ps later         setup outputs 1.0 ps off the flow's, limit 0.1 ps
+hand-off (STA)   tile SDC, output delays 100 ps later       setup outputs -76.8 ps off, outside -1.5 to 34.3 ps
 ===============  =========================================  ===========================================================

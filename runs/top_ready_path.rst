@@ -3,9 +3,9 @@
    top_ready_path.rst     the top's res_ready path across the die
    ===========================================================================
 
-###########################################
+#############################################
 Top: res_ready to the loader's ready register
-###########################################
+#############################################
 
 1 Path
 ======

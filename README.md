@@ -10,66 +10,63 @@ as 64-bit beats, and configuration sits behind APB.
 
 ![Routed top level: sixteen tiles in two mirrored rows](runs/mpic_top.png)
 
-The tile has five MAC lanes, so a batch of 16 pixels takes 208 cycles
-(86.5 Mpixel/s). **The latency from a batch's sixteenth input beat to its
-first result beat is 212 advancing (unstalled) clock edges, the same for
-every batch**: B + 4, which at six lanes would be 196 against the limit of
-200. The die is 584.50 x 266.22 um (155,605.6 um2).
+The tile has five MAC lanes, so a batch of 16 pixels takes B = 208 cycles
+of `clk` (86.5 Mpixel/s at 1.125 GHz). **At five lanes the latency is 212
+advancing edges of `clk` (B + 4)**, counted from the edge that accepts a
+batch's sixteenth pixel beat to the edge that loads its first result beat
+into the output register, where an advancing edge is one at which the
+registered stall is low. It is the same for every batch, with or without
+stalls; at six lanes it would be 196 against the limit of 200. The die is
+584.50 x 266.22 um (155,605.6 um2).
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS, with
-their hand-off views, and a whole sign-off run of each is on record. The
-tile's sign-off is OPEN on one item: setup at SS misses by 3.9 ps on the
-capture registers of its load and broadcast inputs, against the tile's
-15% share of those paths (`signoff/pending`). Timed flat, with the top in
-place of the budgets, those paths meet by over 100 ps and the whole block
-meets setup and hold in both modes at SS and FF. The top's sign-off is
-OPEN only on `levels`, which follows the tile's open item: its 28 other
-checks pass.
+**Release 1.0** is commit 98fdf51 (tag `v1.0`). Both levels are **signed off**: the whole sign-off of each gives SIGNOFF PASS (tile 26 checks, top 29), in the recording runs and in the release runs with `--release`, and every project check passes, flat timing in both modes at SS and FF among them. `make signoff` ran from a clean clone of 1e4efeb with `build/` empty: it rebuilt both levels, built and read back the hand-off, signed off the tile and passed every project check, but the top's sign-off in it was killed by the kernel for memory, because other runs had been started beside it. The top was then signed off on the same build (`runs/release_1_0.rst`).
 
 **RTL freeze** is declared at commit 671d5d7: `rtl/` has not changed
-since, and any later change needs a reason from a report, a review or a
-failing test. The die outline above is kept from the freeze on.
+since. The die outline above is kept from the freeze on.
 
-The figures below come from the levels of runs 21 and 22 in
-`runs/table.rst`, built from commit 1ed0fdd, unless a row names another.
+The figures below come from the closed levels, runs 41 (tile) and 42 (top)
+in `runs/table.rst`, as `make signoff` rebuilt them from a clean clone of
+commit 1e4efeb (`runs/release_1_0.rst`), unless a row names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS (5% OCV, 27 ps uncertainty) | 889 ps, WNS >= 0 | tile -3.9 ps (41 port endpoints, listed open); top +26.5 ps; flat +0.5 ps | sign-off runs in `runs/signoff.rst`, `runs/flat_timing.rst` |
-| Hold at FF (8 ps uncertainty) | WNS >= 0 | tile +0.3 ps, top +8.5 ps, flat +4.1 ps | as above |
+| Core clock, setup at SS (5% OCV, 27 ps uncertainty) | 889 ps, WNS >= 0 | tile +10.9 ps, top +35.3 ps, flat +6.8 ps | sign-off runs in `runs/signoff.rst`, `runs/flat_timing.rst` |
+| Hold at FF (8 ps uncertainty) | WNS >= 0 | tile +10.0 ps, top +6.6 ps, flat +6.7 ps | as above |
 | APB clock | 5 ns, asynchronous | timed, crossings listed and checked | top sign-off `crossings` |
 | Throughput | >= 72 Mpixel/s | 86.5 Mpixel/s (208 cycles a batch) | bench `workload`, sign-off goal `pixel_rate_mpix_s` |
 | Latency | constant, <= B + 8 | 212 = B + 4 in every run, spread 0 | bench, sign-off goals |
-| Clock skew across the hierarchy | <= 100 ps | 41.8 ps at SS, 26.6 ps at FF (all 57,826 `clk` registers) | `make check-flat-timing` |
-| Insertion delay | <= 595 ps | 419.2 ps at SS | `make check-flat-timing` |
-| Outline | about 2.2:1 | 584.50 x 266.22 um (2.20:1) | `doc/floorplan.rst` |
-| Tile utilisation | 58% at start | 58.0% after scan, 63.8% routed | `make check-utilisation`, `runs/review_findings.rst` |
+| Clock skew across the hierarchy | <= 100 ps | 61.8 ps at SS, 40.2 ps at FF (all 57,826 `clk` registers) | `make check-flat-timing` |
+| Insertion delay | <= 595 ps | 456.6 ps at SS | `make check-flat-timing` |
+| Outline | about 2.2:1, at most 155,606 um2 | 584.50 x 266.22 um (2.20:1), 155,605.6 um2 | sign-off goal `die_area_um2`, `doc/floorplan.rst` |
+| Tile utilisation | 58% at start | 57.9% after scan, 62.5% routed | `make check-utilisation` |
 | Channels between tiles | <= 10 um | 8.0 to 8.4 um (columns), 9.72 um (rows) | floorplan check |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.19%, top 1.55% fed at bump sites 50 um apart | sign-off `ir` |
-| SLVT share | <= 32% per level | tile 8.8%, top 19.0% | `make check-vt-share` |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.23%, top 1.54% fed at bump sites 50 um apart | sign-off `ir` |
+| SLVT share | <= 32% per level | tile 9.5%, top 20.7% | `make check-vt-share` |
 | Scan | every chain shifts | 4 tile chains, 68 top chains pass | `make check-scan-shift` |
 | Control outputs after reset | never unknown | known at every edge | `make check-four-state` |
-| Power at TT, bench workload | | tile 4.57 mW, top 75.4 mW | sign-off `power` |
-| Sign-off | SIGNOFF PASS | tile OPEN (25 pass, slack open); top OPEN (28 pass, levels open) | `signoff run`, `runs/signoff.rst` |
+| Power at TT, bench workload | | tile 4.54 mW, top 75.0 mW | sign-off `power` |
+| Hand-off read-back | same worst slack | 16 of 16 read-backs pass (two levels, two modes, SS and FF, two timers) | `make handoff`, `doc/checks.rst` section 8 |
+| Sign-off | SIGNOFF PASS | tile PASS (26 checks), top PASS (29 checks), with and without `--release` | `signoff run`, `runs/signoff.rst`, `runs/release_1_0.rst` |
+| CI | about 20 minutes | 771 s, 7 passed, 0 failed (fresh clone of b3581e2, empty HOME) | `.ci/run` |
 
 ## Open items
 
-- Tile setup at SS, -3.9 ps on 41 load and broadcast capture registers
-  (`signoff/pending`, `runs/tile_route.rst` section 6). The flow already
-  trades hold slack for setup on these paths; what is left is within
-  3 ps of the point where setup at SS and hold at FF can no longer both
-  be met inside the 15% share.
-- DRC is judged on a draw of windows: the tile's 36 of 78 in the recorded
-  run and three further draws, the top's 319 of 1,593 in one draw. The kit
-  has no LVS deck, so LVS traces metal to pins only.
-- CI takes about 23 minutes (a fresh clone of commit f7b6846 with an
-  empty HOME: 7 passed, 0 failed, 1,352 s), most of it the top's mutant
-  check.
-- `make signoff` was run in parts: `make handoff` from a fresh clone, and
-  both whole sign-off runs and `make checks` on the same commit's levels in
-  the working tree.
+- DRC is judged on draws of windows: the tile's 36 of 78 in each run, the
+  top's 319 of 1,593 in each run and one further draw (`--seed 2`), which passed; a third draw was stopped unfinished. The kit has no LVS deck, so LVS traces metal to pins
+  only. The rtl check rests 1,059 of 10,513 tile compare points and 31 of
+  11,223 top points on random cycles rather than proof.
+- The top's `res_ready` path to the loader's `pix_ready` register ranged
+  over 90 ps of slack between rebuilds with the same RTL
+  (`runs/top_ready_path.rst`). It meets by 58.9 ps in run 42, but any
+  rebuild of the top must be followed by its sign-off.
+- `make signoff` has not yet given both verdicts in one call: in the clean
+  run its top sign-off was killed for memory (3,223 s in all), and the top
+  was signed off in separate runs on the same build.
+- OpenSTA leaves registers behind clock gates with a held enable untimed
+  unless the cell library is read with the gates' falling-edge condition
+  removed; the hand-off read-back does this and its manifest says so.
 
 ## Layout of the repository
 
@@ -98,8 +95,8 @@ database and is redone only when the content of its inputs changes.
     make test          # what CI runs: sign-off groups on the RTL, flow through stitching, checks
     make place         # both levels through detailed placement
     make gds views     # both levels routed, with GDS, LEF and Liberty at SS, TT and FF
-    make handoff       # GDS, LEF, Liberty, netlist, SPEF and SDC of each level in build/handoff
-    make signoff       # both levels to GDS, both whole sign-off runs, then the project's checks
+    make handoff       # views, plain SDC of each mode and a manifest in build/handoff, read back
+    make signoff       # both levels to GDS, hand-off, both whole sign-off runs, then the project's checks
 
 The test command is `make test`, which `.ci/run` calls.
 
@@ -110,4 +107,5 @@ flat timing of both levels with skew and insertion delay
 (`make check-flat-timing`), tile utilisation (`make check-utilisation`),
 SLVT share (`make check-vt-share`) and the CI floorplan check
 (`make check-floorplan`). Each is seen to refuse a bad input from
-`tests/cases` (`make test-checks`, `make test-check-floorplan`).
+`tests/cases` (`make test-checks`, `make test-check-floorplan`). The
+hand-off read-back refuses a changed SDC (`make test-handoff`).

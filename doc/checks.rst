@@ -202,7 +202,9 @@ output delays changed and must see both refuse it.
 =========
 
 The checks of ``make signoff`` in a fresh clone of commit 1e4efeb, on the
-closed levels of runs 41 and 42, gave the results below.
+closed levels of runs 41 and 42, gave the results below. The uninterrupted
+``make signoff`` from a fresh clone of commit 1de2a86, which rebuilt the
+same netlists and DEFs, gave the same results, line for line.
 
 ===========================  ===========================================================  ======
 Check                        Result                                                       Verdict

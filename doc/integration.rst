@@ -499,6 +499,10 @@ File                     Content                                       Corner
 Each Liberty model is written in a session that loads its corner alone,
 from the routed netlist and its SPEF with propagated clocks. The models
 carry no port drivers, since a model would count the driver into every arc.
+Since each corner has a session of its own, each view carries its own
+corner's delays: in the tile's views of run 41 the first entry of the
+rising clock-to-output table of ``res_data[0]`` is 237.4 ps at SS, 174.5 ps
+at TT and 139.3 ps at FF.
 The LEF is written in the SS session. In the GDS the pins are drawn on
 datatype 251 with their names on datatype 2. The manifest is written by
 ``scripts/handoff_manifest.tcl``.
@@ -543,8 +547,9 @@ Check             What was left out
 ================  ============================================================
 DRC               The kit's deck was run on sampled windows only. In the tile
                   36 of 78 windows are drawn in each run. At the top 319 of
-                  1,593 windows are drawn in each run, and one further draw (``--seed 2``)
-                  passed on the closed top; a third was stopped unfinished.
+                  1,593 windows are drawn in each run, and two further
+                  draws (``--seed 2`` and ``--seed 3``) passed on the closed
+                  top. The draws may overlap.
                   Markers of rules that stock blocks also break are not
                   judged (11,066 in 10 rules in the tile, 150,844 in 17 rules at the
                   top).

@@ -122,3 +122,77 @@ killed for memory (section 2); the top passed in the runs of sections 3
 and 4 on the byte-identical build. At the top, one DRC draw beyond the
 sign-off's own (``--seed 2``) passed, and a second (``--seed 3``) was
 stopped unfinished.
+
+Both were done after the release, in section 6.
+
+6 After release
+===============
+
+6.1 make signoff in one call
+----------------------------
+
+``make signoff`` was run again as one call, with nothing else running on
+the machine, in a fresh clone of commit 1de2a86 placed beside the locked
+files, with ``build/`` a link to an empty folder. Commit 1de2a86 differs
+from the release commit 98fdf51 in documents only (``README.md``,
+``doc/checks.rst``, ``doc/integration.rst``, ``runs/``), none of which the
+build reads. The call ended with exit status 0 after 2,921 s (48 min 41 s
+of wall clock, 852% of one core on average). The machine's memory in use,
+sampled every 20 s, peaked at 29,124 MiB (``free -m``), during the top's sign-off.
+
+The rebuilt tile and top netlists and DEFs are the same, byte for byte, as
+those of runs 41 and 42; the GDS files differ only in the time stamps that
+streaming writes. The lines of the run, shortened, are below.
+
+.. code-block:: text
+
+   PASS: build/handoff/mpic_tile/MANIFEST.txt
+   PASS: build/handoff/mpic_top/MANIFEST.txt
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS mpic_tile: 27 passed; not applicable: frozen, macros, antenna,
+                rebuilt, levels, goals, faults
+   PASS  levels       1 of 1 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS mpic_top: 30 passed; not applicable: frozen, antenna, rebuilt,
+                faults
+   PASS: SLVT share of mpic_tile 9.5%, at most 32%
+   PASS: SLVT share of mpic_top 20.7%, at most 32%
+   PASS: utilisation of mpic_tile 62.5%, within 55 to 70%
+   PASS: control outputs known at 3189 core and 558 APB edges
+   PASS: 4 chains of mpic_tile shift the pattern in their length
+   PASS: 68 chains of mpic_top shift the pattern in their length
+   PASS: flat func SS (propagated clocks)
+   PASS: flat func FF (propagated clocks)
+   PASS: flat shift SS (propagated clocks)
+   PASS: flat shift FF (propagated clocks)
+   PASS: flat timing in every mode and corner
+
+The sign-off figures are those of ``signoff.rst``: tile setup +10.9 ps at
+SS and hold +10.0 ps at FF, top setup +35.3 ps and hold +6.6 ps, power
+4.54 mW and 75.0 mW. Timed flat, the worst setup slack is +6.8 ps (func
+SS) and the worst hold slack +6.7 ps (func FF); ``clk`` has 61.8 ps of skew
+and 456.6 ps of insertion delay at SS. With the clone beside the locked
+files, ``lock`` passed in both runs, and each run compared its figures with
+``signoff.csv`` (``record``), which is why the levels count 27 and 30
+checks here against 26 and 29 in the recording runs, which write the record
+instead.
+
+6.2 Third DRC draw at the top
+-----------------------------
+
+After that call, a further DRC draw of the top ran alone on its layout:
+``signoff run signoff/mpic_top.toml --only drc --seed 3 -j 14`` with an
+``--out`` of its own. It took 1,024 s.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1021 s
+         note: the deck ran on 319 of the die's 1593 windows; --seed draws others
+         note: 153738 markers lie in 17 rules that stock blocks break too, and are not judged
+
+With the sign-off's own draw and the ``--seed 2`` draw of section 3, three
+draws of 319 windows each have passed at the top. The draws are made
+independently and may overlap, so they cover fewer than 957 distinct
+windows; how many was not counted.
+

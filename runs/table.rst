@@ -99,7 +99,10 @@ loaded in one session. Run 21's hold at FF reads +1.1 ps with FF loaded
 alone (``make report-port-slack``), and sign-off, which loads one corner
 at a time, found hold met at every corner (+0.3 ps at FF). The sign-off of
 the closed levels, runs 41 and 42 as ``make signoff`` rebuilt them from a
-clean clone, is recorded in ``signoff.rst`` and ``release_1_0.rst``.
+clean clone, is recorded in ``signoff.rst`` and ``release_1_0.rst``. A
+later ``make signoff`` in one call from a clean clone of commit 1de2a86
+rebuilt runs 41 and 42 byte for byte (netlists and DEFs) and signed both
+off (``release_1_0.rst``, section 6).
 
 2 Pictures
 ==========

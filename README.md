@@ -21,14 +21,15 @@ stalls; at six lanes it would be 196 against the limit of 200. The die is
 
 ## Status
 
-**Release 1.0** is commit 98fdf51 (tag `v1.0`). Both levels are **signed off**: the whole sign-off of each gives SIGNOFF PASS (tile 26 checks, top 29), in the recording runs and in the release runs with `--release`, and every project check passes, flat timing in both modes at SS and FF among them. `make signoff` ran from a clean clone of 1e4efeb with `build/` empty: it rebuilt both levels, built and read back the hand-off, signed off the tile and passed every project check, but the top's sign-off in it was killed by the kernel for memory, because other runs had been started beside it. The top was then signed off on the same build (`runs/release_1_0.rst`).
+**Release 1.0** is commit 98fdf51 (tag `v1.0`). Both levels are **signed off**. `make signoff`, run as one call in a fresh clone of 1de2a86 (documents changed only since 98fdf51) with `build/` empty, rebuilt both levels to GDS, built and read back the hand-off, and gave SIGNOFF PASS for `mpic_tile` (27 checks) and `mpic_top` (30 checks, `levels` and the die-area goal among them); every project check passed, flat timing in both modes at SS and FF among them. It took 2,921 s (`runs/release_1_0.rst`, section 6). The recording runs and the release runs with `--release` on the same build also gave SIGNOFF PASS for both levels.
 
 **RTL freeze** is declared at commit 671d5d7: `rtl/` has not changed
 since. The die outline above is kept from the freeze on.
 
 The figures below come from the closed levels, runs 41 (tile) and 42 (top)
-in `runs/table.rst`, as `make signoff` rebuilt them from a clean clone of
-commit 1e4efeb (`runs/release_1_0.rst`), unless a row names another run.
+in `runs/table.rst`, as `make signoff` rebuilt them from clean clones of
+commits 1e4efeb and 1de2a86, byte for byte the same netlists and DEFs
+(`runs/release_1_0.rst`), unless a row names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -48,22 +49,19 @@ commit 1e4efeb (`runs/release_1_0.rst`), unless a row names another run.
 | Control outputs after reset | never unknown | known at every edge | `make check-four-state` |
 | Power at TT, bench workload | | tile 4.54 mW, top 75.0 mW | sign-off `power` |
 | Hand-off read-back | same worst slack | 16 of 16 read-backs pass (two levels, two modes, SS and FF, two timers) | `make handoff`, `doc/checks.rst` section 8 |
-| Sign-off | SIGNOFF PASS | tile PASS (26 checks), top PASS (29 checks), with and without `--release` | `signoff run`, `runs/signoff.rst`, `runs/release_1_0.rst` |
+| Sign-off | SIGNOFF PASS | tile PASS (27 checks), top PASS (30 checks) in one `make signoff` call from a clean clone (2,921 s); also PASS in the recording and `--release` runs | `make signoff`, `runs/signoff.rst`, `runs/release_1_0.rst` |
 | CI | about 20 minutes | 771 s, 7 passed, 0 failed (fresh clone of b3581e2, empty HOME) | `.ci/run` |
 
 ## Open items
 
 - DRC is judged on draws of windows: the tile's 36 of 78 in each run, the
-  top's 319 of 1,593 in each run and one further draw (`--seed 2`), which passed; a third draw was stopped unfinished. The kit has no LVS deck, so LVS traces metal to pins
+  top's 319 of 1,593 in each run and two further draws (`--seed 2` and `--seed 3`), which passed; the draws may overlap, and the windows left out are not judged. The kit has no LVS deck, so LVS traces metal to pins
   only. The rtl check rests 1,059 of 10,513 tile compare points and 31 of
   11,223 top points on random cycles rather than proof.
 - The top's `res_ready` path to the loader's `pix_ready` register ranged
   over 90 ps of slack between rebuilds with the same RTL
   (`runs/top_ready_path.rst`). It meets by 58.9 ps in run 42, but any
   rebuild of the top must be followed by its sign-off.
-- `make signoff` has not yet given both verdicts in one call: in the clean
-  run its top sign-off was killed for memory (3,223 s in all), and the top
-  was signed off in separate runs on the same build.
 - OpenSTA leaves registers behind clock gates with a held enable untimed
   unless the cell library is read with the gates' falling-edge condition
   removed; the hand-off read-back does this and its manifest says so.

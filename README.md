@@ -50,7 +50,7 @@ commits 1e4efeb and 1de2a86, byte for byte the same netlists and DEFs
 | Power at TT, bench workload | | tile 4.54 mW, top 75.0 mW | sign-off `power` |
 | Hand-off read-back | same worst slack | 16 of 16 read-backs pass (two levels, two modes, SS and FF, two timers) | `make handoff`, `doc/checks.rst` section 8 |
 | Sign-off | SIGNOFF PASS | tile PASS (27 checks), top PASS (30 checks) in one `make signoff` call from a clean clone (2,921 s); also PASS in the recording and `--release` runs | `make signoff`, `runs/signoff.rst`, `runs/release_1_0.rst` |
-| CI | about 20 minutes | 771 s, 7 passed, 0 failed (fresh clone of b3581e2, empty HOME) | `.ci/run` |
+| CI | about 20 minutes | 804 s, 7 passed, 0 failed (fresh clone of 1380fe2, empty HOME); 771 s on b3581e2 | `.ci/run` |
 
 ## Open items
 

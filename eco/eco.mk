@@ -1,0 +1,151 @@
+# ===========================================================================
+# eco.mk                 release 1.1 nearer-return ECO on release 1.0
+# ===========================================================================
+
+ECO_PATCH     = eco/nearer_return_first.patch
+ECO_SRC       = build/eco/src
+ECO_TILE      = build/mpic_tile_eco
+ECO_TOP       = build/mpic_top_eco
+ECO_TILE_ROOT = build/eco/tile
+ECO_TOP_ROOT  = build/eco/top
+
+ECO_TILE_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TILE_RTL))
+
+# ---------------------------------------------------------------------------
+# Patched sources
+# ---------------------------------------------------------------------------
+# rtl/ and tb/ stay those of release 1.0; the change is applied to a copy
+$(ECO_SRC)/inputs.sha: $(ECO_PATCH) $(wildcard rtl/*.sv tb/*.sv) FORCE
+	$(hash_inputs)
+
+$(ECO_SRC)/.patched: $(ECO_SRC)/inputs.sha
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	cp -r rtl tb $(ECO_SRC)
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	@touch $@
+
+# ---------------------------------------------------------------------------
+# Run folders
+# ---------------------------------------------------------------------------
+# The ECO levels run the release's own stage scripts from folders whose
+# build/mpic_tile and build/mpic_top lead to the ECO's outputs
+$(ECO_TILE_ROOT)/.links:
+	mkdir -p $(ECO_TILE_ROOT)/build $(ECO_TILE)
+	for folder in flow constraints scripts tools; do ln -sfn $(CURDIR)/$$folder $(ECO_TILE_ROOT)/$$folder; done
+	ln -sfn $(CURDIR)/$(ECO_TILE) $(ECO_TILE_ROOT)/build/mpic_tile
+	@touch $@
+
+$(ECO_TOP_ROOT)/.links:
+	mkdir -p $(ECO_TOP_ROOT)/build $(ECO_TILE) $(ECO_TOP)
+	for folder in flow constraints scripts tools; do ln -sfn $(CURDIR)/$$folder $(ECO_TOP_ROOT)/$$folder; done
+	ln -sfn $(CURDIR)/$(ECO_TILE) $(ECO_TOP_ROOT)/build/mpic_tile
+	ln -sfn $(CURDIR)/$(ECO_TOP) $(ECO_TOP_ROOT)/build/mpic_top
+	@touch $@
+
+# ---------------------------------------------------------------------------
+# Tile synthesis
+# ---------------------------------------------------------------------------
+# The patched RTL as a whole, the netlist that the ECO tile is proved against
+$(ECO_TILE)/synth/inputs.sha: $(ECO_SRC)/inputs.sha constraints/mpic_tile_func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(hash_inputs)
+
+$(ECO_TILE)/synth/mpic_tile.v: $(ECO_TILE)/synth/inputs.sha | $(ECO_SRC)/.patched
+	$(call synthesize,mpic_tile,$(@D),constraints/mpic_tile_func.sdc,-,$(ECO_TILE_RTL))
+
+# ---------------------------------------------------------------------------
+# Result order selects
+# ---------------------------------------------------------------------------
+# The release's reset gates in front of the result register are traced,
+# and the order rule is synthesized on their input nets
+$(ECO_TILE)/eco_map/inputs.sha: build/mpic_tile/final/inputs.sha flow/lib/order_map.tcl flow/lib/common.tcl \
+                                flow/mpic_tile/setup.tcl tools/tools.mk FORCE
+	$(hash_inputs)
+
+$(ECO_TILE)/eco_map/result_order.v: $(ECO_TILE)/eco_map/inputs.sha | build/mpic_tile/final/mpic_tile.odb
+	RELEASE_DB=build/mpic_tile/final/mpic_tile.odb ECO_MAP_DIR=$(@D) \
+	  $(call pnr_script,mpic_tile,flow/lib/order_map.tcl,$(@D)/eco_map.log)
+
+$(ECO_TILE)/eco_logic/inputs.sha: $(ECO_TILE)/eco_map/inputs.sha constraints/result_order.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(hash_inputs)
+
+$(ECO_TILE)/eco_logic/result_order.v: $(ECO_TILE)/eco_logic/inputs.sha | $(ECO_TILE)/eco_map/result_order.v
+	$(call synthesize,result_order,$(@D),constraints/result_order.sdc,-,$(ECO_TILE)/eco_map/result_order.v)
+
+# ---------------------------------------------------------------------------
+# ECO stage
+# ---------------------------------------------------------------------------
+$(ECO_TILE)/eco/inputs.sha: $(ECO_TILE)/eco_logic/inputs.sha flow/lib/order_eco.tcl flow/lib/common.tcl \
+                            flow/mpic_tile/setup.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl) FORCE
+	$(hash_inputs)
+
+$(ECO_TILE)/eco/mpic_tile.odb: $(ECO_TILE)/eco/inputs.sha | $(ECO_TILE)/eco_logic/result_order.v $(ECO_TILE_ROOT)/.links
+	cd $(ECO_TILE_ROOT) && RELEASE_DB=$(CURDIR)/build/mpic_tile/final/mpic_tile.odb \
+	  RELEASE_SPEF=$(CURDIR)/build/mpic_tile/final/mpic_tile.spef ECO_MAP_DIR=$(CURDIR)/$(ECO_TILE)/eco_map \
+	  ECO_NETLIST=$(CURDIR)/$(ECO_TILE)/eco_logic/result_order.v \
+	  $(call pnr_script,mpic_tile,flow/lib/order_eco.tcl,$(CURDIR)/$(ECO_TILE)/eco/eco.log)
+
+# ---------------------------------------------------------------------------
+# Tile final, GDS and views
+# ---------------------------------------------------------------------------
+# The release's final stage, GDS and view scripts, unchanged
+$(ECO_TILE)/final/inputs.sha: $(ECO_TILE)/eco/inputs.sha flow/lib/final.tcl flow/lib/common.tcl flow/mpic_tile/setup.tcl \
+                              tools/tools.mk $(wildcard tools/hooks/*.tcl) FORCE
+	$(hash_inputs)
+
+$(ECO_TILE)/final/mpic_tile.odb: $(ECO_TILE)/final/inputs.sha | $(ECO_TILE)/eco/mpic_tile.odb
+	cd $(ECO_TILE_ROOT) && $(call pnr_stage,mpic_tile,final)
+
+$(ECO_TILE)/final/mpic_tile.gds: $(ECO_TILE)/final/inputs.sha flow/lib/gds.py | $(ECO_TILE)/final/mpic_tile.odb
+	cd $(ECO_TILE_ROOT) && $(PYTHON_EXE) flow/lib/gds.py mpic_tile build/mpic_tile/final/mpic_tile.def \
+	  build/mpic_tile/final/mpic_tile.gds > build/mpic_tile/final/gds.log 2>&1
+
+$(ECO_TILE)/views/inputs.sha: $(ECO_TILE)/final/inputs.sha flow/lib/views.tcl FORCE
+	$(hash_inputs)
+
+$(ECO_TILE)/views/mpic_tile_SS.lib: $(ECO_TILE)/views/inputs.sha | $(ECO_TILE)/final/mpic_tile.odb
+	@mkdir -p $(@D)
+	cd $(ECO_TILE_ROOT) && for corner in FF TT SS; do \
+	  CORNER=$$corner VIEW_STAGE=final $(call pnr_script,mpic_tile,flow/lib/views.tcl,build/mpic_tile/views/views_$$corner.log) || exit 1; \
+	done
+
+# ---------------------------------------------------------------------------
+# Top
+# ---------------------------------------------------------------------------
+# The top keeps release 1.0's netlist, placement and wiring. Its GDS takes
+# the ECO tile's, and its views the ECO tile's timing views.
+ECO_TOP_FILES = mpic_top.odb mpic_top.def mpic_top.v mpic_top.spef mpic_top.sdc
+
+$(ECO_TOP)/final/inputs.sha: build/mpic_top/final/inputs.sha FORCE
+	$(hash_inputs)
+
+$(ECO_TOP)/final/mpic_top.odb: $(ECO_TOP)/final/inputs.sha | build/mpic_top/final/mpic_top.odb
+	@mkdir -p $(@D)
+	cp $(addprefix build/mpic_top/final/,$(ECO_TOP_FILES)) $(@D)
+
+$(ECO_TOP)/final/mpic_top.gds: $(ECO_TOP)/final/inputs.sha flow/lib/gds.py $(ECO_TILE)/final/mpic_tile.gds \
+                               | $(ECO_TOP)/final/mpic_top.odb $(ECO_TILE)/views/mpic_tile_SS.lib $(ECO_TOP_ROOT)/.links
+	cd $(ECO_TOP_ROOT) && $(PYTHON_EXE) flow/lib/gds.py mpic_top build/mpic_top/final/mpic_top.def \
+	  build/mpic_top/final/mpic_top.gds build/mpic_tile/final/mpic_tile.gds > build/mpic_top/final/gds.log 2>&1
+
+$(ECO_TOP)/views/inputs.sha: $(ECO_TOP)/final/inputs.sha $(ECO_TILE)/views/inputs.sha flow/lib/views.tcl FORCE
+	$(hash_inputs)
+
+$(ECO_TOP)/views/mpic_top_SS.lib: $(ECO_TOP)/views/inputs.sha | $(ECO_TOP)/final/mpic_top.odb \
+                                  $(ECO_TILE)/views/mpic_tile_SS.lib $(ECO_TOP_ROOT)/.links
+	@mkdir -p $(@D)
+	cd $(ECO_TOP_ROOT) && for corner in FF TT SS; do \
+	  CORNER=$$corner VIEW_STAGE=final $(call pnr_script,mpic_top,flow/lib/views.tcl,build/mpic_top/views/views_$$corner.log) || exit 1; \
+	done
+
+# ---------------------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------------------
+.PHONY: eco-src eco-synth eco-tile eco-tile-gds eco-tile-views eco-top-gds eco-top-views eco
+eco-src:        $(ECO_SRC)/.patched
+eco-synth:      $(ECO_TILE)/synth/mpic_tile.v
+eco-tile:       $(ECO_TILE)/final/mpic_tile.odb
+eco-tile-gds:   $(ECO_TILE)/final/mpic_tile.gds
+eco-tile-views: $(ECO_TILE)/views/mpic_tile_SS.lib
+eco-top-gds:    $(ECO_TOP)/final/mpic_top.gds
+eco-top-views:  $(ECO_TOP)/views/mpic_top_SS.lib
+eco:            eco-synth eco-tile-gds eco-tile-views eco-top-gds eco-top-views

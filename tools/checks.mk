@@ -5,7 +5,20 @@
 CHECK_STAGE   ?= detail_place
 CHECK_THREADS ?= 4
 CHECK_TIMEOUT ?= 1800
-CHECKS_DIR     = build/checks
+CHECKS_DIR    ?= build/checks
+
+# ---------------------------------------------------------------------------
+# Levels under check
+# ---------------------------------------------------------------------------
+# Release 1.0 unless other folders are named. The top's design JSON gives
+# the RTL of the four-state run.
+TILE_BUILD  ?= build/mpic_tile
+TOP_BUILD   ?= build/mpic_top
+TOP_DESIGN  ?= mpic_top
+TILE_CHAINS ?= $(TILE_BUILD)/scan_stitch/chains.rpt
+TOP_CHAINS  ?= $(TOP_BUILD)/scan_stitch/chains.rpt
+
+LEVEL_DIRS = TILE_BUILD=$(TILE_BUILD) TOP_BUILD=$(TOP_BUILD)
 
 CHECK_PNR = timeout $(CHECK_TIMEOUT) laypnr -threads $(CHECK_THREADS) -no_splash -exit
 CHECK_SIM = timeout $(CHECK_TIMEOUT) poppy sim --threads $(CHECK_THREADS) --seed 1
@@ -38,7 +51,7 @@ endef
 # ---------------------------------------------------------------------------
 # SLVT share
 # ---------------------------------------------------------------------------
-vt_share = DESIGN=$(1) CHECK_STAGE=$(CHECK_STAGE) $(CHECK_PNR) scripts/check_vt_share.tcl
+vt_share = DESIGN=$(1) CHECK_STAGE=$(CHECK_STAGE) $(LEVEL_DIRS) $(CHECK_PNR) scripts/check_vt_share.tcl
 
 .PHONY: check-vt-share check-vt-share-tile check-vt-share-top test-check-vt-share
 check-vt-share-tile:
@@ -55,7 +68,7 @@ test-check-vt-share:
 # ---------------------------------------------------------------------------
 # Tile utilisation
 # ---------------------------------------------------------------------------
-utilisation = DESIGN=mpic_tile CHECK_STAGE=$(CHECK_STAGE) $(CHECK_PNR) scripts/check_utilisation.tcl
+utilisation = DESIGN=mpic_tile CHECK_STAGE=$(CHECK_STAGE) $(LEVEL_DIRS) $(CHECK_PNR) scripts/check_utilisation.tcl
 
 .PHONY: check-utilisation test-check-utilisation
 check-utilisation:
@@ -69,7 +82,8 @@ test-check-utilisation:
 # ---------------------------------------------------------------------------
 FOUR_STATE_FILES = $(CHECKS_DIR)/four_state/files.f
 four_state_files = mkdir -p $(dir $(FOUR_STATE_FILES)) && \
-                   printf '%s\n' $(TOP_RTL) tb/cells/ICGx1_ASAP7_75t_L.sv tests/four_state/four_state_tb.sv > $(FOUR_STATE_FILES)
+                   printf '%s\n' $(call rtl_files,$(TOP_DESIGN)) tb/cells/ICGx1_ASAP7_75t_L.sv tests/four_state/four_state_tb.sv \
+                     > $(FOUR_STATE_FILES)
 
 .PHONY: check-four-state test-check-four-state
 check-four-state:
@@ -85,7 +99,7 @@ test-check-four-state:
 # ---------------------------------------------------------------------------
 # $(call scan_shift,LEVEL,DIR): bench inputs from the stitched netlist, then
 # the gate-level run without timing
-scan_shift = tclsh scripts/scan_shift.tcl $(1) $(CHECK_STAGE) $(2) && \
+scan_shift = $(LEVEL_DIRS) TILE_CHAINS=$(TILE_CHAINS) TOP_CHAINS=$(TOP_CHAINS) tclsh scripts/scan_shift.tcl $(1) $(CHECK_STAGE) $(2) && \
              $(CHECK_SIM) -f $(2)/files.f --top scan_shift_tb -nospecify
 
 .PHONY: check-scan-shift check-scan-shift-tile check-scan-shift-top test-check-scan-shift
@@ -115,8 +129,8 @@ FLAT_CLOCKS      ?= propagated
 
 flat_inputs = DESIGN=$(1) CHECK_STAGE=$(CHECK_STAGE) FLAT_DIR=$(FLAT_DIR) $(CHECK_PNR) scripts/flat_inputs.tcl
 
-# $(call flat_run,MODE,CORNER,TILE_SPEF)
-flat_run = MODE=$(1) CORNER=$(2) FLAT_CLOCKS=$(FLAT_CLOCKS) \
+# $(call flat_run,MODE,CORNER,TILE_SPEF[,REPORTS])
+flat_run = MODE=$(1) CORNER=$(2) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_REPORTS=$(or $(4),$(FLAT_DIR)) \
            TOP_NETLIST=$(FLAT_TOP_NETLIST) TILE_NETLIST=$(FLAT_TILE_NETLIST) \
            TOP_SPEF=$(FLAT_TOP_SPEF) TILE_SPEF=$(3) $(CHECK_PNR) scripts/flat_timing.tcl
 
@@ -142,8 +156,8 @@ check-flat-timing: $(flat_prepare)
 # A missing tile SPEF must stop the run, and a tile SPEF without nets must
 # leave the tiles' loaded nets unannotated and fail
 test-check-flat-timing: $(flat_prepare)
-	@$(call check_refuses,$(FLAT_DIR)/bad.log,FLAT_REPORTS=$(FLAT_DIR)/bad $(call flat_run,func,SS,$(FLAT_DIR)/absent.spef),is missing)
-	@$(call check_refuses,$(FLAT_DIR)/bad_spef.log,FLAT_REPORTS=$(FLAT_DIR)/bad $(call flat_run,func,SS,tests/cases/flat_timing/tile_without_nets.spef),[0-9]+ nets without parasitics)
+	@$(call check_refuses,$(FLAT_DIR)/bad.log,$(call flat_run,func,SS,$(FLAT_DIR)/absent.spef,$(FLAT_DIR)/bad),is missing)
+	@$(call check_refuses,$(FLAT_DIR)/bad_spef.log,$(call flat_run,func,SS,tests/cases/flat_timing/tile_without_nets.spef,$(FLAT_DIR)/bad),[0-9]+ nets without parasitics)
 
 # ---------------------------------------------------------------------------
 # Tile port paths

@@ -114,16 +114,16 @@ $(foreach design,mpic_tile mpic_top,$(eval $(call views,$(design))))
 # ---------------------------------------------------------------------------
 # Hand-off
 # ---------------------------------------------------------------------------
-# GDS, LEF, Liberty, netlist, SPEF and SDC of each level in build/handoff,
-# with a manifest. Each mode's SDC is read on the routed level with the tree
-# built and written out with a literal reference register on every port
-# delay, beside the flow's worst setup and hold slack at each corner. Each
-# mode and corner is then timed from the handed files twice: by the
-# place-and-route timer, which must give the flow's figures within
-# HANDOFF_TOLERANCE ps, and by OpenSTA, which must stay within the bounds
-# that scripts/handoff_sta.tcl derives from the known differences of the
-# two timers. Every read-back runs, and the level fails after its manifest
-# if any missed.
+# GDS, LEF, Liberty, netlist, SPEF and SDC of each level in HANDOFF_ROOT,
+# with a manifest that names the release. Each mode's SDC is read on the
+# routed level with the tree built and written out with a literal
+# reference register on every port delay, beside the flow's worst setup
+# and hold slack at each corner. Each mode and corner is then timed from
+# the handed files twice: by the place-and-route timer, which must give
+# the flow's figures within HANDOFF_TOLERANCE ps, and by OpenSTA, which
+# must stay within the bounds that scripts/handoff_sta.tcl derives from
+# the known differences of the two timers. Every read-back runs, and the
+# level fails after its manifest if any missed.
 HANDOFF_FILES     = final/LEVEL.gds views/LEVEL.lef views/LEVEL_SS.lib views/LEVEL_TT.lib views/LEVEL_FF.lib \
                     final/LEVEL.v final/LEVEL.spef
 HANDOFF_MODES     = func shift
@@ -132,31 +132,41 @@ HANDOFF_TOLERANCE = 0.1
 HANDOFF_CHECKS    = $(CHECKS_DIR)/handoff
 HANDOFF_STA       = timeout $(CHECK_TIMEOUT) sta -no_splash -exit
 
+# Release 1.0 unless the ECO's variables are given
+HANDOFF_ROOT    ?= build/handoff
+HANDOFF_RELEASE ?= 1.0
+HANDOFF_BASE    ?=
+HANDOFF_PATCH   ?=
+HANDOFF_TARGET  ?= handoff
+handoff_release  = HANDOFF_RELEASE=$(HANDOFF_RELEASE) HANDOFF_BASE=$(HANDOFF_BASE) HANDOFF_PATCH=$(HANDOFF_PATCH) \
+                   HANDOFF_TARGET=$(HANDOFF_TARGET)
+
 # $(call handoff_env,LEVEL,MODE,CORNER,WORK_DIR)
-handoff_env = DESIGN=$(1) MODE=$(2) CORNER=$(3) HANDOFF_DIR=build/handoff/$(1) HANDOFF_WORK=$(4) \
-              HANDOFF_TILE_DIR=build/handoff/mpic_tile
+handoff_env = DESIGN=$(1) MODE=$(2) CORNER=$(3) HANDOFF_DIR=$(HANDOFF_ROOT)/$(1) HANDOFF_WORK=$(4) \
+              HANDOFF_TILE_DIR=$(HANDOFF_ROOT)/mpic_tile
 
 # $(call handoff_readback,LEVEL,MODE,CORNER,WORK_DIR), and handoff_sta alike
 handoff_readback = $(call handoff_env,$(1),$(2),$(3),$(4)) HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) \
                    $(CHECK_PNR) scripts/handoff_readback.tcl
 handoff_sta      = $(call handoff_env,$(1),$(2),$(3),$(4)) $(HANDOFF_STA) scripts/handoff_sta.tcl
 
-# $(1) level, $(2) hand-off files of other levels that its read-back takes
+# $(1) level, $(2) its build folder, $(3) hand-off files of other levels
+# that its read-back takes
 define handoff
-build/handoff/$(1)/.files: build/$(1)/final/$(1).gds build/$(1)/views/$(1)_SS.lib \
-                           $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) scripts/handoff_sdc.tcl
+$(HANDOFF_ROOT)/$(1)/.files: $(2)/final/$(1).gds $(2)/views/$(1)_SS.lib \
+                             $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) scripts/handoff_sdc.tcl
 	@rm -rf $$(@D) $(HANDOFF_CHECKS)/$(1)
 	@mkdir -p $$(@D) $(HANDOFF_CHECKS)/$(1)
-	cp $$(foreach file,$$(HANDOFF_FILES),build/$(1)/$$(subst LEVEL,$(1),$$(file))) $$(@D)
+	cp $$(foreach file,$$(HANDOFF_FILES),$(2)/$$(subst LEVEL,$(1),$$(file))) $$(@D)
 	for mode in $(HANDOFF_MODES); do \
-	  MODE=$$$$mode HANDOFF_DIR=$$(@D) HANDOFF_WORK=$(HANDOFF_CHECKS)/$(1) \
+	  MODE=$$$$mode HANDOFF_DIR=$$(@D) HANDOFF_WORK=$(HANDOFF_CHECKS)/$(1) $(LEVEL_DIRS) \
 	    $$(call pnr_script,$(1),scripts/handoff_sdc.tcl,$(HANDOFF_CHECKS)/$(1)/sdc_$$$$mode.log) \
 	    || { grep -E "^FAIL|Error" $(HANDOFF_CHECKS)/$(1)/sdc_$$$$mode.log; exit 1; }; \
 	done
 	@touch $$@
 
-build/handoff/$(1)/.done: build/handoff/$(1)/.files $(2) \
-                          scripts/handoff_readback.tcl scripts/handoff_sta.tcl scripts/handoff_manifest.tcl
+$(HANDOFF_ROOT)/$(1)/.done: $(HANDOFF_ROOT)/$(1)/.files $(3) \
+                            scripts/handoff_readback.tcl scripts/handoff_sta.tcl scripts/handoff_manifest.tcl
 	@failed=0; \
 	for mode in $(HANDOFF_MODES); do \
 	  for corner in $(HANDOFF_CORNERS); do \
@@ -166,12 +176,12 @@ build/handoff/$(1)/.done: build/handoff/$(1)/.files $(2) \
 	      || failed=$$$$((failed + 1)); \
 	  done; \
 	done; \
-	tclsh scripts/handoff_manifest.tcl $(1) $$(@D) $(HANDOFF_CHECKS)/$(1) $(HANDOFF_TOLERANCE) || exit 1; \
+	$(handoff_release) tclsh scripts/handoff_manifest.tcl $(1) $$(@D) $(HANDOFF_CHECKS)/$(1) $(HANDOFF_TOLERANCE) || exit 1; \
 	if [ $$$$failed -ne 0 ]; then echo "FAIL: $(1) read-back missed in $$$$failed runs"; exit 1; fi
 	@touch $$@
 endef
-$(eval $(call handoff,mpic_tile,))
-$(eval $(call handoff,mpic_top,build/handoff/mpic_tile/.files))
+$(eval $(call handoff,mpic_tile,$(TILE_BUILD),))
+$(eval $(call handoff,mpic_top,$(TOP_BUILD),$(HANDOFF_ROOT)/mpic_tile/.files))
 
 # A changed delay in a handed SDC must fail: every maximum output delay of
 # the tile's functional SDC 1 ps larger for the place-and-route timer, and
@@ -181,12 +191,12 @@ HANDOFF_BAD = $(HANDOFF_CHECKS)/bad
 
 # $(call handoff_bad_sdc,PS)
 handoff_bad_sdc = awk -v add=$(1) '/^set_output_delay .* -max / { $$2 = sprintf("%.4f", $$2 + add) } { print }' \
-                    build/handoff/mpic_tile/mpic_tile_func.sdc > $(HANDOFF_BAD)/mpic_tile_func_$(1).sdc
+                    $(HANDOFF_ROOT)/mpic_tile/mpic_tile_func.sdc > $(HANDOFF_BAD)/mpic_tile_func_$(1).sdc
 handoff_bad_readback = HANDOFF_SDC=$(HANDOFF_BAD)/mpic_tile_func_1.sdc $(call handoff_readback,mpic_tile,func,SS,$(HANDOFF_BAD))
 handoff_bad_sta      = HANDOFF_SDC=$(HANDOFF_BAD)/mpic_tile_func_100.sdc $(call handoff_sta,mpic_tile,func,SS,$(HANDOFF_BAD))
 
 .PHONY: test-handoff
-test-handoff: build/handoff/mpic_tile/.files
+test-handoff: $(HANDOFF_ROOT)/mpic_tile/.files
 	@mkdir -p $(HANDOFF_BAD)
 	@cp $(HANDOFF_CHECKS)/mpic_tile/flow_func.txt $(HANDOFF_BAD)
 	@$(call handoff_bad_sdc,1)
@@ -207,7 +217,7 @@ views:      tile-views top-views
 tile-gds:   build/mpic_tile/final/mpic_tile.gds
 top-gds:    build/mpic_top/final/mpic_top.gds
 gds:        tile-gds top-gds
-handoff:    build/handoff/mpic_tile/.done build/handoff/mpic_top/.done
+handoff:    $(HANDOFF_ROOT)/mpic_tile/.done $(HANDOFF_ROOT)/mpic_top/.done
 
 $(foreach stage,$(STAGES),$(eval .PHONY: tile-$(stage) top-$(stage) $(stage)))
 $(foreach stage,$(STAGES),$(eval tile-$(stage): build/mpic_tile/$(stage)/mpic_tile.odb))
@@ -301,20 +311,75 @@ pictures: runs/mpic_tile.png runs/mpic_top.png runs/mpic_top_congestion.png
 bump-sources: build/mpic_top/final/mpic_top.odb
 	python3 scripts/bump_sources.py build/mpic_top/final/mpic_top.def signoff/mpic_top.bumps.toml
 
-# Both levels are built to GDS and their views first. The sign-off runs go
-# one at a time, the tile before the top, whose check of levels reads the
-# tile's report. The project's checks then take the routed netlists and
-# parasitics of both levels.
-ROUTED_CHECKS = CHECK_STAGE=final \
-                FLAT_TOP_NETLIST=build/mpic_top/final/mpic_top.v FLAT_TILE_NETLIST=build/mpic_tile/final/mpic_tile.v \
-                FLAT_TOP_SPEF=build/mpic_top/final/mpic_top.spef FLAT_TILE_SPEF=build/mpic_tile/final/mpic_tile.spef
+# $(call routed_checks,TILE_BUILD,TOP_BUILD): the project's checks on the
+# routed netlists and parasitics of both levels
+routed_checks = CHECK_STAGE=final \
+                FLAT_TOP_NETLIST=$(2)/final/mpic_top.v FLAT_TILE_NETLIST=$(1)/final/mpic_tile.v \
+                FLAT_TOP_SPEF=$(2)/final/mpic_top.spef FLAT_TILE_SPEF=$(1)/final/mpic_tile.spef
+ROUTED_CHECKS = $(call routed_checks,build/mpic_tile,build/mpic_top)
 
-# Every run goes ahead whatever the one before gave, and the target fails
-# at the end if any failed.
-.PHONY: signoff
-signoff: handoff
+# $(call signoff_run,CONFIG)
+SIGNOFF_DIR = build/signoff
+signoff_run = signoff run signoff/$(1).toml --out $(SIGNOFF_DIR)/$(1)
+
+# ---------------------------------------------------------------------------
+# ECO levels
+# ---------------------------------------------------------------------------
+# Release 1.1 is an ECO on release 1.0's routed levels. Its hand-off and
+# checks are the release's own targets on the ECO's folders, with outputs
+# of their own. The ECO keeps release 1.0's scan chains, so the scan shift
+# run takes their stitch reports.
+ECO_LEVELS = TILE_BUILD=$(ECO_TILE) TOP_BUILD=$(ECO_TOP) TOP_DESIGN=mpic_top_eco \
+             TILE_CHAINS=build/mpic_tile/scan_stitch/chains.rpt TOP_CHAINS=build/mpic_top/scan_stitch/chains.rpt \
+             CHECKS_DIR=build/checks_eco HANDOFF_ROOT=build/handoff_eco \
+             HANDOFF_RELEASE=1.1 HANDOFF_BASE=1.0 HANDOFF_PATCH=$(ECO_PATCH) HANDOFF_TARGET=eco-handoff
+
+.PHONY: eco-handoff eco-checks eco-signoff-tile eco-signoff-top
+eco-handoff:
+	$(MAKE) --no-print-directory handoff $(ECO_LEVELS)
+
+eco-checks: eco-src
 	@failed=0; \
-	signoff run signoff/mpic_tile.toml || failed=$$((failed + 1)); \
-	signoff run signoff/mpic_top.toml || failed=$$((failed + 1)); \
-	$(MAKE) -k checks $(ROUTED_CHECKS) || failed=$$((failed + 1)); \
-	if [ $$failed -ne 0 ]; then echo "make signoff: $$failed of 3 steps failed"; exit 1; fi
+	$(MAKE) --no-print-directory -k checks $(ECO_LEVELS) $(call routed_checks,$(ECO_TILE),$(ECO_TOP)) || failed=1; \
+	$(MAKE) --no-print-directory check-eco-top-layout || failed=1; \
+	exit $$failed
+
+# The top's check of levels reads the report of the ECO tile's own run
+eco-signoff-tile: eco-src eco-synth eco-tile-gds
+	$(call signoff_run,mpic_tile_eco)
+
+eco-signoff-top: eco-src eco-tile-views eco-top-gds eco-top-views
+	$(call signoff_run,mpic_top_eco)
+
+# ---------------------------------------------------------------------------
+# Both releases
+# ---------------------------------------------------------------------------
+# Release 1.0 is built to GDS and views first, and its hand-off follows.
+# The four sign-off runs go one at a time, since a whole run takes up to
+# 29 GB of the machine's 47: release 1.0's tile and top, then the ECO's,
+# each tile before its top. The ECO is built beside release 1.0's runs.
+# Each release's checks then take the routed views of its levels. Every
+# step goes ahead whatever the one before gave, and the target fails at
+# the end if any failed.
+ECO_BUILD_LOG = build/eco/build.log
+
+.PHONY: signoff
+signoff: gds views
+	@failed=0; \
+	$(MAKE) --no-print-directory handoff || failed=$$((failed + 1)); \
+	mkdir -p $(dir $(ECO_BUILD_LOG)); \
+	( $(MAKE) --no-print-directory -k eco-src eco > $(ECO_BUILD_LOG) 2>&1 ) & eco=$$!; \
+	$(call signoff_run,mpic_tile) || failed=$$((failed + 1)); \
+	$(call signoff_run,mpic_top) || failed=$$((failed + 1)); \
+	if ! wait $$eco; then tail -20 $(ECO_BUILD_LOG); echo "FAIL: ECO build, see $(ECO_BUILD_LOG)"; failed=$$((failed + 1)); fi; \
+	$(MAKE) --no-print-directory eco-handoff || failed=$$((failed + 1)); \
+	$(call signoff_run,mpic_tile_eco) || failed=$$((failed + 1)); \
+	$(call signoff_run,mpic_top_eco) || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory -k checks $(ROUTED_CHECKS) || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory -k eco-checks || failed=$$((failed + 1)); \
+	if [ $$failed -ne 0 ]; then echo "make signoff: $$failed of 9 steps failed"; exit 1; fi
+
+# ---------------------------------------------------------------------------
+# Release 1.1 ECO
+# ---------------------------------------------------------------------------
+include eco/eco.mk

@@ -5,18 +5,28 @@
 CI_DIR   = build/ci
 CI_CORES ?= 4
 
-# The top's mutants take most of CI, so its function group gets the largest
-# share of the machine's 15 cores, and the flow runs beside it
-CI_TOP_CORES    ?= 8
-CI_TILE_CORES   ?= 3
-CI_FLOW_THREADS ?= 4
-ci-function-mpic_top:  CI_CORES = $(CI_TOP_CORES)
-ci-function-mpic_tile: CI_CORES = $(CI_TILE_CORES)
+# The tops' mutants take most of CI. The groups of release 1.0's top and
+# of the ECO's top run side by side on 11 of the machine's 15 cores, and
+# the flow on the other 4, whose cores then take the two tiles' groups one
+# after the other. With the top's group at about 800 s on 8 cores (its
+# mutants alone took 1,117 s on 4) and the tile's at 500 s on 3, each lane
+# should end within about 1,100 s.
+CI_TOP_CORES     ?= 6
+CI_TOP_ECO_CORES ?= 5
+CI_TILE_CORES    ?= 4
+CI_FLOW_THREADS  ?= 4
+ci-function-mpic_top:      CI_CORES = $(CI_TOP_CORES)
+ci-function-mpic_top_eco:  CI_CORES = $(CI_TOP_ECO_CORES)
+ci-function-mpic_tile:     CI_CORES = $(CI_TILE_CORES)
+ci-function-mpic_tile_eco: CI_CORES = $(CI_TILE_CORES)
 
 # ---------------------------------------------------------------------------
 # Sign-off groups on the sources
 # ---------------------------------------------------------------------------
 # Each level gets its own output folder, since a run empties its folder.
+# The ECO's levels read the patched copy of the sources.
+ci-function-mpic_tile_eco ci-function-mpic_top_eco: eco-src
+
 ci-function-%: FORCE
 	@mkdir -p $(CI_DIR)
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/$* \
@@ -41,27 +51,41 @@ ci-early-top: build/mpic_top/synth/mpic_top.v
 # ---------------------------------------------------------------------------
 # Everything CI runs
 # ---------------------------------------------------------------------------
-# The two levels share one bench, so their function groups run side by side.
-ci-function: FORCE
-	$(MAKE) --no-print-directory -j 2 ci-function-mpic_top ci-function-mpic_tile
+# The tops' groups run side by side, and the tiles' one after the other
+# beside them
+ci-function-tops: FORCE
+	$(MAKE) --no-print-directory -k -j 2 ci-function-mpic_top ci-function-mpic_top_eco
+
+ci-function-tiles: FORCE
+	@status=0; \
+	$(MAKE) --no-print-directory ci-function-mpic_tile || status=1; \
+	$(MAKE) --no-print-directory ci-function-mpic_tile_eco || status=1; \
+	exit $$status
+
+ci-function: eco-src
+	$(MAKE) --no-print-directory -k -j 3 ci-function-mpic_top ci-function-mpic_top_eco ci-function-tiles
 
 CI_FLOW_TARGETS = ci-flow test-check-floorplan ci-early-tile ci-early-top \
                   check-four-state test-check-four-state
 
-# The function groups run in the background while the flow targets run one
-# after another, and every target counts even after a failure
-.PHONY: test ci-function ci-early-tile ci-early-top
+# The patched sources are made first, once. The tops' groups then run in
+# the background while the flow targets and after them the tiles' groups
+# run one after another, and every target counts even after a failure.
+.PHONY: test ci-function ci-function-tops ci-function-tiles ci-early-tile ci-early-top
 test:
 	@mkdir -p $(CI_DIR); \
-	( $(MAKE) --no-print-directory ci-function > $(CI_DIR)/ci-function.log 2>&1 ) & function=$$!; \
 	passed=0; failed=0; \
-	for target in $(CI_FLOW_TARGETS); do \
+	echo "=== eco-src"; \
+	if $(MAKE) --no-print-directory eco-src; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "FAILED: eco-src"; fi; \
+	( $(MAKE) --no-print-directory ci-function-tops > $(CI_DIR)/ci-function-tops.log 2>&1 ) & tops=$$!; \
+	for target in $(CI_FLOW_TARGETS) ci-function-mpic_tile ci-function-mpic_tile_eco; do \
 	  echo "=== $$target"; \
 	  if $(MAKE) --no-print-directory THREADS=$(CI_FLOW_THREADS) $$target; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "FAILED: $$target"; fi; \
 	done; \
-	echo "=== ci-function"; \
-	if wait $$function; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: ci-function"; fi; \
-	cat $(CI_DIR)/ci-function.log; \
+	echo "=== ci-function-tops"; \
+	if wait $$tops; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: ci-function-tops"; fi; \
+	cat $(CI_DIR)/ci-function-tops.log; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

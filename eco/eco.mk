@@ -149,3 +149,33 @@ eco-tile-views: $(ECO_TILE)/views/mpic_tile_SS.lib
 eco-top-gds:    $(ECO_TOP)/final/mpic_top.gds
 eco-top-views:  $(ECO_TOP)/views/mpic_top_SS.lib
 eco:            eco-synth eco-tile-gds eco-tile-views eco-top-gds eco-top-views
+
+# ---------------------------------------------------------------------------
+# Top layout check
+# ---------------------------------------------------------------------------
+# The ECO top must be release 1.0's layout: its DEF, netlist, parasitics
+# and SDC equal release 1.0's byte for byte. The sign-off's frozen check
+# refuses a start equal to the final layout, so this check holds the top's
+# placement, wiring, pins and outline.
+ECO_TOP_SAME = mpic_top.def mpic_top.v mpic_top.spef mpic_top.sdc
+
+# $(call same_layout,RELEASE_DIR,ECO_DIR)
+same_layout = for file in $(ECO_TOP_SAME); do \
+                [ -f $(1)/$$file ] && [ -f $(2)/$$file ] || { echo "FAIL: $$file missing in $(1) or $(2)"; exit 1; }; \
+                cmp -s $(1)/$$file $(2)/$$file || { echo "FAIL: $(2)/$$file differs from $(1)/$$file"; exit 1; }; \
+              done; \
+              echo "PASS: $(2) holds release 1.0's top layout, netlist, parasitics and SDC"
+
+.PHONY: check-eco-top-layout test-check-eco-top-layout
+check-eco-top-layout: $(ECO_TOP)/final/mpic_top.odb
+	@$(call check_run,build/checks_eco/top_layout/check.log,$(call same_layout,build/mpic_top/final,$(ECO_TOP)/final))
+
+# A copy with one component moved by one site must fail
+ECO_TOP_BAD = build/checks_eco/top_layout/bad
+test-check-eco-top-layout: $(ECO_TOP)/final/mpic_top.odb
+	@mkdir -p $(ECO_TOP_BAD)
+	@cp $(addprefix $(ECO_TOP)/final/,$(ECO_TOP_SAME)) $(ECO_TOP_BAD)
+	@awk '!moved && match($$0, /PLACED \( [0-9]+ /) { x = substr($$0, RSTART + 9, RLENGTH - 10); \
+	       $$0 = substr($$0, 1, RSTART + 8) (x + 54) substr($$0, RSTART + RLENGTH - 1); moved = 1 } { print }' \
+	  $(ECO_TOP)/final/mpic_top.def > $(ECO_TOP_BAD)/mpic_top.def
+	@$(call check_refuses,build/checks_eco/top_layout/bad.log,$(call same_layout,build/mpic_top/final,$(ECO_TOP_BAD)),mpic_top.def differs)

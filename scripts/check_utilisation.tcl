@@ -21,7 +21,8 @@ proc verdict {text} {
 if {$design ne "mpic_tile"} {
   verdict "FAIL: the utilisation band is set for mpic_tile, not $design"
 }
-set def build/$design/$stage/$design.def
+set build_dir [expr {[info exists ::env(TILE_BUILD)] ? $::env(TILE_BUILD) : "build/mpic_tile"}]
+set def $build_dir/$stage/$design.def
 set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach vt {R L SL} {
   lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef

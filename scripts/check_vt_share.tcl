@@ -15,13 +15,18 @@ proc verdict {text} {
 # ---------------------------------------------------------------------------
 # Design
 # ---------------------------------------------------------------------------
-set def build/$design/$stage/$design.def
+# Level folders, release 1.0's by default
+set tile_build [expr {[info exists ::env(TILE_BUILD)] ? $::env(TILE_BUILD) : "build/mpic_tile"}]
+set top_build  [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/mpic_top"}]
+set build_dir  [expr {$design eq "mpic_top" ? $top_build : $tile_build}]
+
+set def $build_dir/$stage/$design.def
 set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach vt {R L SL} {
   lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 if {$design eq "mpic_top"} {
-  lappend lefs build/mpic_tile/views/mpic_tile.lef
+  lappend lefs $tile_build/views/mpic_tile.lef
 }
 foreach file [concat $lefs [list $def]] {
   if {![file readable $file]} { verdict "FAIL: $file is missing" }

@@ -12,6 +12,22 @@ proc fail {text} {
 }
 
 # ---------------------------------------------------------------------------
+# Release
+# ---------------------------------------------------------------------------
+# An ECO release names the release that it changes and the patch of its
+# sources
+if {![info exists ::env(HANDOFF_RELEASE)] || $::env(HANDOFF_RELEASE) eq ""} { fail "no release named in HANDOFF_RELEASE" }
+set release $::env(HANDOFF_RELEASE)
+set target  [expr {[info exists ::env(HANDOFF_TARGET)] ? $::env(HANDOFF_TARGET) : "handoff"}]
+set base    [expr {[info exists ::env(HANDOFF_BASE)] ? $::env(HANDOFF_BASE) : ""}]
+set patch   [expr {[info exists ::env(HANDOFF_PATCH)] ? $::env(HANDOFF_PATCH) : ""}]
+if {$base ne ""} {
+  if {$patch eq "" || ![file readable $patch]} { fail "ECO release $release names no readable patch: '$patch'" }
+  set release "$release, an ECO on release $base"
+  set patch_sum [lindex [exec sha256sum $patch] 0]
+}
+
+# ---------------------------------------------------------------------------
 # Source tree
 # ---------------------------------------------------------------------------
 if {[catch {exec git rev-parse HEAD} commit]} { fail "no commit: $commit" }
@@ -148,10 +164,15 @@ set rule [string repeat = 75]
 set out [open $manifest w]
 puts $out $rule
 puts $out "$design hand-off"
-puts $out "Written by $generator from make handoff; do not edit."
+puts $out "Written by $generator from make $target; do not edit."
 puts $out $rule
 puts $out ""
+puts $out [format "%-10s %s" release $release]
 puts $out [format "%-10s %s" commit $commit]
+if {$base ne ""} {
+  puts $out [format "%-10s %s, applied to a copy of the sources" patch $patch]
+  puts $out [format "%-10s %s" "" "sha256 $patch_sum"]
+}
 if {[llength $changed]} {
   puts $out [format "%-10s %s" tree "modified, [llength $changed] paths differ from the commit:"]
   foreach path $changed {

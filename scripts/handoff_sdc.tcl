@@ -4,6 +4,11 @@
 
 source flow/lib/common.tcl
 
+# Level folders, release 1.0's by default
+set tile_build [expr {[info exists ::env(TILE_BUILD)] ? $::env(TILE_BUILD) : "build/mpic_tile"}]
+set top_build  [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/mpic_top"}]
+set build_dir  [expr {$design eq "mpic_top" ? $top_build : $tile_build}]
+
 set mode      $::env(MODE)
 set out_dir   $::env(HANDOFF_DIR)
 set work_dir  $::env(HANDOFF_WORK)
@@ -16,7 +21,14 @@ proc fail {text} {
   exit 1
 }
 
-foreach file [list $sdc $build_dir/final/$design.odb $build_dir/final/$design.spef] {
+set inputs [list $sdc $build_dir/final/$design.odb $build_dir/final/$design.spef]
+if {$design eq "mpic_top"} {
+  lappend inputs $tile_build/views/mpic_tile.lef
+  foreach corner $corners {
+    lappend inputs $tile_build/views/mpic_tile_$corner.lib
+  }
+}
+foreach file $inputs {
   if {![file readable $file]} { fail "$file is missing" }
 }
 file mkdir $out_dir $work_dir
@@ -24,7 +36,30 @@ file mkdir $out_dir $work_dir
 # ---------------------------------------------------------------------------
 # Routed level
 # ---------------------------------------------------------------------------
-read_libraries $corners
+# The flow's libraries, read here and not by its own procedure, which
+# takes the tile's views from release 1.0's folder only
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+if {$design eq "mpic_top"} {
+  read_lef $tile_build/views/mpic_tile.lef
+}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach vt {RVT LVT SLVT} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  if {$design eq "mpic_top"} {
+    read_liberty -corner $corner $tile_build/views/mpic_tile_$corner.lib
+  }
+}
+set_dont_use $::dont_use_cells
+
 read_db $build_dir/final/$design.odb
 read_spef $build_dir/final/$design.spef
 

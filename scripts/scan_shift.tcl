@@ -4,6 +4,8 @@
 
 lassign $argv level stage out_dir
 set tile_stage [expr {[info exists ::env(TILE_STAGE)] ? $::env(TILE_STAGE) : $stage}]
+set tile_build [expr {[info exists ::env(TILE_BUILD)] ? $::env(TILE_BUILD) : "build/mpic_tile"}]
+set top_build  [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/mpic_top"}]
 set models     $::env(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 proc fail {text} {
@@ -32,7 +34,8 @@ file mkdir $out_dir
 # Chain lengths
 # ---------------------------------------------------------------------------
 # From the stitch report: tile chain c is chain c of the tile and 4t + c of
-# the top, whose own chains follow at 64.
+# the top, whose own chains follow at 64. An ECO level has no stitch stage
+# of its own and names the report of the database that it was built on.
 proc read_chains {file} {
   set chains {}
   foreach line [split [read_text $file] \n] {
@@ -46,7 +49,10 @@ proc read_chains {file} {
   return $chains
 }
 
-set tile_chains [read_chains build/mpic_tile/scan_stitch/chains.rpt]
+set tile_report [expr {[info exists ::env(TILE_CHAINS)] ? $::env(TILE_CHAINS) : "$tile_build/scan_stitch/chains.rpt"}]
+set top_report  [expr {[info exists ::env(TOP_CHAINS)] ? $::env(TOP_CHAINS) : "$top_build/scan_stitch/chains.rpt"}]
+
+set tile_chains [read_chains $tile_report]
 if {[lsort -integer [dict keys $tile_chains]] ne {0 1 2 3}} {
   fail "tile chains [dict keys $tile_chains], wanted 0 to 3"
 }
@@ -60,7 +66,7 @@ if {$level eq "mpic_tile"} {
       dict set chains [expr {4 * $tile + $index}] $chain
     }
   }
-  set top_chains [read_chains build/mpic_top/scan_stitch/chains.rpt]
+  set top_chains [read_chains $top_report]
   if {[lsort -integer [dict keys $top_chains]] ne {64 65 66 67}} {
     fail "top chains [dict keys $top_chains], wanted 64 to 67"
   }
@@ -70,9 +76,10 @@ if {$level eq "mpic_tile"} {
 # ---------------------------------------------------------------------------
 # Netlists
 # ---------------------------------------------------------------------------
-set netlists [dict create $level build/$level/$stage/$level.v]
+set level_build [expr {$level eq "mpic_top" ? $top_build : $tile_build}]
+set netlists [dict create $level $level_build/$stage/$level.v]
 if {$level eq "mpic_top"} {
-  dict set netlists mpic_tile build/mpic_tile/$tile_stage/mpic_tile.v
+  dict set netlists mpic_tile $tile_build/$tile_stage/mpic_tile.v
 }
 set texts {}
 dict for {module file} $netlists {

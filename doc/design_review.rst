@@ -170,3 +170,39 @@ below, and each case is covered by a directed bench run, which passes.
        outputs stay low after a core reset until both transfers finish.
      - Bench run ``calibration`` (two applies with the core held in reset,
        status read between them).
+
+3 Release 1.1 review
+====================
+
+The change of release 1.1 was read against the requirements, the
+specification, the RTL and the built databases of release 1.0. It found the
+case below, and the plan of the ECO took the fix that the table gives. The
+runs that cover it have not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - No free site for the ECO's cells, so the frozen placement check fails.
+       Release 1.0 fills every free site of the tile. Removing fillers, or
+       the old reset gates in front of the result register, counts as
+       removing cells of the start database, so a ``[frozen]`` table that
+       keeps ``placement`` fails the tile and holds the top's ``levels``
+       check open.
+     - medium
+     - Fillers near the result register are removed to make room, and the
+       selects are placed ahead of the old reset gating, so no logic cell is
+       removed. The frozen check counts logic cells only, so the removed
+       fillers are no change to it and the table lists no exception (a list
+       of them fails as matching nothing). The size goals count logic cells
+       without fillers, and the removed fillers are counted in the run
+       record.
+     - Sign-off of the ECO tile with its ``[frozen]`` table, and its recorded
+       ``cells_added`` and ``cells_removed`` against the goals. Open, to be
+       run.

@@ -29,7 +29,7 @@ the locked limits of the top level.
 
 The ports, registers and stream rules are specified in the MPIC Interface
 document, and the arithmetic in the MPIC block specification. This is
-release 1.0 (commit 98fdf51, tag ``v1.0``), and the sign-off of both levels is
+release 1.0 (commit 98fdf51), and the sign-off of both levels is
 summarised in section 12.
 
 2 Pins

@@ -162,6 +162,10 @@ a batch leave in tile order, tile 0 first, at consecutive advancing edges,
 so without a stall they are 16 consecutive cycles. ``res_data`` holds its
 last beat when ``res_valid`` is low.
 
+The fields of a result beat are given in the MPIC block specification,
+section 2.5 (Result beat). From release 1.1 each beat gives the nearer return
+first, by the rule stated there.
+
 5 Stall
 =======
 

@@ -85,9 +85,26 @@ prior amplitude.
 2.5 Result beat
 ---------------
 
-A result beat is 64 bits: r1 in bits 15:0, a1 in 31:16, r2 in 47:32 and a2
-in 63:48, all unsigned 16. Return 1 is the direct return and return 2 the
-indirect one.
+A result beat is 64 bits and holds the ranges and amplitudes of both returns,
+all unsigned 16. They are the parameters r1, a1, r2 and a2 after the fourth
+iteration, in which return 1 starts from the pixel's seeds (the direct return)
+and return 2 from the prior (the indirect return).
+
+Release 1.0 labels the returns by their seeds, so return 1 always takes bits
+31:0. From release 1.1 the beat gives the nearer return first. With
+A = (r1, a1) and B = (r2, a2), the table below gives the field in each bit
+range.
+
+==================================  ======  ======  ======  ======
+Condition                           15:0    31:16   47:32   63:48
+==================================  ======  ======  ======  ======
+a2 > 0 and (a1 = 0 or r2 < r1)      r2      a2      r1      a1
+any other case                      r1      a1      r2      a2
+==================================  ======  ======  ======  ======
+
+Where both returns have an amplitude, equal ranges keep the order of the
+seeds, and so do two returns of zero amplitude. A return of zero amplitude is
+therefore never first while the other return has an amplitude.
 
 2.6 Calibration operands
 ------------------------
@@ -431,3 +448,21 @@ Output            Value
 ``bc_offset``     O_f of the op's ``freq`` field, O_0 for ops without a phasor
 ``bc_damp``       lambda of the batch
 ================  ===========================================================
+
+7 Releases
+==========
+
+Release 1.0 is commit 98fdf51. Release 1.1 changes only the order of the
+result beat (section 2.5, Result beat) and is made as a functional ECO on the
+routed databases of release 1.0, which the build still makes from their own
+files. The RTL change is a patch that the build applies to a copy of the RTL
+of release 1.0.
+
+In each tile the result register is loaded through one 16-bit compare, two
+zero tests and 64 two-way selects. They are placed ahead of the reset gating
+that release 1.0 has in front of the result register, so no logic cell of
+release 1.0 is removed. The new cells take sites freed by removing filler
+cells near the result register. The top's netlist, placement and wiring are
+those of release 1.0. The ports, the latency of the MPIC interface
+description (section 6.2, Start delay and latency), the stall behaviour, the
+throughput, the scan chains and the clock gates do not change.

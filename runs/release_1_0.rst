@@ -10,7 +10,7 @@ Release 1.0
 1 Release
 =========
 
-Release 1.0 is commit 98fdf51 (tag ``v1.0``). It differs from commit
+Release 1.0 is commit 98fdf51. It differs from commit
 1e4efeb, from which ``make signoff`` rebuilt every level, only in
 ``runs/signoff.csv``, which the recording runs of section 3 renewed, so
 every file that the build reads is the same in both. The closed levels

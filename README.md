@@ -6,7 +6,9 @@ damped Gauss-Newton iterations. It is built in ASAP7 at 1.125 GHz as a top
 level `mpic_top` with sixteen instances of one hardened solver tile
 `mpic_tile`, with no memory macros. Pixels arrive on a 128-bit valid/ready
 stream, a coarse indirect-light map on a 32-bit side stream, results leave
-as 64-bit beats, and configuration sits behind APB.
+as 64-bit beats, and configuration sits behind APB. From release 1.1 each
+result beat gives the nearer return first (MPIC block specification,
+section 2.5, Result beat).
 
 ![Routed top level: sixteen tiles in two mirrored rows](runs/mpic_top.png)
 
@@ -21,7 +23,7 @@ stalls; at six lanes it would be 196 against the limit of 200. The die is
 
 ## Status
 
-**Release 1.0** is commit 98fdf51 (tag `v1.0`). Both levels are **signed off**. `make signoff`, run as one call in a fresh clone of 1de2a86 (documents changed only since 98fdf51) with `build/` empty, rebuilt both levels to GDS, built and read back the hand-off, and gave SIGNOFF PASS for `mpic_tile` (27 checks) and `mpic_top` (30 checks, `levels` and the die-area goal among them); every project check passed, flat timing in both modes at SS and FF among them. It took 2,921 s (`runs/release_1_0.rst`, section 6). The recording runs and the release runs with `--release` on the same build also gave SIGNOFF PASS for both levels.
+**Release 1.0** is commit 98fdf51. Both levels are **signed off**. `make signoff`, run as one call in a fresh clone of 1de2a86 (documents changed only since 98fdf51) with `build/` empty, rebuilt both levels to GDS, built and read back the hand-off, and gave SIGNOFF PASS for `mpic_tile` (27 checks) and `mpic_top` (30 checks, `levels` and the die-area goal among them); every project check passed, flat timing in both modes at SS and FF among them. It took 2,921 s (`runs/release_1_0.rst`, section 6). The recording runs and the release runs with `--release` on the same build also gave SIGNOFF PASS for both levels.
 
 **RTL freeze** is declared at commit 671d5d7: `rtl/` has not changed
 since. The die outline above is kept from the freeze on.

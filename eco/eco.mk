@@ -179,3 +179,10 @@ test-check-eco-top-layout: $(ECO_TOP)/final/mpic_top.odb
 	       $$0 = substr($$0, 1, RSTART + 8) (x + 54) substr($$0, RSTART + RLENGTH - 1); moved = 1 } { print }' \
 	  $(ECO_TOP)/final/mpic_top.def > $(ECO_TOP_BAD)/mpic_top.def
 	@$(call check_refuses,build/checks_eco/top_layout/bad.log,$(call same_layout,build/mpic_top/final,$(ECO_TOP_BAD)),mpic_top.def differs)
+
+# ---------------------------------------------------------------------------
+# Picture
+# ---------------------------------------------------------------------------
+# The new cells among the release's, drawn from the ECO tile's DEF
+runs/mpic_tile_eco_window.png: $(ECO_TILE)/final/mpic_tile.odb scripts/eco_picture.py
+	python3 scripts/eco_picture.py $(ECO_TILE)/final/mpic_tile.def $@ > $(ECO_TILE)/final/eco_picture.log

@@ -198,8 +198,25 @@ gates' falling-edge condition, which the read-back writes in its own work
 folder. ``make test-handoff`` gives both timers an SDC with the tile's
 output delays changed and must see both refuse it.
 
-9 Results
-=========
+9 Release 1.1 levels
+====================
+
+Release 1.1 is an ECO on release 1.0's routed tile, and its top keeps
+release 1.0's layout. ``make eco-checks`` runs every check above on the
+ECO's folders (``build/mpic_tile_eco`` and ``build/mpic_top_eco``), with
+the scan shift run reading release 1.0's stitch reports, since the ECO
+keeps the chains. Its logs go under ``build/checks_eco``.
+
+One check is added there. ``check-eco-top-layout`` compares the ECO top's
+DEF, netlist, SPEF and SDC with release 1.0's, byte for byte, and fails on
+any difference or a missing file. It holds the top's placement, wiring,
+pins and outline, because the sign-off's frozen check cannot take a
+starting layout equal to the final one. ``make test-check-eco-top-layout``
+moves one component of a copy of the DEF by one site and must see the check
+refuse it.
+
+10 Results
+==========
 
 The checks of ``make signoff`` in a fresh clone of commit 1e4efeb, on the
 closed levels of runs 41 and 42, gave the results below. The uninterrupted

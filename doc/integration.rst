@@ -529,6 +529,25 @@ every register in ``shift``). An integrator who times the block in
 OpenSTA must read the cell library with the gates' falling-edge condition
 removed, as the read-back does and its manifest explains.
 
+11.3 Release 1.1
+----------------
+
+Release 1.1 changes only the order of each result beat (MPIC block
+specification, section 2.5). ``make eco-handoff`` builds its views into
+``build/handoff_eco/mpic_tile`` and ``build/handoff_eco/mpic_top``, with
+the same files, corners and read-back as release 1.0. The manifest names
+the release as an ECO on release 1.0 and gives the checksum of the patch
+that the ECO's sources are made with.
+
+The tile's pins, outline and LEF abstract are those of release 1.0, and
+its Liberty views are written again from the changed tile. The top's
+netlist, placement, wiring, SPEF and SDC are release 1.0's, byte for
+byte, and its GDS is merged again with the changed tile's. The top's LEF
+is the same as release 1.0's and its Liberty views are written again. A
+chip that holds release 1.0 therefore takes release 1.1 by replacing the
+top's GDS and Liberty views, and its own timing must be run again with
+the new views.
+
 12 Limits of the sign-off
 =========================
 

@@ -41,3 +41,28 @@ nets rerouted          about 200      64 reset gate inputs and about 130 new net
 
 The goals of the ECO tile's sign-off are set from it: at most 260 cells
 added, no cell moved and at most 400 nets rerouted.
+
+3 Release 1.0 rebuilt
+=====================
+
+The files that build release 1.0 keep their content, and the ECO's
+sources are made under ``build/eco/src`` by applying
+``eco/nearer_return_first.patch`` to copies of ``rtl/`` and ``tb/``.
+``make gds views`` was run on an empty build folder once at commit 98fdf51
+and once at commit 11b65fc, which holds the ECO stage, each with 8
+threads (7 min 15 s and 7 min 41 s). The two builds are the same, byte for byte, in every file compared
+below, and so are the tile's LEF and the Liberty views compared (tile SS
+and FF, top SS).
+
+==================================  =================
+file                                SHA-256, first 16
+==================================  =================
+``mpic_tile/synth/mpic_tile.v``     4cabaf5cc40a9b6c
+``mpic_tile/final/mpic_tile.v``     59ca4b0073c3cee6
+``mpic_tile/final/mpic_tile.def``   09fad1b10bedd5bb
+``mpic_tile/final/mpic_tile.spef``  a399187113cc4fde
+``mpic_top/synth/mpic_top.v``       a4d1a698ea4a9b35
+``mpic_top/final/mpic_top.v``       6b85c4efe9888e5e
+``mpic_top/final/mpic_top.def``     6281fcc15eefb60a
+``mpic_top/final/mpic_top.spef``    8c0a5ade09a60c69
+==================================  =================

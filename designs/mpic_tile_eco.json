@@ -45,6 +45,9 @@
       "build/eco/src/tb/mpic_tb.sv"
     ],
     "inc": [],
+    "data": [
+      "tests/cases/nearer_return"
+    ],
     "instance": "dut.u_tile_0",
     "plusargs": [
       "+test=workload +seed=1",
@@ -56,7 +59,8 @@
       "+test=prior_lead +seed=7",
       "+test=prior_lag +seed=8",
       "+test=calibration +seed=9",
-      "+test=rows_extremes +seed=10"
+      "+test=rows_extremes +seed=10",
+      "+test=nearer_return +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

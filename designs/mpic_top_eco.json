@@ -57,7 +57,9 @@
       "build/eco/src/tb/mpic_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/nearer_return"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
@@ -69,7 +71,8 @@
       "+test=prior_lead +seed=7",
       "+test=prior_lag +seed=8",
       "+test=calibration +seed=9",
-      "+test=rows_extremes +seed=10"
+      "+test=rows_extremes +seed=10",
+      "+test=nearer_return +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

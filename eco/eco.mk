@@ -25,6 +25,17 @@ $(ECO_SRC)/.patched: $(ECO_SRC)/inputs.sha
 	@touch $@
 
 # ---------------------------------------------------------------------------
+# Nearer-return cases
+# ---------------------------------------------------------------------------
+# The directed run's case file is committed. The generator needs the
+# patched model, so it runs on the patched copy of tb/.
+NEARER_CASES = tests/cases/nearer_return
+
+.PHONY: nearer-return-cases
+nearer-return-cases: $(ECO_SRC)/.patched
+	$(CHECK_SIM) $(ECO_SRC)/tb/mpic_model_pkg.sv $(NEARER_CASES)/generate_cases.sv --top generate_cases
+
+# ---------------------------------------------------------------------------
 # Run folders
 # ---------------------------------------------------------------------------
 # The ECO levels run the release's own stage scripts from folders whose

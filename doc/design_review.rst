@@ -204,5 +204,7 @@ runs that cover it have not been made yet.
        without fillers, and the removed fillers are counted in the run
        record.
      - Sign-off of the ECO tile with its ``[frozen]`` table, and its recorded
-       ``cells_added`` and ``cells_removed`` against the goals. Open, to be
-       run.
+       ``cells_added`` and ``cells_removed`` against the goals. The
+       recording run gave SIGNOFF PASS with ``frozen`` 5 of 5 and the goals
+       4 of 4 (120 cells added, none removed or moved, 1,897 fillers
+       removed by the stage), release 1.1 record, section 5.

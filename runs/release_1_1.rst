@@ -66,3 +66,42 @@ file                                SHA-256, first 16
 ``mpic_top/final/mpic_top.def``     6281fcc15eefb60a
 ``mpic_top/final/mpic_top.spef``    8c0a5ade09a60c69
 ==================================  =================
+
+4 ECO stage
+===========
+
+``make eco`` took 4 min 6 s with the patched RTL, on release 1.0's routed
+tile rebuilt in section 3. The stage traced the 64 reset gates in front of
+``u_update.u_result`` to the parameter registers, synthesized the order
+rule on their input nets (120 cells), and cleared a window of 40.47 to
+57.32 um by 110.94 to 122.88 um beside the gates of fillers. The lines of
+its log are below.
+
+.. code-block:: text
+
+   inserted 120 cells and 120 nets on 64 result bits
+   window 40.47 110.94 57.32 122.88 um: 1897 fillers of 52.5 um2 removed for 13.5 um2 of new cells
+   [WARNING DPL-9537] On the routed layout 42 cell(s) moved over 12 rows, eco_order_2 by 6.8 um
+   [INFO DRT-0199]   Number of violations = 0.
+   changed, SS: setup -2.5 ps, hold 24.5 ps
+   [INFO RSZ-0051] Resized 3 instances: 0 up, 0 up match, 0 down, 3 VT
+   repaired, SS: setup 6.8 ps, hold 24.5 ps
+   repaired, FF: setup 61.9 ps, hold 10.6 ps
+   [INFO DPL-0001] Placed 1424 filler instances.
+
+Every release cell was locked during legalization, so the 42 cells that
+moved are new ones. The extracted timing after the route missed setup at
+SS by 2.5 ps on three endpoints of the phasor's theta register, whose
+paths from ``param[0]`` now also drive the range compare. The stage's
+repair then swapped the threshold voltage of three cells on that path,
+with their footprints kept, and setup came back to +6.8 ps. Hold needed
+no repair. The stage ends with 28,174 cells against release 1.0's 28,054,
+62.7% utilisation and 9.6% SLVT.
+
+Release 1.0's GDS, final, view and GDS merge scripts then ran unchanged on
+the ECO tile. Its LEF is the same as release 1.0's, byte for byte. The top
+takes release 1.0's final netlist, DEF, SPEF and SDC, and its GDS is
+merged again with the ECO tile's. Its LEF is release 1.0's too, and its
+Liberty views are written again from the ECO tile's views.
+
+The new cells are drawn in red in ``runs/mpic_tile_eco_window.png``.

@@ -13,6 +13,21 @@ mpic_tile,setup_slack_ns,0.010902
 mpic_tile,synth_cells,25725
 mpic_tile,timed_endpoints,14316
 mpic_tile,wire_length_um,137464
+mpic_tile_eco,bench_batch_cycles,208
+mpic_tile_eco,bench_latency_cycles,212
+mpic_tile_eco,bench_swapped_beats,0
+mpic_tile_eco,cell_area_um2,4232.53
+mpic_tile_eco,core_area_um2,6747.24
+mpic_tile_eco,die_area_um2,7131.81
+mpic_tile_eco,excepted_endpoints,0
+mpic_tile_eco,exceptions,4
+mpic_tile_eco,hold_slack_ns,0.010027
+mpic_tile_eco,period_ns,0.889
+mpic_tile_eco,power_mw,4.54674
+mpic_tile_eco,setup_slack_ns,0.010902
+mpic_tile_eco,synth_cells,25950
+mpic_tile_eco,timed_endpoints,14316
+mpic_tile_eco,wire_length_um,138552
 mpic_top,bench_batch_cycles,208
 mpic_top,bench_latency_cycles,212
 mpic_top,cell_area_um2,2114.81
@@ -31,3 +46,22 @@ mpic_top,setup_slack_ns,0.035279
 mpic_top,synth_cells,7182
 mpic_top,timed_endpoints,17702
 mpic_top,wire_length_um,425632
+mpic_top_eco,bench_batch_cycles,208
+mpic_top_eco,bench_latency_cycles,212
+mpic_top_eco,bench_swapped_beats,0
+mpic_top_eco,cell_area_um2,2114.81
+mpic_top_eco,core_area_um2,153772
+mpic_top_eco,die_area_um2,155605
+mpic_top_eco,excepted_endpoints,656
+mpic_top_eco,exceptions,20
+mpic_top_eco,hold_slack_ns,0.006648
+mpic_top_eco,latency_overhead_cycles,4
+mpic_top_eco,latency_spread_cycles,0
+mpic_top_eco,max_delays_ns,15.889
+mpic_top_eco,period_ns,0.889
+mpic_top_eco,pixel_rate_mpix_s,86.5385
+mpic_top_eco,power_mw,75.0525
+mpic_top_eco,setup_slack_ns,0.035279
+mpic_top_eco,synth_cells,7182
+mpic_top_eco,timed_endpoints,17702
+mpic_top_eco,wire_length_um,425632

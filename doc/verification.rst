@@ -509,3 +509,32 @@ fall in the order logic, an inverted input bit of the zero test and the
 swap stuck at 1, and ``nearer_return`` kills both. The survivors are 6,
 94 and 109 of section 7.6. With two mutants in 50 in the new logic, the
 draw tests it thinly, and no other draw was run.
+
+8.4 Survivor of the ECO top
+---------------------------
+
+The ECO top's mutant check draws from the patched sources, so its list
+differs from release 1.0's. It left survivors 6, 12, 31, 92 and 102, of
+which 12, 31, 92 and 102 are the changes of section 7.1 and keep their
+verdicts. None lies in the order logic.
+
+======  ===============================================  ==============================
+Mutant  Change                                           Verdict
+======  ===============================================  ==============================
+6       ``fill == 4`` stuck at 0 in the select of one    Unobservable, below
+        window slot of the prior interpolator
+======  ===============================================  ==============================
+
+In the check's mutated netlist, the comparator that the mutant changes
+drives only the select of window slot 2. At a row start that slot takes
+the old slot 3 instead of the row's first sample, and every other slot
+takes the first sample. The next three refill shifts move the stale value
+to slot 1 and then slot 0, and out of the window, before the fourth shift,
+which forms the pair sums that the first load uses. Those sums read
+slots 1 to 5 before that shift, which by then hold the right samples, and
+slot 0 is read by nothing. The loader consumes only while the window is
+valid (``fill`` at 0), so no load sees an earlier sum or slot. The eleven
+runs pass with the mutant on the check's own mutated design in the
+simulator of the sign-off. A copy of the RTL with all five slot selects
+stuck at 0 fails ``workload``, ``prior_lead``, ``rows_extremes`` and
+``nearer_return``, so the runs do see a stale window.

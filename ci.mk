@@ -5,20 +5,29 @@
 CI_DIR   = build/ci
 CI_CORES ?= 4
 
-# The tops' mutants take most of CI. The groups of release 1.0's top and
-# of the ECO's top run side by side on 11 of the machine's 15 cores, and
-# the flow on the other 4, whose cores then take the two tiles' groups one
-# after the other. With the top's group at about 800 s on 8 cores (its
-# mutants alone took 1,117 s on 4) and the tile's at 500 s on 3, each lane
-# should end within about 1,100 s.
-CI_TOP_CORES     ?= 6
-CI_TOP_ECO_CORES ?= 5
-CI_TILE_CORES    ?= 4
-CI_FLOW_THREADS  ?= 4
-ci-function-mpic_top:      CI_CORES = $(CI_TOP_CORES)
+# Release 1.0's sources, testbench and flow files are frozen, so CI runs
+# only its lock, design and bench checks, as a regression. Its coverage
+# and mutant results change only with those files, and every make signoff
+# judges them again in release 1.0's two sign-off runs. The ECO's groups
+# run whole. On commit 59ad800, with both releases' groups whole, CI took
+# 2,000 s, of which the two tops' mutants took 1,310 and 1,407 s side by
+# side on 6 and 5 cores.
+#
+# Lane one takes the ECO top's groups on 9 cores and then release 1.0's
+# top bench. Lane two takes the flow targets on 6 threads, the ECO tile's
+# groups and release 1.0's tile bench.
+CI_GROUPS_RELEASE = lock,design,bench
+CI_GROUPS_ECO     = lock,design,bench,coverage,mutants
+CI_TOP_ECO_CORES ?= 9
+CI_LANE_CORES    ?= 6
+CI_FLOW_THREADS  ?= 6
+ci-function-mpic_top:      CI_CORES = $(CI_TOP_ECO_CORES)
 ci-function-mpic_top_eco:  CI_CORES = $(CI_TOP_ECO_CORES)
-ci-function-mpic_tile:     CI_CORES = $(CI_TILE_CORES)
-ci-function-mpic_tile_eco: CI_CORES = $(CI_TILE_CORES)
+ci-function-mpic_tile:     CI_CORES = $(CI_LANE_CORES)
+ci-function-mpic_tile_eco: CI_CORES = $(CI_LANE_CORES)
+ci-early-tile ci-early-top: CI_CORES = $(CI_LANE_CORES)
+ci-function-mpic_top ci-function-mpic_tile:         CI_GROUPS = $(CI_GROUPS_RELEASE)
+ci-function-mpic_top_eco ci-function-mpic_tile_eco: CI_GROUPS = $(CI_GROUPS_ECO)
 
 # ---------------------------------------------------------------------------
 # Sign-off groups on the sources
@@ -29,7 +38,7 @@ ci-function-mpic_tile_eco ci-function-mpic_top_eco: eco-src
 
 ci-function-%: FORCE
 	@mkdir -p $(CI_DIR)
-	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/$* \
+	signoff run signoff/$*.toml --only $(CI_GROUPS) -j $(CI_CORES) --out $(CI_DIR)/$* \
 	  > $(CI_DIR)/$*.function.log 2>&1 || { tail -40 $(CI_DIR)/$*.function.log; exit 1; }
 	@grep -E "^(PASS|FAIL|OPEN|SIGNOFF|figures)" $(CI_DIR)/$*.function.log
 
@@ -51,19 +60,21 @@ ci-early-top: build/mpic_top/synth/mpic_top.v
 # ---------------------------------------------------------------------------
 # Everything CI runs
 # ---------------------------------------------------------------------------
-# The tops' groups run side by side, and the tiles' one after the other
-# beside them
+# The tops' groups run one after the other, and the tiles' beside them
 ci-function-tops: FORCE
-	$(MAKE) --no-print-directory -k -j 2 ci-function-mpic_top ci-function-mpic_top_eco
+	@status=0; \
+	$(MAKE) --no-print-directory ci-function-mpic_top_eco || status=1; \
+	$(MAKE) --no-print-directory ci-function-mpic_top || status=1; \
+	exit $$status
 
 ci-function-tiles: FORCE
 	@status=0; \
-	$(MAKE) --no-print-directory ci-function-mpic_tile || status=1; \
 	$(MAKE) --no-print-directory ci-function-mpic_tile_eco || status=1; \
+	$(MAKE) --no-print-directory ci-function-mpic_tile || status=1; \
 	exit $$status
 
 ci-function: eco-src
-	$(MAKE) --no-print-directory -k -j 3 ci-function-mpic_top ci-function-mpic_top_eco ci-function-tiles
+	$(MAKE) --no-print-directory -k -j 2 ci-function-tops ci-function-tiles
 
 CI_FLOW_TARGETS = ci-flow test-check-floorplan ci-early-tile ci-early-top \
                   check-four-state test-check-four-state
@@ -79,7 +90,7 @@ test:
 	if $(MAKE) --no-print-directory eco-src; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "FAILED: eco-src"; fi; \
 	( $(MAKE) --no-print-directory ci-function-tops > $(CI_DIR)/ci-function-tops.log 2>&1 ) & tops=$$!; \
-	for target in $(CI_FLOW_TARGETS) ci-function-mpic_tile ci-function-mpic_tile_eco; do \
+	for target in $(CI_FLOW_TARGETS) ci-function-mpic_tile_eco ci-function-mpic_tile; do \
 	  echo "=== $$target"; \
 	  if $(MAKE) --no-print-directory THREADS=$(CI_FLOW_THREADS) $$target; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "FAILED: $$target"; fi; \

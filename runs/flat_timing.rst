@@ -92,3 +92,24 @@ The shift mode has the same trees and the same figures. The skew grew from
 41.8 ps in the levels of runs 21 and 22, partly because the top's
 ``pix_ready`` register is now clocked through two late buffers, 39.4 ps
 after the mean register arrival at SS (``top_ready_path.rst``).
+
+5 Release 1.1
+=============
+
+``make eco-checks`` ran the same flat timing on the ECO tile under release
+1.0's top, on the ECO build of ``release_1_1.rst`` (section 4), with
+464,706 cells in each run. Every run passed. The figures below are those
+that moved (ps). Everything else in sections 2 and 4 is release 1.0's
+within 1.2 ps, the skew and insertion delay unchanged at 61.8 ps and
+456.6 ps at SS.
+
+=====================  ============  ============
+figure                 release 1.0   release 1.1
+=====================  ============  ============
+all, setup, func SS    +6.8          +6.8
+all, hold, func FF     +6.7          +6.7
+all, setup, func FF    +170.8        +170.5
+result, setup, SS      +58.1         +56.7
+result, hold, FF       +110.8        +111.4
+broadcast, hold, SS    +151.7        +150.5
+=====================  ============  ============

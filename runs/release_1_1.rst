@@ -105,3 +105,81 @@ merged again with the ECO tile's. Its LEF is release 1.0's too, and its
 Liberty views are written again from the ECO tile's views.
 
 The new cells are drawn in red in ``runs/mpic_tile_eco_window.png``.
+
+5 Recording runs
+================
+
+With the testbench part of the patch in place (commit 970eda7), ``make
+eco`` resynthesized the patched RTL alone, since the layout stages' inputs
+had not changed, and both ECO levels were signed off whole with
+``--record``, one after the other, in the working tree beside the locked
+files. The tile's run took 1,991 s and the top's 3,264 s, and the memory
+in use peaked at 23.2 GB and 24.9 GB.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   PASS  goals        4 of 4 items passed
+   SIGNOFF PASS mpic_tile_eco: 28 passed; not applicable: macros, antenna,
+                rebuilt, levels, faults, record
+   PASS  frozen       3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        7 of 7 items passed
+   SIGNOFF PASS mpic_top_eco: 30 passed; not applicable: antenna, rebuilt,
+                faults, record
+
+The size of the change against the estimate of section 2 is below.
+
+=====================  =============  ==========  =========
+figure                 estimate       goal        measured
+=====================  =============  ==========  =========
+cells added            130            <= 260      120
+cells removed          fillers only   0 logic     0 logic, 1,897 fillers
+cells moved            0              0           0
+cells resized          none written   none        3 (threshold voltage)
+nets rerouted          about 200      <= 400      243
+=====================  =============  ==========  =========
+
+The estimate held for cells. The nets rerouted exceed it by 43 and stay
+within the goal. Which nets beyond the new cells' and the changed gate
+inputs the router took up again was not listed. The three resized cells are the
+setup repair of section 4, which keeps each footprint. 1,424 fillers were
+placed again in the window after the new cells.
+
+The ``[frozen]`` tables differ from the first plan in two ways. The tile's
+table lists no removed filler under ``except``: the frozen check and the
+cell figures count logic cells only, and an ``except`` list of the 1,897
+fillers was refused as naming cells that match no change. The top's table
+starts from release 1.0's netlist and keeps ``ports``, ``netlist`` and
+``clock_tree``, because the check refuses a starting DEF that is the final
+layout itself. The top's placement, wiring, pins and outline are held
+instead by ``make check-eco-top-layout``, which compares its DEF, netlist,
+SPEF and SDC with release 1.0's byte for byte.
+
+6 Before and after
+==================
+
+Figures of release 1.0 are those of its recording runs, and those of
+release 1.1 those of section 5. Flat timing is from ``make checks`` and
+``make eco-checks`` (``flat_timing.rst``).
+
+================================  ============  ============
+figure                            release 1.0   release 1.1
+================================  ============  ============
+tile setup slack, SS              +10.9 ps      +10.9 ps
+tile hold slack, FF               +10.0 ps      +10.0 ps
+tile setup slack, TT              +56.7 ps      +56.3 ps
+top setup slack, SS               +35.3 ps      +35.3 ps
+top hold slack, FF                +6.6 ps       +6.6 ps
+flat setup slack, func SS         +6.8 ps       +6.8 ps
+flat hold slack, func FF          +6.7 ps       +6.7 ps
+tile power, TT, workload          4.544 mW      4.547 mW
+top power, TT, workload           75.01 mW      75.05 mW
+tile placed cells                 28,054        28,174
+tile utilisation                  62.5%         62.7%
+tile SLVT share                   9.5%          9.6%
+================================  ============  ============
+
+The worst paths are the same paths as in release 1.0, away from the
+result register. The bench workload swaps no beat, so the power figures
+differ only by the new cells' leakage and the toggles of their inputs.

@@ -96,9 +96,17 @@ database and is redone only when the content of its inputs changes.
     make place         # both levels through detailed placement
     make gds views     # both levels routed, with GDS, LEF and Liberty at SS, TT and FF
     make handoff       # views, plain SDC of each mode and a manifest in build/handoff, read back
-    make signoff       # both levels to GDS, hand-off, both whole sign-off runs, then the project's checks
+    make eco           # release 1.1: the ECO tile on release 1.0's routed tile, its views, the top's GDS
+    make eco-handoff   # release 1.1's views and SDC in build/handoff_eco, read back
+    make eco-checks    # the project's checks on release 1.1's levels
+    make signoff       # both releases built, handed off, signed off (four runs) and checked
 
 The test command is `make test`, which `.ci/run` calls.
+
+Release 1.1 is made from release 1.0's files and one patch,
+`eco/nearer_return_first.patch`, which make applies to a copy of `rtl/` and
+`tb/` under `build/eco/src`. The files that build release 1.0 are left as
+they were, and `make gds views` still rebuilds release 1.0 byte for byte.
 
 The project's own checks cover what the sign-off command does not: scan
 shift through every chain (`make check-scan-shift`), a four-state run in
@@ -108,4 +116,7 @@ flat timing of both levels with skew and insertion delay
 SLVT share (`make check-vt-share`) and the CI floorplan check
 (`make check-floorplan`). Each is seen to refuse a bad input from
 `tests/cases` (`make test-checks`, `make test-check-floorplan`). The
-hand-off read-back refuses a changed SDC (`make test-handoff`).
+hand-off read-back refuses a changed SDC (`make test-handoff`). For
+release 1.1, `make check-eco-top-layout` holds the top's DEF, netlist, SPEF
+and SDC to release 1.0's, byte for byte, and refuses a copy with one cell
+moved by a site (`make test-check-eco-top-layout`).

@@ -207,4 +207,5 @@ runs that cover it have not been made yet.
        ``cells_added`` and ``cells_removed`` against the goals. The
        recording run gave SIGNOFF PASS with ``frozen`` 5 of 5 and the goals
        4 of 4 (120 cells added, none removed or moved, 1,897 fillers
-       removed by the stage), release 1.1 record, section 5.
+       removed by the stage), release 1.1 record, section 5. The release
+       runs gave the same (section 7).

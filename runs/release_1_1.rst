@@ -183,3 +183,98 @@ tile SLVT share                   9.5%          9.6%
 The worst paths are the same paths as in release 1.0, away from the
 result register. The bench workload swaps no beat, so the power figures
 differ only by the new cells' leakage and the toggles of their inputs.
+
+7 Release runs
+==============
+
+7.1 make signoff in one call
+----------------------------
+
+``make signoff`` was run as one call in a fresh clone of commit 59ad800
+placed beside the locked files, with ``build/`` a link to an empty folder
+and nothing else running. It rebuilt release 1.0 and the ECO, handed both
+off, ran the four whole sign-off runs one at a time (release 1.0's tile
+and top, then the ECO's tile and top), and the checks of both releases.
+It ended with exit status 0 after 9,633 s (2 h 40 min). The memory in
+use, sampled every 20 s, peaked at 26.4 GB. The lines of the call,
+shortened, are below.
+
+.. code-block:: text
+
+   PASS: build/handoff/mpic_tile/MANIFEST.txt
+   PASS: build/handoff/mpic_top/MANIFEST.txt
+   SIGNOFF PASS mpic_tile: 27 passed; not applicable: frozen, macros, antenna,
+                rebuilt, levels, goals, faults
+   SIGNOFF PASS mpic_top: 30 passed; not applicable: frozen, antenna, rebuilt,
+                faults
+   PASS: build/handoff_eco/mpic_tile/MANIFEST.txt
+   PASS: build/handoff_eco/mpic_top/MANIFEST.txt
+   PASS  frozen       5 of 5 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS mpic_tile_eco: 29 passed; not applicable: macros, antenna,
+                rebuilt, levels, faults
+   PASS  frozen       3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        7 of 7 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS mpic_top_eco: 31 passed; not applicable: antenna, rebuilt,
+                faults
+   (release 1.0)  SLVT 9.5% and 20.7%, utilisation 62.5%, four-state,
+                  4 and 68 chains, flat timing: every line PASS
+   (release 1.1)  SLVT 9.6% and 20.7%, utilisation 62.7%, four-state,
+                  4 and 68 chains, flat timing: every line PASS
+   PASS: build/mpic_top_eco/final holds release 1.0's top layout, netlist,
+         parasitics and SDC
+
+The rebuilt files of release 1.0 are the same, byte for byte, as those of
+section 3, and the ECO tile's synthesized and final netlists, DEF and SPEF
+the same as those of section 4. Each run compared its figures with
+``signoff.csv`` and passed ``record``.
+
+7.2 Release runs
+----------------
+
+Both ECO configurations were then run with ``--release`` in the same
+clone, on the same build. The top's run went first. The tile's started
+once the top's had run 1,200 s and the memory in use had stayed under
+15 GB for a minute (1,241 s after), so that the two ran side by side only
+while the top's DRC windows ran. The memory in use peaked at 35.1 GB. The
+top's ``levels`` check read the ECO tile's run of ``make signoff``, on the
+same GDS and RTL. Both compared their figures with the record.
+
+.. code-block:: text
+
+   signoff run signoff/mpic_top_eco.toml --release     (3,077 s)
+   PASS  frozen       3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        7 of 7 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS mpic_top_eco: 31 passed; not applicable: antenna, rebuilt,
+                faults
+
+   signoff run signoff/mpic_tile_eco.toml --release    (2,146 s)
+   PASS  frozen       5 of 5 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS mpic_tile_eco: 29 passed; not applicable: macros, antenna,
+                rebuilt, levels, faults
+
+8 Open and unchecked
+====================
+
+- CI took 2,000 s on commit ec64058 with both releases' function groups
+  whole, over its aim of about 20 minutes. Commit ee21400 runs release
+  1.0's groups as lock, design and bench only, and has not been timed.
+- The frozen tables are not those first planned (section 5): no filler is
+  listed under ``except``, and the top's placement and wiring are held by
+  the project's byte check rather than by the frozen check.
+- The workload swaps no beat, so power is measured without the swapped
+  order. Two of the tile's 50 drawn mutants fall in the order logic, and no
+  other draw was run.
+- The bench's runs took 40.5 s (tile) and 48.9 s (top) in the recording
+  runs, over the 40 s that the sign-off advises for its gate-level and
+  mutant runs. No check failed on it.
+- DRC was judged on the sign-off's draw of windows only (36 of 78 in the
+  tile, 319 of 1,593 at the top), and LVS traces metal to pins, as in
+  release 1.0.

@@ -23,15 +23,18 @@ stalls; at six lanes it would be 196 against the limit of 200. The die is
 
 ## Status
 
+**Release 1.1** is commit 59ad800, a functional ECO on release 1.0 that gives the nearer return first in each result beat. The ECO tile adds 120 cells beside the result register in sites freed from 1,897 fillers, removes and moves no release cell, resizes three for setup and reroutes 243 nets; the top keeps release 1.0's netlist, placement, wiring and SPEF, byte for byte. `make signoff`, run as one call in a fresh clone of 59ad800 with `build/` empty, rebuilt release 1.0 byte for byte and the ECO, and gave SIGNOFF PASS for all four levels (`mpic_tile` 27 checks, `mpic_top` 30, `mpic_tile_eco` 29 and `mpic_top_eco` 31, with their frozen tables and size goals); every project check passed on both releases, flat timing in both modes at SS and FF among them. It took 9,633 s. `signoff run --release` on both ECO configurations then gave SIGNOFF PASS (top 3,077 s, tile 2,146 s) (`runs/release_1_1.rst`, section 7).
+
 **Release 1.0** is commit 98fdf51. Both levels are **signed off**. `make signoff`, run as one call in a fresh clone of 1de2a86 (documents changed only since 98fdf51) with `build/` empty, rebuilt both levels to GDS, built and read back the hand-off, and gave SIGNOFF PASS for `mpic_tile` (27 checks) and `mpic_top` (30 checks, `levels` and the die-area goal among them); every project check passed, flat timing in both modes at SS and FF among them. It took 2,921 s (`runs/release_1_0.rst`, section 6). The recording runs and the release runs with `--release` on the same build also gave SIGNOFF PASS for both levels.
 
 **RTL freeze** is declared at commit 671d5d7: `rtl/` has not changed
 since. The die outline above is kept from the freeze on.
 
-The figures below come from the closed levels, runs 41 (tile) and 42 (top)
-in `runs/table.rst`, as `make signoff` rebuilt them from clean clones of
-commits 1e4efeb and 1de2a86, byte for byte the same netlists and DEFs
-(`runs/release_1_0.rst`), unless a row names another run.
+The figures below are release 1.1's, from the recording runs of its levels
+and the `make signoff` call in a fresh clone of 59ad800
+(`runs/release_1_1.rst`). Where release 1.0's differ, they follow in
+brackets, from runs 41 (tile) and 42 (top) in `runs/table.rst` as rebuilt
+by `make signoff` (`runs/release_1_0.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -43,19 +46,34 @@ commits 1e4efeb and 1de2a86, byte for byte the same netlists and DEFs
 | Clock skew across the hierarchy | <= 100 ps | 61.8 ps at SS, 40.2 ps at FF (all 57,826 `clk` registers) | `make check-flat-timing` |
 | Insertion delay | <= 595 ps | 456.6 ps at SS | `make check-flat-timing` |
 | Outline | about 2.2:1, at most 155,606 um2 | 584.50 x 266.22 um (2.20:1), 155,605.6 um2 | sign-off goal `die_area_um2`, `doc/floorplan.rst` |
-| Tile utilisation | 58% at start | 57.9% after scan, 62.5% routed | `make check-utilisation` |
+| Tile utilisation | 58% at start | 57.9% after scan, 62.7% routed (62.5%) | `make check-utilisation` |
 | Channels between tiles | <= 10 um | 8.0 to 8.4 um (columns), 9.72 um (rows) | floorplan check |
 | Static IR drop | 1.0% tile, 2.0% top | tile 0.23%, top 1.54% fed at bump sites 50 um apart | sign-off `ir` |
-| SLVT share | <= 32% per level | tile 9.5%, top 20.7% | `make check-vt-share` |
+| SLVT share | <= 32% per level | tile 9.6% (9.5%), top 20.7% | `make check-vt-share` |
 | Scan | every chain shifts | 4 tile chains, 68 top chains pass | `make check-scan-shift` |
 | Control outputs after reset | never unknown | known at every edge | `make check-four-state` |
-| Power at TT, bench workload | | tile 4.54 mW, top 75.0 mW | sign-off `power` |
+| Power at TT, bench workload | | tile 4.547 mW (4.544), top 75.05 mW (75.01) | sign-off `power` |
 | Hand-off read-back | same worst slack | 16 of 16 read-backs pass (two levels, two modes, SS and FF, two timers) | `make handoff`, `doc/checks.rst` section 8 |
-| Sign-off | SIGNOFF PASS | tile PASS (27 checks), top PASS (30 checks) in one `make signoff` call from a clean clone (2,921 s); also PASS in the recording and `--release` runs | `make signoff`, `runs/signoff.rst`, `runs/release_1_0.rst` |
-| CI | about 20 minutes | 804 s, 7 passed, 0 failed (fresh clone of 1380fe2, empty HOME); 771 s on b3581e2 | `.ci/run` |
+| Result order | nearer return first (section 2.5) | every class of the rule in the directed run, 64 beats swapped, bit-exact against the model | bench `nearer_return`, `doc/verification.rst` section 8 |
+| ECO size | cells added <= 260, none removed or moved, nets <= 400 | 120 added, 0 removed, 0 moved, 3 resized, 243 nets | ECO tile sign-off goals and `frozen` |
+| Sign-off | SIGNOFF PASS | all four levels PASS in one `make signoff` call from a clean clone of 59ad800 (9,633 s); ECO levels also PASS in the recording and `--release` runs | `make signoff`, `runs/signoff.rst`, `runs/release_1_1.rst` |
+| CI | about 20 minutes | 2,000 s, 10 passed, 0 failed (fresh clone of ec64058, empty HOME, both releases' function groups whole); ee21400 runs release 1.0's groups as lock, design and bench only, not yet timed | `.ci/run` |
 
 ## Open items
 
+- CI took 2,000 s with both releases' function groups whole, over its
+  aim of about 20 minutes. Commit ee21400 runs release 1.0's frozen groups
+  as lock, design and bench only and gives the lanes 9 and 6 cores; that
+  CI has not been timed.
+- The ECO tile's frozen table lists no removed filler under `except`,
+  since the check counts logic cells only and refuses names that match no
+  change. The ECO top's frozen table starts from release 1.0's netlist,
+  since the check refuses a starting DEF equal to the final one; its
+  placement and wiring are held by `make check-eco-top-layout` instead.
+- The bench workload never swaps a beat, so power is measured without the
+  swapped order. Two of the 50 drawn tile mutants fall in the order logic
+  (both killed). The bench's runs take 40 to 49 s in the sign-off, over
+  the 40 s that it advises for gate-level and mutant runs.
 - DRC is judged on draws of windows: the tile's 36 of 78 in each run, the
   top's 319 of 1,593 in each run and two further draws (`--seed 2` and `--seed 3`), which passed; the draws may overlap, and the windows left out are not judged. The kit has no LVS deck, so LVS traces metal to pins
   only. The rtl check rests 1,059 of 10,513 tile compare points and 31 of

@@ -248,4 +248,20 @@ scan shift       ``scan_shift/cut_chain_2.tcl``             chain 2 wrong in 32 
 flat timing      a missing SPEF file                        the SPEF file is missing, before any timing
 hand-off         tile SDC, output delays 1 ps later         setup outputs 1.0 ps off the flow's, limit 0.1 ps
 hand-off (STA)   tile SDC, output delays 100 ps later       setup outputs -76.8 ps off, outside -1.5 to 34.3 ps
+ECO top layout   ECO top DEF, one component moved a site    ``mpic_top.def`` differs from release 1.0's
 ===============  =========================================  ===========================================================
+
+On release 1.1, ``make eco-checks`` in the ``make signoff`` call from a
+fresh clone of commit 59ad800 gave the results below. The checks not
+listed gave the same results as on release 1.0.
+
+===========================  ===========================================================  ======
+Check                        Result                                                       Verdict
+===========================  ===========================================================  ======
+SLVT share, tile             9.6% of the tile's cells SLVT                                PASS
+utilisation, tile            62.7% of the core                                            PASS
+flat timing                  func and shift at SS and FF, setup +6.8 ps, hold +6.7 ps     PASS
+ECO top layout               DEF, netlist, SPEF and SDC equal to release 1.0's            PASS
+hand-off read-back           16 read-backs of both ECO levels, two timers                 PASS
+===========================  ===========================================================  ======
+

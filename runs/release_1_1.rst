@@ -264,8 +264,10 @@ same GDS and RTL. Both compared their figures with the record.
 ====================
 
 - CI took 2,000 s on commit ec64058 with both releases' function groups
-  whole, over its aim of about 20 minutes. Commit ee21400 runs release
-  1.0's groups as lock, design and bench only, and has not been timed.
+  whole, over its aim of about 20 minutes. From commit ee21400 it runs
+  release 1.0's frozen groups as lock, design and bench only, and on
+  b412004, in a fresh clone with an empty HOME, it took 1,127 s with 10
+  targets passed.
 - The frozen tables are not those first planned (section 5): no filler is
   listed under ``except``, and the top's placement and wiring are held by
   the project's byte check rather than by the frozen check.

@@ -57,14 +57,10 @@ by `make signoff` (`runs/release_1_0.rst`).
 | Result order | nearer return first (section 2.5) | every class of the rule in the directed run, 64 beats swapped, bit-exact against the model | bench `nearer_return`, `doc/verification.rst` section 8 |
 | ECO size | cells added <= 260, none removed or moved, nets <= 400 | 120 added, 0 removed, 0 moved, 3 resized, 243 nets | ECO tile sign-off goals and `frozen` |
 | Sign-off | SIGNOFF PASS | all four levels PASS in one `make signoff` call from a clean clone of 59ad800 (9,633 s); ECO levels also PASS in the recording and `--release` runs | `make signoff`, `runs/signoff.rst`, `runs/release_1_1.rst` |
-| CI | about 20 minutes | 2,000 s, 10 passed, 0 failed (fresh clone of ec64058, empty HOME, both releases' function groups whole); ee21400 runs release 1.0's groups as lock, design and bench only, not yet timed | `.ci/run` |
+| CI | about 20 minutes | 1,127 s, 10 passed, 0 failed (fresh clone of b412004, empty HOME; ECO groups whole, release 1.0's as lock, design and bench); 2,000 s on ec64058 with both releases whole | `.ci/run` |
 
 ## Open items
 
-- CI took 2,000 s with both releases' function groups whole, over its
-  aim of about 20 minutes. Commit ee21400 runs release 1.0's frozen groups
-  as lock, design and bench only and gives the lanes 9 and 6 cores; that
-  CI has not been timed.
 - The ECO tile's frozen table lists no removed filler under `except`,
   since the check counts logic cells only and refuses names that match no
   change. The ECO top's frozen table starts from release 1.0's netlist,

@@ -137,7 +137,7 @@ HANDOFF_ROOT    ?= build/handoff
 HANDOFF_RELEASE ?= 1.0
 HANDOFF_BASE    ?=
 HANDOFF_PATCH   ?=
-HANDOFF_TARGET  ?= handoff
+HANDOFF_TARGET  ?= handoff-1.0
 handoff_release  = HANDOFF_RELEASE=$(HANDOFF_RELEASE) HANDOFF_BASE=$(HANDOFF_BASE) HANDOFF_PATCH=$(HANDOFF_PATCH) \
                    HANDOFF_TARGET=$(HANDOFF_TARGET)
 
@@ -207,7 +207,7 @@ test-handoff: $(HANDOFF_ROOT)/mpic_tile/.files
 # ---------------------------------------------------------------------------
 # Targets by level and stage
 # ---------------------------------------------------------------------------
-.PHONY: tile-synth top-synth synth tile-views top-views views tile-gds top-gds gds handoff
+.PHONY: tile-synth top-synth synth tile-views top-views views tile-gds top-gds gds handoff-levels
 tile-synth: build/mpic_tile/synth/mpic_tile.v
 top-synth:  build/mpic_top/synth/mpic_top.v
 synth:      tile-synth top-synth
@@ -217,7 +217,7 @@ views:      tile-views top-views
 tile-gds:   build/mpic_tile/final/mpic_tile.gds
 top-gds:    build/mpic_top/final/mpic_top.gds
 gds:        tile-gds top-gds
-handoff:    $(HANDOFF_ROOT)/mpic_tile/.done $(HANDOFF_ROOT)/mpic_top/.done
+handoff-levels: $(HANDOFF_ROOT)/mpic_tile/.done $(HANDOFF_ROOT)/mpic_top/.done
 
 $(foreach stage,$(STAGES),$(eval .PHONY: tile-$(stage) top-$(stage) $(stage)))
 $(foreach stage,$(STAGES),$(eval tile-$(stage): build/mpic_tile/$(stage)/mpic_tile.odb))
@@ -336,7 +336,7 @@ ECO_LEVELS = TILE_BUILD=$(ECO_TILE) TOP_BUILD=$(ECO_TOP) TOP_DESIGN=mpic_top_eco
 
 .PHONY: eco-handoff eco-checks eco-signoff-tile eco-signoff-top
 eco-handoff:
-	$(MAKE) --no-print-directory handoff $(ECO_LEVELS)
+	$(MAKE) --no-print-directory handoff-levels $(ECO_LEVELS)
 
 eco-checks: eco-src
 	@failed=0; \
@@ -352,34 +352,115 @@ eco-signoff-top: eco-src eco-tile-views eco-top-gds eco-top-views
 	$(call signoff_run,mpic_top_eco)
 
 # ---------------------------------------------------------------------------
-# Both releases
+# Release 1.2 levels
 # ---------------------------------------------------------------------------
-# Release 1.0 is built to GDS and views first, and its hand-off follows.
-# The four sign-off runs go one at a time, since a whole run takes up to
-# 29 GB of the machine's 47: release 1.0's tile and top, then the ECO's,
-# each tile before its top. The ECO is built beside release 1.0's runs.
-# Each release's checks then take the routed views of its levels. Every
-# step goes ahead whatever the one before gave, and the target fails at
-# the end if any failed.
+# Release 1.2 swaps thresholds on release 1.1's routed levels and keeps
+# their scan chains, which are release 1.0's
+LP_LEVELS = TILE_BUILD=$(LP_TILE) TOP_BUILD=$(LP_TOP) TOP_DESIGN=mpic_top_eco \
+            TILE_CHAINS=build/mpic_tile/scan_stitch/chains.rpt TOP_CHAINS=build/mpic_top/scan_stitch/chains.rpt \
+            CHECKS_DIR=build/checks_lp HANDOFF_ROOT=build/handoff_lp \
+            HANDOFF_RELEASE=1.2 HANDOFF_BASE=1.1 HANDOFF_PATCH=$(ECO_PATCH) HANDOFF_TARGET=handoff
+
+.PHONY: handoff handoff-1.0 lp-handoff lp-checks lp-signoff-tile lp-signoff-top
+# make handoff hands off the newest release
+handoff: lp-handoff
+
+handoff-1.0: handoff-levels
+
+lp-handoff: eco-src
+	$(MAKE) --no-print-directory handoff-levels $(LP_LEVELS)
+
+lp-checks: eco-src
+	$(MAKE) --no-print-directory -k checks $(LP_LEVELS) $(call routed_checks,$(LP_TILE),$(LP_TOP))
+
+lp-signoff-tile: eco-src eco-synth lp-tile-gds
+	$(call signoff_run,mpic_tile_lp)
+
+lp-signoff-top: eco-src lp-tile-views lp-top-gds lp-top-views
+	$(call signoff_run,mpic_top_lp)
+
+# ---------------------------------------------------------------------------
+# Earlier releases rebuilt
+# ---------------------------------------------------------------------------
+# The netlists, DEFs and SPEFs of releases 1.0 and 1.1 against the SHA-256
+# sums in runs/release_sums.sha256, which make release-sums writes from a
+# build and which are committed
+RELEASE_SUMS       = runs/release_sums.sha256
+RELEASE_SUMS_FILES = mpic_tile/synth/mpic_tile.v mpic_tile/final/mpic_tile.v mpic_tile/final/mpic_tile.def \
+                     mpic_tile/final/mpic_tile.spef mpic_top/synth/mpic_top.v mpic_top/final/mpic_top.v \
+                     mpic_top/final/mpic_top.def mpic_top/final/mpic_top.spef \
+                     mpic_tile_eco/synth/mpic_tile.v mpic_tile_eco/final/mpic_tile.v mpic_tile_eco/final/mpic_tile.def \
+                     mpic_tile_eco/final/mpic_tile.spef mpic_top_eco/final/mpic_top.v mpic_top_eco/final/mpic_top.def \
+                     mpic_top_eco/final/mpic_top.spef
+
+.PHONY: release-sums check-release-sums test-check-release-sums
+release-sums:
+	{ echo "# SHA-256 of the netlists, DEFs and SPEFs of releases 1.0 and 1.1, under build/."; \
+	  echo "# Written by 'make release-sums' (Makefile) from a build of both releases."; \
+	  cd build && sha256sum $(RELEASE_SUMS_FILES); } > $(RELEASE_SUMS)
+
+check-release-sums:
+	@$(call check_run,build/checks/release_sums/check.log,sh scripts/check_release_sums.sh $(RELEASE_SUMS) build)
+
+# A copy of the builds with one byte of the ECO tile's DEF changed must fail
+RELEASE_SUMS_BAD = build/checks/release_sums/bad
+test-check-release-sums:
+	@rm -rf $(RELEASE_SUMS_BAD) && mkdir -p $(RELEASE_SUMS_BAD)
+	@for file in $(RELEASE_SUMS_FILES); do mkdir -p $(RELEASE_SUMS_BAD)/$$(dirname $$file); \
+	  ln -s $(CURDIR)/build/$$file $(RELEASE_SUMS_BAD)/$$file; done
+	@rm $(RELEASE_SUMS_BAD)/mpic_tile_eco/final/mpic_tile.def
+	@sed '1s/./#/' build/mpic_tile_eco/final/mpic_tile.def > $(RELEASE_SUMS_BAD)/mpic_tile_eco/final/mpic_tile.def
+	@$(call check_refuses,build/checks/release_sums/bad.log,sh scripts/check_release_sums.sh $(RELEASE_SUMS) $(RELEASE_SUMS_BAD),1 of 15 release files differ)
+
+# ---------------------------------------------------------------------------
+# Sign-off of each release
+# ---------------------------------------------------------------------------
+# A whole sign-off run takes up to 29 GB of the machine's 47, so the runs go
+# one at a time, each tile before its top. Every step goes ahead whatever
+# the one before gave, and the target fails at the end if any failed.
 ECO_BUILD_LOG = build/eco/build.log
 
-.PHONY: signoff
-signoff: gds views
+# Release 1.0: its levels, hand-off, sign-off and checks
+.PHONY: signoff-1.0 signoff-1.1 signoff
+signoff-1.0: gds views
 	@failed=0; \
-	$(MAKE) --no-print-directory handoff || failed=$$((failed + 1)); \
-	mkdir -p $(dir $(ECO_BUILD_LOG)); \
-	( $(MAKE) --no-print-directory -k eco-src eco > $(ECO_BUILD_LOG) 2>&1 ) & eco=$$!; \
+	$(MAKE) --no-print-directory handoff-1.0 || failed=$$((failed + 1)); \
 	$(call signoff_run,mpic_tile) || failed=$$((failed + 1)); \
 	$(call signoff_run,mpic_top) || failed=$$((failed + 1)); \
-	if ! wait $$eco; then tail -20 $(ECO_BUILD_LOG); echo "FAIL: ECO build, see $(ECO_BUILD_LOG)"; failed=$$((failed + 1)); fi; \
+	$(MAKE) --no-print-directory -k checks $(ROUTED_CHECKS) || failed=$$((failed + 1)); \
+	if [ $$failed -ne 0 ]; then echo "make signoff-1.0: $$failed of 4 steps failed"; exit 1; fi
+
+# Release 1.1: the ECO levels, hand-off, sign-off and checks
+signoff-1.1: gds views
+	@failed=0; \
+	$(MAKE) --no-print-directory -k eco-src eco || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory eco-handoff || failed=$$((failed + 1)); \
 	$(call signoff_run,mpic_tile_eco) || failed=$$((failed + 1)); \
 	$(call signoff_run,mpic_top_eco) || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory -k checks $(ROUTED_CHECKS) || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory -k eco-checks || failed=$$((failed + 1)); \
-	if [ $$failed -ne 0 ]; then echo "make signoff: $$failed of 9 steps failed"; exit 1; fi
+	if [ $$failed -ne 0 ]; then echo "make signoff-1.1: $$failed of 5 steps failed"; exit 1; fi
+
+# Release 1.2, the newest: releases 1.0 and 1.1 are rebuilt and compared
+# with their recorded sums, release 1.2 is built on them and signed off,
+# and its hand-off and checks run beside the tile's sign-off run
+LP_SIDE_LOG = build/lp/side.log
+
+signoff: gds views
+	@failed=0; \
+	$(MAKE) --no-print-directory -k eco-src eco > $(ECO_BUILD_LOG) 2>&1 || { tail -20 $(ECO_BUILD_LOG); failed=$$((failed + 1)); }; \
+	$(MAKE) --no-print-directory check-release-sums || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory lp || failed=$$((failed + 1)); \
+	mkdir -p $(dir $(LP_SIDE_LOG)); \
+	( status=0; $(MAKE) --no-print-directory lp-handoff || status=1; \
+	  $(MAKE) --no-print-directory -k lp-checks || status=1; exit $$status ) > $(LP_SIDE_LOG) 2>&1 & side=$$!; \
+	$(call signoff_run,mpic_tile_lp) || failed=$$((failed + 1)); \
+	if ! wait $$side; then failed=$$((failed + 1)); fi; \
+	grep -E "^(PASS|FAIL)" $(LP_SIDE_LOG); \
+	$(call signoff_run,mpic_top_lp) || failed=$$((failed + 1)); \
+	if [ $$failed -ne 0 ]; then echo "make signoff: $$failed of 6 steps failed"; exit 1; fi
 
 # ---------------------------------------------------------------------------
 # Release 1.1 ECO
 # ---------------------------------------------------------------------------
 include eco/eco.mk
+include eco/leakage.mk

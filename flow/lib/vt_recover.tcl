@@ -1,0 +1,658 @@
+# ===========================================================================
+# vt_recover.tcl         leakage recovery by threshold swaps, one pass
+# ===========================================================================
+# Release 1.2 moves logic cells of a routed release level to a higher
+# threshold where their paths have slack. A swap keeps the cell's
+# footprint, so no cell moves and no wire changes. The stage runs as passes,
+# one session each, every one on the release's routed database and SPEF:
+#
+#   search  functional mode at SS: reads the release's figures, ranks the
+#           candidates by leakage saved per picosecond of slack used, and
+#           takes them one at a time, keeping a swap only if the rules hold
+#   check   one mode at one corner: applies the swaps kept so far, judges
+#           each against the rules there, and takes back those that break
+#           one, until none does; with RECOVER_VERIFY set it takes nothing
+#           back and fails if any swap breaks a rule
+#
+# The rules, each against the release's own figure:
+#   setup       every signal pin of a swapped cell keeps at least 15 ps of
+#               setup slack at SS, OCV and uncertainty in; an endpoint that
+#               had less than 15 ps loses no slack
+#   transition  every pin on a swapped cell's output net keeps its slew
+#               within 90% of the Liberty limit at SS, or no worse than in
+#               the release where it had less margin
+#   capacitance the new cell's output limits equal the old one's and its
+#               input pins load their nets no more, so no net's load or
+#               limit moves the wrong way
+#   hold        a swapped flop keeps its hold slack at FF at no less than
+#               the lesser of its release value and 5 ps
+#
+# At the tile's ports the SDC's delays are the tile's budgets. Clock tree
+# cells, clock gates, the synchronisers' flops, taps, tie cells and fillers
+# keep their cells.
+
+source flow/lib/common.tcl
+source flow/$design/recover.tcl
+
+set pass      $::env(RECOVER_PASS)
+set mode      $::env(RECOVER_MODE)
+set corner    $::env(RECOVER_CORNER)
+set work_dir  $::env(RECOVER_DIR)
+set swaps_in  [expr {[info exists ::env(RECOVER_SWAPS_IN)] ? $::env(RECOVER_SWAPS_IN) : ""}]
+set swaps_out $::env(RECOVER_SWAPS_OUT)
+set table     $::env(RECOVER_TABLE)
+# A verifying check may take nothing back: it fails instead
+set verify    [expr {[info exists ::env(RECOVER_VERIFY)] && $::env(RECOVER_VERIFY)}]
+
+if {$pass ni {search check}} { error "RECOVER_PASS $pass: search or check" }
+if {$pass eq "search" && ($mode ne "func" || $corner ne "SS")} { error "the search runs in func mode at SS" }
+
+# Figures of the rules, in ps
+set setup_floor    15.0
+set slew_share     0.9
+set hold_floor     5.0
+# Slack and slew figures agree to this, in ps, between two readings of one state
+set tolerance      0.001
+
+file mkdir $work_dir
+set log_name "$pass.$mode.$corner"
+set report [open $work_dir/$log_name.rpt w]
+proc note {text} {
+  puts $text
+  puts $::report $text
+  flush $::report
+}
+
+# ---------------------------------------------------------------------------
+# Release level
+# ---------------------------------------------------------------------------
+set ::clock_tree_built 1
+set ::corners [list $corner]
+read_libraries $corner
+# Swaps may take a flavour back to the release's own, SLVT included
+unset_dont_use $dont_use_cells
+read_db $::env(RELEASE_DB)
+set_layer_values
+read_constraints constraints/${design}_${mode}.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(RELEASE_SPEF)
+
+note [format "release, %s mode at %s: setup %.3f ps, hold %.3f ps" $mode $corner [worst_slack -max] [worst_slack -min]]
+
+# ---------------------------------------------------------------------------
+# Flavour table
+# ---------------------------------------------------------------------------
+# cell -> {base flavour leakage_SS leakage_TT max_cap}
+set cell_of {}
+set vt_of   {}
+set in [open $table]
+gets $in
+while {[gets $in line] >= 0} {
+  lassign [split $line \t] cell base flavour leak_ss leak_tt max_cap
+  dict set vt_of $cell [list $base $flavour $leak_ss $leak_tt $max_cap]
+  dict set cell_of $base $flavour $cell
+}
+close $in
+if {[dict size $vt_of] < 450} { error "$table holds [dict size $vt_of] cells" }
+
+set steps {SL {L R} L {R} R {}}
+
+# ---------------------------------------------------------------------------
+# Footprints
+# ---------------------------------------------------------------------------
+# A swap must not change the outline, the pins or the obstructions: the
+# master's size and symmetry, each pin's shapes and each obstruction, all
+# compared as boxes on their layers. The flavours' only obstructions that
+# differ are their threshold implants (RVTN, LVTN, SLVTN and the P ones),
+# which are compared as one layer.
+proc shapes_of {master} {
+  set text [list [$master getWidth] [$master getHeight] [$master getSymmetryX] [$master getSymmetryY] [$master getSymmetryR90]]
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend pins [list [$mterm getName] [$mterm getSigType] [$mterm getIoType] [lsort $boxes]]
+  }
+  set obstructions {}
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    set layer_name [expr {$layer eq "NULL" ? "-" : [$layer getName]}]
+    # The threshold implant is the flavour itself
+    regsub {^(SLVT|LVT|RVT)([NP])$} $layer_name {VT\2} layer_name
+    lappend obstructions [list $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  list $text [lsort -index 0 $pins] [lsort $obstructions]
+}
+
+set footprint_checked {}
+proc check_footprint {old new} {
+  global footprint_checked
+  if {[dict exists $footprint_checked "$old $new"]} return
+  set db [ord::get_db]
+  set old_master [$db findMaster $old]
+  set new_master [$db findMaster $new]
+  if {$old_master eq "NULL" || $new_master eq "NULL"} { error "no LEF master for $old or $new" }
+  if {[shapes_of $old_master] ne [shapes_of $new_master]} {
+    error "$new differs from $old in outline, pins or obstructions"
+  }
+  # Same output limits, and no input pin that loads its net more
+  foreach lib_pin [get_lib_pins $old/*] {
+    set name [get_name $lib_pin]
+    set other [get_lib_pins -quiet $new/$name]
+    if {[llength $other] != 1} { error "$new has no pin $name of $old" }
+    set direction [get_property $lib_pin direction]
+    if {$direction eq "input" && [get_property $other capacitance] > [get_property $lib_pin capacitance] + 1e-6} {
+      dict set footprint_checked "$old $new" capacitance
+      return
+    }
+  }
+  if {[lindex [dict get $::vt_of $old] 4] != [lindex [dict get $::vt_of $new] 4]} {
+    dict set footprint_checked "$old $new" capacitance
+    return
+  }
+  dict set footprint_checked "$old $new" ok
+}
+
+# ---------------------------------------------------------------------------
+# Cells that keep their master
+# ---------------------------------------------------------------------------
+proc kept_reason {inst} {
+  set db_inst [sta::sta_to_db_inst $inst]
+  set master  [$db_inst getMaster]
+  set name    [$master getName]
+  if {[$master isBlock]} { return macro }
+  switch -glob $name {
+    TAPCELL* - FILLER* - DECAP* { return physical }
+    TIE*                        { return tie }
+    ICG*                        { return clock_gate }
+  }
+  foreach pattern $::synchroniser_flops {
+    if {[string match $pattern [$db_inst getName]]} { return synchroniser }
+  }
+  foreach iterm [$db_inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return clock_tree }
+  }
+  if {![dict exists $::vt_of $name]} { return other }
+  return ""
+}
+
+# ---------------------------------------------------------------------------
+# Figures at pins
+# ---------------------------------------------------------------------------
+# An unconstrained pin reads INF and counts as any slack
+proc value {pin property} {
+  set v [get_property $pin $property]
+  if {$v eq "INF" || $v eq "" || ![string is double $v]} { return 1e30 }
+  return $v
+}
+
+proc signal_pins {inst} {
+  set pins {}
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin is_register_clock] || [get_property $pin is_clock]} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc output_net_pins {inst} {
+  set pins {}
+  foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0 || $net eq "NULL"} continue
+    lappend pins {*}[get_pins -of_objects $net]
+  }
+  return $pins
+}
+
+proc setup_worst {inst} {
+  set worst 1e30
+  foreach pin [signal_pins $inst] {
+    set worst [expr {min($worst, [value $pin slack_max])}]
+  }
+  return $worst
+}
+
+proc hold_worst {inst} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
+    if {[get_property $pin is_register_clock] || [get_property $pin is_clock]} continue
+    set worst [expr {min($worst, [value $pin slack_min])}]
+  }
+  return $worst
+}
+
+# The release's slew at each pin of a net, kept the first time it is read
+set slew_base {}
+proc slew_bound {pin} {
+  global slew_base slew_share slew_limit
+  set name [get_full_name $pin]
+  if {![dict exists $slew_base $name]} { error "no release slew at $name" }
+  return [expr {max($slew_share * $slew_limit, [dict get $slew_base $name])}]
+}
+
+
+# ---------------------------------------------------------------------------
+# Release figures
+# ---------------------------------------------------------------------------
+# The least max_transition on the pins of the kit's cells is 320 ps (the
+# SIMPLE libraries' default of 4,000 ps is never the one that binds a pin
+# that has its own). Every pin is judged against 320 ps, which is as strict
+# as the Liberty or stricter.
+set slew_limit 320.0
+
+set candidates   {}
+set inst_of      {}
+set kept_counts  {}
+set release_setup {}
+set release_hold  {}
+set release_ref   {}
+foreach inst [get_cells *] {
+  set reason [kept_reason $inst]
+  if {$reason ne ""} {
+    dict incr kept_counts $reason
+    continue
+  }
+  set name [get_full_name $inst]
+  dict set inst_of $name $inst
+  dict set release_ref $name [get_property $inst ref_name]
+  if {$corner eq "SS"} {
+    dict set release_setup $name [setup_worst $inst]
+    foreach pin [output_net_pins $inst] {
+      dict set slew_base [get_full_name $pin] [value $pin slew_max]
+    }
+  } elseif {[get_property $inst is_sequential]} {
+    dict set release_hold $name [hold_worst $inst]
+  }
+  lappend candidates $inst
+}
+foreach reason [lsort [dict keys $kept_counts]] {
+  note [format "kept by rule: %-14s %6d" $reason [dict get $kept_counts $reason]]
+}
+if {![dict exists $kept_counts clock_tree]} { error "no clock tree cell found: the clock nets' type was not read" }
+set found_sync [expr {[dict exists $kept_counts synchroniser] ? [dict get $kept_counts synchroniser] : 0}]
+if {$found_sync != $synchroniser_flop_count} {
+  error "$found_sync synchroniser flops found, wanted $synchroniser_flop_count"
+}
+note [format "candidates: %d logic cells" [llength $candidates]]
+
+# Endpoints near failing, whose slack may not fall: at SS every setup
+# endpoint with less than 15 ps, the rule's floor; at FF every hold endpoint
+# with less than 15 ps, a guard of the stage's own, since a swapped flop
+# loads its clock net differently and so moves the clock of its neighbours
+set hold_guard 15.0
+proc endpoint_pin {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} { set pin [get_ports -quiet $name] }
+  if {[llength $pin] != 1} { error "endpoint $name not found" }
+  return $pin
+}
+proc check_kind {} { expr {$::corner eq "SS" ? "max" : "min"} }
+proc tight_endpoints {} {
+  set floor [expr {$::corner eq "SS" ? $::setup_floor : $::hold_guard}]
+  with_output_to_variable text {
+    report_checks -path_delay [check_kind] -slack_max $floor -group_path_count 1000000 \
+      -endpoint_path_count 1 -format end -digits 4
+  }
+  set ends {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)(?:\s+\(\S+\))?\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((MET|VIOLATED)\)$} $line -> name required arrival slack]} {
+      if {![dict exists $ends $name] || $slack < [dict get $ends $name]} {
+        dict set ends $name $slack
+      }
+    }
+  }
+  return $ends
+}
+set release_tight [tight_endpoints]
+# The same endpoints as pins, with the release's slack as the pin reads it,
+# for the judgement of each swap
+set tight_pins {}
+if {$corner eq "SS"} {
+  foreach name [dict keys $release_tight] {
+    set pin [endpoint_pin $name]
+    lappend tight_pins [list $pin [value $pin slack_max]]
+  }
+}
+note [format "%s endpoints under %.0f ps in the release: %d" [expr {$corner eq "SS" ? "setup" : "hold"}] \
+  [expr {$corner eq "SS" ? $setup_floor : $hold_guard}] [dict size $release_tight]]
+
+# A register's clock arrives over the nets of the clock tree from the root
+# to its own leaf net. A flop on any of those nets whose clock pin loads it
+# differently after a swap moves the edge of every register below that
+# net. The tree nets above each endpoint's register and above the registers
+# that start its paths, walked up from driver to driver.
+proc clock_net_of {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0 || $net eq "NULL"} { return "" }
+  get_full_name $net
+}
+set tree_above {}
+proc tree_nets {net_name} {
+  global tree_above
+  if {[dict exists $tree_above $net_name]} { return [dict get $tree_above $net_name] }
+  set block [ord::get_db_block]
+  set nets {}
+  set net [$block findNet $net_name]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    lappend nets [$net getName]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} break
+    set next NULL
+    foreach iterm [$driver getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set in_net [$iterm getNet]
+      if {$in_net ne "NULL" && [$in_net getSigType] eq "CLOCK"} { set next $in_net }
+    }
+    set net $next
+  }
+  dict set tree_above $net_name $nets
+  return $nets
+}
+proc register_clock_pins {inst} {
+  set pins {}
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin is_register_clock]} { lappend pins $pin }
+  }
+  return $pins
+}
+proc endpoint_clock_nets {pin} {
+  set leaves {}
+  set inst [get_cells -quiet -of_objects $pin]
+  if {[llength $inst] == 1 && $inst ne "NULL"} {
+    foreach clock_pin [register_clock_pins $inst] { lappend leaves [clock_net_of $clock_pin] }
+  }
+  foreach start [get_fanin -to $pin -startpoints_only] {
+    if {[get_property $start is_register_clock]} { lappend leaves [clock_net_of $start] }
+  }
+  set nets {}
+  foreach leaf [lsort -unique $leaves] {
+    if {$leaf eq ""} continue
+    lappend nets {*}[tree_nets $leaf]
+  }
+  lsort -unique $nets
+}
+
+# Candidate flops by the leaf net of their clock pin
+set flops_on_net {}
+foreach inst $candidates {
+  if {![get_property $inst is_sequential]} continue
+  foreach clock_pin [get_pins -of_objects $inst] {
+    if {[get_property $clock_pin is_register_clock]} {
+      dict lappend flops_on_net [clock_net_of $clock_pin] [get_full_name $inst]
+    }
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Rules
+# ---------------------------------------------------------------------------
+# The first rule that a swapped cell breaks here, or ""
+proc judge {inst {endpoints 0}} {
+  global corner setup_floor tolerance release_hold hold_floor
+  set name [get_full_name $inst]
+  if {$corner eq "SS"} {
+    if {[setup_worst $inst] < $setup_floor} { return setup }
+    foreach pin [output_net_pins $inst] {
+      if {[value $pin slew_max] > [slew_bound $pin] + $tolerance} { return transition }
+    }
+    # An endpoint with less than 15 ps in the release, on the far side of a
+    # merged edge or below a shifted clock, may lose nothing. Read for each
+    # new swap; once all are made, the endpoints are read on their own.
+    if {$endpoints} {
+      foreach entry $::tight_pins {
+        lassign $entry pin before
+        if {[value $pin slack_max] < $before - $tolerance} { return endpoint }
+      }
+    }
+  } elseif {[dict exists $release_hold $name]} {
+    set floor [expr {min([dict get $release_hold $name], $hold_floor)}]
+    if {[hold_worst $inst] < $floor - $tolerance} { return hold }
+  }
+  return ""
+}
+
+# Swapped cells that load a net of the worst path to an endpoint: their
+# input pins load the net less than the release's, which speeds its driver
+# and can take hold slack from a short path
+proc path_load_swaps {pin} {
+  with_output_to_variable text {
+    report_checks -to $pin -path_delay [check_kind] -format full -digits 4
+  }
+  set found {}
+  foreach line [split $text \n] {
+    if {![regexp {[\^v] (\S+)/(\w+) \(\w+\)$} $line -> inst_name pin_name]} continue
+    set inst [sta::find_instance $inst_name]
+    if {$inst eq "NULL" || $inst eq ""} continue
+    foreach out [get_pins -of_objects $inst -filter "direction==output"] {
+      foreach load [output_net_pins $inst] {
+        set load_inst [get_full_name [get_cells -of_objects $load]]
+        if {[dict exists $::swapped $load_inst]} { lappend found $load_inst }
+      }
+    }
+  }
+  lsort -unique $found
+}
+
+# Near-failing endpoints of the release that lost slack
+proc lost_endpoints {} {
+  global release_tight tolerance
+  set now [tight_endpoints]
+  set lost {}
+  dict for {name slack} $now {
+    if {[dict exists $release_tight $name] && $slack < [dict get $release_tight $name] - $tolerance} {
+      lappend lost $name
+    }
+  }
+  return $lost
+}
+
+# ---------------------------------------------------------------------------
+# Swaps
+# ---------------------------------------------------------------------------
+set swapped {}
+set rank {R 0 L 1 SL 2}
+proc flavour_of {cell} { lindex [dict get $::vt_of $cell] 1 }
+
+proc swap {inst cell} {
+  if {![replace_cell $inst $cell]} { error "[get_full_name $inst] could not take $cell" }
+}
+
+proc read_swaps {file} {
+  global swapped inst_of release_ref
+  set in [open $file]
+  gets $in
+  set count 0
+  while {[gets $in line] >= 0} {
+    lassign [split $line \t] name old new
+    if {![dict exists $inst_of $name]} { error "$file: $name is not a candidate here" }
+    if {[dict get $release_ref $name] ne $old} { error "$file: $name is [dict get $release_ref $name] in the release, not $old" }
+    check_footprint $old $new
+    if {[dict get $::footprint_checked "$old $new"] ne "ok"} { error "$file: $name: $old to $new breaks the capacitance rule" }
+    swap [dict get $inst_of $name] $new
+    dict set swapped $name $new
+    incr count
+  }
+  close $in
+  note "swaps applied from $file: $count"
+}
+
+proc write_swaps {file} {
+  global swapped release_ref
+  set out [open $file w]
+  puts $out "instance\trelease\tnew"
+  foreach name [lsort [dict keys $swapped]] {
+    puts $out "$name\t[dict get $release_ref $name]\t[dict get $swapped $name]"
+  }
+  close $out
+}
+
+# Take back swaps that break a rule here, until none does
+set taken_back {}
+proc settle {} {
+  global swapped inst_of release_ref taken_back corner
+  set round 0
+  while 1 {
+    incr round
+    set broken {}
+    dict for {name cell} $swapped {
+      set reason [judge [dict get $inst_of $name]]
+      if {$reason ne ""} { lappend broken $name $reason }
+    }
+    # An endpoint that lost slack: the swapped cells on its paths that break
+    # a rule are already listed; else the swapped flops that share a clock
+    # leaf net with its register or with those that start its paths
+    foreach endpoint [lost_endpoints] {
+      note [format "endpoint %s lost slack (release %.4f ps)" $endpoint [dict get $::release_tight $endpoint]]
+      set found 0
+      foreach net [endpoint_clock_nets [endpoint_pin $endpoint]] {
+        if {![dict exists $::flops_on_net $net]} continue
+        foreach name [dict get $::flops_on_net $net] {
+          if {[dict exists $swapped $name]} { lappend broken $name clock_load; set found 1 }
+        }
+      }
+      if {!$found} {
+        foreach feeder [get_fanin -to [endpoint_pin $endpoint] -only_cells -levels 3] {
+          set name [get_full_name $feeder]
+          if {$name ne "" && [dict exists $swapped $name]} { lappend broken $name side_edge; set found 1 }
+        }
+      }
+      if {!$found} {
+        foreach name [path_load_swaps [endpoint_pin $endpoint]] { lappend broken $name path_load; set found 1 }
+      }
+      if {!$found && [llength $broken] == 0} { error "endpoint $endpoint lost slack, and no swapped cell near it breaks a rule" }
+    }
+    if {[llength $broken] == 0} break
+    if {$::verify} {
+      foreach {name reason} [lrange $broken 0 19] { note "verify: $name breaks the $reason rule" }
+      error "verify: [expr {[llength $broken] / 2}] swaps of the final list break a rule in $::mode mode at $corner"
+    }
+    foreach {name reason} $broken {
+      if {![dict exists $swapped $name]} continue
+      swap [dict get $inst_of $name] [dict get $release_ref $name]
+      dict unset swapped $name
+      dict incr taken_back $reason
+    }
+    note [format "round %d: %d swaps taken back" $round [expr {[llength $broken] / 2}]]
+    if {$round > 20} { error "swaps still break rules after 20 rounds" }
+  }
+}
+
+if {$swaps_in ne ""} {
+  read_swaps $swaps_in
+}
+
+# ---------------------------------------------------------------------------
+# Search
+# ---------------------------------------------------------------------------
+set tried_counts {}
+proc tried {reason} { dict incr ::tried_counts $reason }
+
+if {$pass eq "search"} {
+  # Slack used by each step of each candidate, one swap at a time
+  set start [clock seconds]
+  set entries {}
+  foreach inst $candidates {
+    set name [get_full_name $inst]
+    set ref  [dict get $release_ref $name]
+    lassign [dict get $vt_of $ref] base flavour leak
+    set steps_up [dict get $steps $flavour]
+    if {[llength $steps_up] == 0} continue
+    set slack [dict get $release_setup $name]
+    if {$slack < $setup_floor} {
+      tried slack_in_release
+      continue
+    }
+    foreach target $steps_up {
+      if {![dict exists $cell_of $base $target]} {
+        tried no_flavour
+        continue
+      }
+      set new [dict get $cell_of $base $target]
+      check_footprint $ref $new
+      if {[dict get $footprint_checked "$ref $new"] ne "ok"} {
+        tried capacitance
+        continue
+      }
+      swap $inst $new
+      set after [setup_worst $inst]
+      swap $inst $ref
+      if {$after < $setup_floor} {
+        tried setup_alone
+        continue
+      }
+      set used  [expr {max($slack - $after, 0.01)}]
+      set saved [expr {$leak - [lindex [dict get $vt_of $new] 2]}]
+      lappend entries [list [expr {$saved / $used}] $name $new $saved $used]
+    }
+  }
+  note [format "trial swaps: %d steps kept for ranking, in %d s" [llength $entries] [expr {[clock seconds] - $start}]]
+
+  # Take them in the order of leakage saved per picosecond used
+  set start [clock seconds]
+  foreach entry [lsort -real -decreasing -index 0 $entries] {
+    lassign $entry ratio name new
+    set inst [dict get $inst_of $name]
+    set current [get_property $inst ref_name]
+    if {[dict get $rank [flavour_of $current]] <= [dict get $rank [flavour_of $new]]} continue
+    swap $inst $new
+    set reason [judge $inst 1]
+    if {$reason ne ""} {
+      swap $inst $current
+      tried $reason
+      continue
+    }
+    dict set swapped $name $new
+  }
+  note [format "search: %d cells swapped, in %d s" [dict size $swapped] [expr {[clock seconds] - $start}]]
+  write_swaps $work_dir/swaps_search.tsv
+  foreach reason [lsort [dict keys $tried_counts]] {
+    note [format "search rejected: %-18s %6d" $reason [dict get $tried_counts $reason]]
+  }
+}
+
+settle
+foreach reason [lsort [dict keys $taken_back]] {
+  note [format "taken back: %-18s %6d" $reason [dict get $taken_back $reason]]
+}
+
+# ---------------------------------------------------------------------------
+# Results
+# ---------------------------------------------------------------------------
+set by_step {}
+set leak_before 0.0
+set leak_after  0.0
+dict for {name ref} $release_ref {
+  set now [expr {[dict exists $swapped $name] ? [dict get $swapped $name] : $ref}]
+  set leak_before [expr {$leak_before + [lindex [dict get $vt_of $ref] 2]}]
+  set leak_after  [expr {$leak_after  + [lindex [dict get $vt_of $now] 2]}]
+  if {$now ne $ref} {
+    dict incr by_step "[flavour_of $ref] to [flavour_of $now]"
+  }
+}
+foreach step [lsort [dict keys $by_step]] {
+  note [format "swaps kept: %-10s %6d" $step [dict get $by_step $step]]
+}
+note [format "swaps kept: %-10s %6d" all [dict size $swapped]]
+note [format "candidates' leakage at SS by the Liberty's stateless values: %.2f uW before, %.2f uW after" \
+  [expr {$leak_before * 1e-6}] [expr {$leak_after * 1e-6}]]
+note [format "%s mode at %s after the swaps: setup %.3f ps, hold %.3f ps" $mode $corner [worst_slack -max] [worst_slack -min]]
+
+write_swaps $swaps_out
+if {[info exists ::env(RECOVER_WRITE)] && $::env(RECOVER_WRITE)} {
+  file mkdir $build_dir/eco
+  write_db      $build_dir/eco/$design.odb
+  write_def     $build_dir/eco/$design.def
+  write_verilog $build_dir/eco/$design.v
+  note "written: $build_dir/eco/$design.odb"
+}
+close $report

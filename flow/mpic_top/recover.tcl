@@ -1,0 +1,8 @@
+# ===========================================================================
+# recover.tcl            mpic_top leakage recovery settings
+# ===========================================================================
+
+# The flops of the four configuration synchronisers and the two reset
+# synchronisers keep their cells, and so their settling time
+set synchroniser_flops      {u_cfg_cdc.u_sync_* u_rst_core.stage* u_rst_apb.stage*}
+set synchroniser_flop_count 12

@@ -1,0 +1,95 @@
+..
+   ===========================================================================
+   release_1_2.rst        release 1.2, standby leakage recovery
+   ===========================================================================
+
+###########################################
+Release 1.2
+###########################################
+
+1 Change
+========
+
+Release 1.2 moves logic cells of release 1.1's routed levels (commit
+59ad800) to a higher threshold where their paths have slack, and changes
+nothing else: no function, port, register, clock, latency or throughput.
+The three threshold flavours of an ASAP7 cell share outline, pins and
+obstructions and differ only in their threshold implant, so a swap moves
+no cell and changes no wire. The recovery stage of ``eco/leakage.mk``
+(``flow/lib/vt_recover.tcl``) makes the swaps on the tile first; the
+tile's GDS, extraction and views at SS, TT and FF are then made again, and
+the top's own cells are judged against the new tile's views.
+
+2 Release 1.1 at SS and TT
+==========================
+
+Release 1.1 was rebuilt from its own files (``make gds views eco`` on an
+empty build folder; its netlists, DEFs and SPEFs equal the sums in
+``runs/release_sums.sha256``). Its power was measured by power-only
+sign-off runs of configurations that include release 1.1's own and set
+only ``power.corner``: ``signoff/mpic_tile_eco_ss.toml`` and
+``mpic_tile_eco_tt.toml``, ``signoff/mpic_top_eco_ss.toml`` and
+``mpic_top_eco_tt.toml``, each run with ``--only power`` and its own
+``--out``.
+
+Tile, SS (``mpic_tile_eco_ss``): power 4.029 mW, leakage 0.3352 mW. By
+class and kind, from the run's ``power/instances.tsv`` and the tile's DEF
+(``scripts/leakage_breakdown.py``):
+
+.. code-block:: text
+
+   class  kind                 cells         uW   share
+   SLVT   flops                    5       0.79    0.2%
+   SLVT   logic                 2693     127.01   37.9%
+   LVT    clock network          339      15.88    4.7%
+   LVT    flops                 1050      38.01   11.3%
+   LVT    logic                15907     134.62   40.2%
+   RVT    clock network            2       0.01    0.0%
+   RVT    flops                 2428       9.61    2.9%
+   RVT    logic                 5748       9.30    2.8%
+   SLVT   logic cells           2698     127.80   38.1%
+   LVT    logic cells          17296     188.51   56.2%
+   RVT    logic cells           8178      18.92    5.6%
+   total                      118520     335.23
+
+(The rows of filler and tap cells, which leak nothing in the kit's
+Liberty, are left out; the total counts them.)
+
+3 Estimate
+==========
+
+The estimate was made from release 1.1's slack at each cell, before the
+recovery stage first ran whole. It is the stage's search pass run alone on
+release 1.1's routed databases, at SS in the functional mode, while the
+stage was being written and before its check passes existed: each
+candidate's slack at its pins, each step's slack used when swapped alone,
+and the greedy order by leakage saved per picosecond. Transition limits
+rejected no candidate of either level in that pass, and hold at FF was not
+yet judged. The leakage after is release 1.1's leakage at SS from the
+power run, with each swapped cell's own figure scaled by the Liberty's
+ratio of the new flavour to the old at SS.
+
+=====================  ==========  ==========  =========================================
+figure                 tile        top         basis
+=====================  ==========  ==========  =========================================
+logic cells, release   27,831      13,491      candidates: all but clock tree cells,
+                                               clock gates, synchroniser flops, taps,
+                                               tie cells and fillers
+under 15 ps already    978         0           setup slack at SS of any pin
+SLVT to LVT            751         709         kept by the search
+SLVT to RVT            297         2,052       kept by the search
+LVT to RVT             7,195       918         kept by the search
+cells resized          8,243       3,679       sum of the three
+leakage at SS, after   0.240 mW    TOP_EST     tile: 28% below release 1.1's
+                       (-28%)
+=====================  ==========  ==========  =========================================
+
+The tile is bound by slack: its worst path at SS has 6.8 ps, and 65 of its
+endpoints have less than 15 ps. Its SLVT cells lie on its longest paths,
+and of 2,693 only 1,048 were swapped. The estimate therefore misses the
+aim of 40% at the tile and for the whole block, which the tile's sixteen
+instances set. The top's worst path at SS has 30.4 ps, and its estimate
+takes 87% of its candidates' leakage by the Liberty's stateless values.
+
+The goals on ``cells_resized`` are twice these estimates: 16,486 for the
+tile and 7,358 for the top.

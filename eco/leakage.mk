@@ -150,3 +150,24 @@ lp-top:        $(LP_TOP)/final/mpic_top.odb
 lp-top-gds:    $(LP_TOP)/final/mpic_top.gds
 lp-top-views:  $(LP_TOP)/views/mpic_top_SS.lib
 lp:            lp-tile-gds lp-tile-views lp-top-gds lp-top-views
+
+# ---------------------------------------------------------------------------
+# Rule test
+# ---------------------------------------------------------------------------
+# The transition rule must reject swaps when its share is made stricter:
+# the search pass on release 1.1's tile with 25% of the limit in place of
+# 90% must list transition among its rejections
+LP_RULE_TEST = build/checks_lp/recover_transition
+
+.PHONY: test-recover-transition
+test-recover-transition: | $(ECO_TILE)/final/mpic_tile.odb $(LP_TABLE) $(LP_TILE_ROOT)/.links
+	@rm -rf $(LP_RULE_TEST) && mkdir -p $(LP_RULE_TEST)
+	@$(call check_run,$(LP_RULE_TEST)/check.log, \
+	  cd $(LP_TILE_ROOT) && RECOVER_SLEW_SHARE=0.25 RECOVER_PASS=search RECOVER_MODE=func RECOVER_CORNER=SS \
+	    RECOVER_DIR=$(CURDIR)/$(LP_RULE_TEST) RECOVER_SWAPS_OUT=$(CURDIR)/$(LP_RULE_TEST)/swaps.tsv \
+	    RECOVER_TABLE=$(CURDIR)/$(LP_TABLE) RELEASE_DB=$(CURDIR)/$(ECO_TILE)/final/mpic_tile.odb \
+	    RELEASE_SPEF=$(CURDIR)/$(ECO_TILE)/final/mpic_tile.spef \
+	    $(call pnr_script,mpic_tile,flow/lib/vt_recover.tcl,$(CURDIR)/$(LP_RULE_TEST)/search.log) && \
+	  count=$$(sed -n 's/^search rejected: transition *\([0-9]*\)$$/\1/p' $(CURDIR)/$(LP_RULE_TEST)/search.func.SS.rpt) && \
+	  if [ -n "$$count" ] && [ "$$count" -gt 0 ]; then echo "PASS: the transition rule rejected $$count swaps at 25% of the limit"; \
+	  else echo "FAIL: the transition rule rejected no swap at 25% of the limit"; exit 1; fi)

@@ -55,6 +55,53 @@ class and kind, from the run's ``power/instances.tsv`` and the tile's DEF
 (The rows of filler and tap cells, which leak nothing in the kit's
 Liberty, are left out; the total counts them.)
 
+Top, SS (``mpic_top_eco_ss``): power of its own cells 2.185 mW, leakage
+0.3682 mW.
+
+.. code-block:: text
+
+   class  kind                 cells         uW   share
+   SLVT   clock network            1       0.04    0.0%
+   SLVT   flops                  169      37.81   10.3%
+   SLVT   logic                 2713     267.81   72.7%
+   LVT    clock network          400      19.78    5.4%
+   LVT    flops                   89       2.65    0.7%
+   LVT    logic                 1047      20.16    5.5%
+   RVT    clock network            1       0.00    0.0%
+   RVT    flops                 2196       8.64    2.3%
+   RVT    logic                 7289      11.32    3.1%
+   other  mpic_tile               16       0.00    0.0%
+   SLVT   logic cells           2883     305.66   83.0%
+   LVT    logic cells           1536      42.59   11.6%
+   RVT    logic cells           9486      19.97    5.4%
+   total                     1200142     368.22
+
+What the top's figures count: its own cells only. The sixteen tile
+instances stand in the instance table with no leakage, and the tiles'
+power enters the top's ``power_mw`` only as ``macro_power_mw``, taken from
+the tile's own run. In these power-only runs ``macro_power_mw`` was 0, so
+the top's ``power_mw`` and ``leakage_power_mw`` above are those of its own
+cells. The whole block's leakage is therefore the top's own figure plus
+sixteen times the tile's.
+
+At TT (``mpic_tile_eco_tt``, ``mpic_top_eco_tt``):
+
+==============================  =========  =========  ====================
+figure                          SS         TT         source
+==============================  =========  =========  ====================
+tile leakage                    0.3352 mW  0.0420 mW  tile runs
+tile total power                4.029 mW   4.547 mW   tile runs
+top leakage, own cells          0.3682 mW  0.0548 mW  top runs
+top total power, own cells      2.185 mW   2.305 mW   top runs
+block leakage (top + 16 tiles)  5.732 mW   0.727 mW   sum
+block total power               66.65 mW   75.05 mW   sum
+==============================  =========  =========  ====================
+
+By class at TT, the tile's leakage is 50.2% SLVT, 46.5% LVT and 3.3% RVT
+(21.06, 19.53 and 1.38 uW), and the top's 89.7%, 7.7% and 2.6% (49.16,
+4.20 and 1.45 uW). SS, 100 C leaks eight times TT in the tile and seven
+times in the top.
+
 3 Estimate
 ==========
 
@@ -80,8 +127,8 @@ SLVT to LVT            751         709         kept by the search
 SLVT to RVT            297         2,052       kept by the search
 LVT to RVT             7,195       918         kept by the search
 cells resized          8,243       3,679       sum of the three
-leakage at SS, after   0.240 mW    TOP_EST     tile: 28% below release 1.1's
-                       (-28%)
+leakage at SS, after   0.240 mW    0.071 mW    release 1.1's per-instance leakage,
+                       (-28%)      (-81%)      swapped cells scaled by the Liberty
 =====================  ==========  ==========  =========================================
 
 The tile is bound by slack: its worst path at SS has 6.8 ps, and 65 of its
@@ -91,5 +138,10 @@ aim of 40% at the tile and for the whole block, which the tile's sixteen
 instances set. The top's worst path at SS has 30.4 ps, and its estimate
 takes 87% of its candidates' leakage by the Liberty's stateless values.
 
+For the whole block the estimate is 0.071 + 16 x 0.240 = 3.91 mW at SS,
+32% below release 1.1's 5.732 mW.
+
 The goals on ``cells_resized`` are twice these estimates: 16,486 for the
-tile and 7,358 for the top.
+tile and 7,358 for the top. The goals on ``leakage_power_mw`` are 60% of
+release 1.1's figures at SS: 0.2011 mW for the tile and 0.2209 mW for the
+top.

@@ -50,6 +50,14 @@ if {$pass eq "search" && ($mode ne "func" || $corner ne "SS")} { error "the sear
 # Figures of the rules, in ps
 set setup_floor    15.0
 set slew_share     0.9
+# A stricter share may be given to see the transition rule reject swaps
+# (make test-recover-transition); a looser one is refused
+if {[info exists ::env(RECOVER_SLEW_SHARE)]} {
+  set slew_share $::env(RECOVER_SLEW_SHARE)
+  if {![string is double -strict $slew_share] || $slew_share > 0.9 || $slew_share <= 0} {
+    error "RECOVER_SLEW_SHARE $slew_share: a share above 0 and at most 0.9"
+  }
+}
 set hold_floor     5.0
 # Slack and slew figures agree to this, in ps, between two readings of one state
 set tolerance      0.001
@@ -73,7 +81,19 @@ read_libraries $corner
 unset_dont_use $dont_use_cells
 read_db $::env(RELEASE_DB)
 set_layer_values
-read_constraints constraints/${design}_${mode}.sdc
+# The SDC is read as the release's stages read it, but for one message: in
+# the top's shift mode the case analysis holds the tiles' rst_n pins, and
+# the timer notes that a timing view cannot show what a tied pin does
+# inside the tile (STA-3793). The tile's own shift mode is judged in the
+# tile's passes.
+with_output_to_variable sdc_messages {
+  read_sdc constraints/${design}_${mode}.sdc
+}
+puts -nonewline $sdc_messages
+regsub -all -line {^.*STA-(1122|3793).*$} $sdc_messages {} sdc_messages
+if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\]} $sdc_messages]} {
+  error "constraints/${design}_${mode}.sdc: a constraint matches nothing or does not apply"
+}
 set_propagated_clock [all_clocks]
 read_spef $::env(RELEASE_SPEF)
 
@@ -139,7 +159,12 @@ proc check_footprint {old new} {
   if {[shapes_of $old_master] ne [shapes_of $new_master]} {
     error "$new differs from $old in outline, pins or obstructions"
   }
-  # Same output limits, and no input pin that loads its net more
+  # Same output limits, and no input pin that loads its net more, read from
+  # the SS Liberty: the capacitance rule is one of the slow corner
+  if {$::corner ne "SS"} {
+    dict set footprint_checked "$old $new" ok
+    return
+  }
   foreach lib_pin [get_lib_pins $old/*] {
     set name [get_name $lib_pin]
     set other [get_lib_pins -quiet $new/$name]
@@ -645,6 +670,20 @@ foreach step [lsort [dict keys $by_step]] {
 note [format "swaps kept: %-10s %6d" all [dict size $swapped]]
 note [format "candidates' leakage at SS by the Liberty's stateless values: %.2f uW before, %.2f uW after" \
   [expr {$leak_before * 1e-6}] [expr {$leak_after * 1e-6}]]
+if {$corner eq "SS"} {
+  # Worst edge on the swapped cells' output nets against the limit
+  set worst_ratio 0.0
+  set over 0
+  dict for {name cell} $swapped {
+    foreach pin [output_net_pins [dict get $inst_of $name]] {
+      set ratio [expr {[value $pin slew_max] / $slew_limit}]
+      set worst_ratio [expr {max($worst_ratio, $ratio)}]
+      if {$ratio > $slew_share} { incr over }
+    }
+  }
+  note [format "transition on swapped cells' output nets: worst %.1f%% of %.0f ps; pins over %.0f%%: %d (each no worse than in the release)" \
+    [expr {100.0 * $worst_ratio}] $slew_limit [expr {100.0 * $slew_share}] $over]
+}
 note [format "%s mode at %s after the swaps: setup %.3f ps, hold %.3f ps" $mode $corner [worst_slack -max] [worst_slack -min]]
 
 write_swaps $swaps_out

@@ -215,7 +215,31 @@ starting layout equal to the final one. ``make test-check-eco-top-layout``
 moves one component of a copy of the DEF by one site and must see the check
 refuse it.
 
-10 Results
+10 Release 1.2 levels and the earlier releases
+===============================================
+
+Release 1.2 swaps thresholds on release 1.1's routed levels and keeps
+their chains, layout and clock network. ``make lp-checks`` runs every check
+above on its folders (``build/mpic_tile_lp`` and ``build/mpic_top_lp``),
+with the scan shift run reading release 1.0's stitch reports; its logs go
+under ``build/checks_lp``. ``make handoff`` hands release 1.2 off into
+``build/handoff_lp``, and ``make handoff-1.0`` release 1.0 into
+``build/handoff``.
+
+``check-release-sums`` rebuilds nothing: it compares the netlists, DEFs
+and SPEFs of releases 1.0 and 1.1 in ``build/`` with the SHA-256 sums in
+``runs/release_sums.sha256`` (written by ``make release-sums``, committed),
+and fails on a missing file, a changed one, an unread line or an empty
+list. ``make test-check-release-sums`` gives it a copy of the builds with
+the first byte of the ECO tile's DEF changed, and must see it refuse.
+
+The recovery stage judges its own rules (``flow/lib/vt_recover.tcl``):
+its last three passes run again on the final list and fail if any swap
+breaks a rule. ``make test-recover-transition`` runs the search pass on
+release 1.1's tile with the transition bound at 25% of the limit instead
+of 90%, and must see the transition rule reject swaps.
+
+11 Results
 ==========
 
 The checks of ``make signoff`` in a fresh clone of commit 1e4efeb, on the
@@ -249,6 +273,8 @@ flat timing      a missing SPEF file                        the SPEF file is mis
 hand-off         tile SDC, output delays 1 ps later         setup outputs 1.0 ps off the flow's, limit 0.1 ps
 hand-off (STA)   tile SDC, output delays 100 ps later       setup outputs -76.8 ps off, outside -1.5 to 34.3 ps
 ECO top layout   ECO top DEF, one component moved a site    ``mpic_top.def`` differs from release 1.0's
+release sums     ECO tile DEF, first byte changed           1 of 15 release files differ from their recorded sums
+swap transition  transition bound at 25% of the limit       RECOVER_TRANSITION
 ===============  =========================================  ===========================================================
 
 On release 1.1, ``make eco-checks`` in the ``make signoff`` call from a

@@ -209,3 +209,57 @@ runs that cover it have not been made yet.
        4 of 4 (120 cells added, none removed or moved, 1,897 fillers
        removed by the stage), release 1.1 record, section 5. The release
        runs gave the same (section 7).
+
+4 Release 1.2 review
+====================
+
+The plan of release 1.2 was read against the requirements, release 1.1's
+records and configurations, and the kit's Liberty and LEF data. It found
+the two cases below, and the plan took the fixes that the table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A swap rule that judges setup only lets swapped drivers break the
+       transition limit. At SS a higher-threshold cell drives a slower
+       edge: BUFx2 at 46 fF with a 40 ps input edge gives 234 ps in SLVT,
+       270 ps in LVT and 331 ps in RVT, against a max transition of 320 ps.
+       The top's long M6 and M7 nets lie near that limit and keep slack,
+       so their drivers are among the first candidates, the electrical
+       check fails, and with no cell to be added only undoing swaps is
+       left.
+     - high
+     - A swap is kept only if every pin on the cell's output net keeps its
+       transition within 90% of the limit at SS in both modes (or no worse
+       than release 1.1 where it had less margin), and no net's
+       capacitance or limit moves the wrong way. A swapped flop keeps its
+       hold slack at FF at no less than the lesser of its release 1.1
+       value and 5 ps. The recovery stage also holds the pins of the nets
+       that the cell's loads drive to the same bound, checks every pin of
+       the level against it once all swaps are made, and times with the
+       sign-off's own parasitics of release 1.1. The tile's output drivers
+       keep their cells, since the top loads the result wires with up to
+       four times the tile budget's 4 fF: a swapped result driver gave a
+       336 ps edge at the top in a trial layout of the stage.
+     - RUN_L1
+   * - L2
+     - A leakage goal at TT does not show the cut at the standby corner.
+       One threshold step is about ten times at TT and about six times at
+       SS, 100 C, so moving enough SLVT cells to meet a 40% cut at TT
+       leaves SS about 29% lower, and the level passes its goal while the
+       standby figure misses the aim. A leakage measure of the project's
+       own would also repeat the sign-off's power check.
+     - high
+     - Release 1.2's sign-off configurations measure power at SS, 100 C, and
+       the goal is 60% of release 1.1's leakage there. Release 1.1's SS
+       figures come from power-only runs of configurations that include
+       its own and set only the power corner. Candidates are ranked by
+       leakage saved at SS per picosecond of slack used.
+     - RUN_L2

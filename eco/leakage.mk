@@ -50,7 +50,7 @@ $(LP_TOP_ROOT)/.links:
 LP_PASSES = search:func:SS check:shift:SS check:func:FF check:shift:FF check:func:SS:write \
             verify:shift:SS verify:func:FF verify:shift:FF
 
-# $(call recover_stage,DESIGN,BUILD,ROOT,RELEASE_BUILD)
+# $(call recover_stage,DESIGN,BUILD,ROOT,RELEASE_BUILD,RELEASE_PARASITICS_RUN)
 define recover_stage
 cd $(3) && previous=; number=0; \
 for step in $(LP_PASSES); do \
@@ -61,7 +61,8 @@ for step in $(LP_PASSES); do \
   swaps=$(CURDIR)/$(2)/recover/swaps_$$number.tsv; \
   RECOVER_PASS=$$pass RECOVER_MODE=$$mode RECOVER_CORNER=$$corner RECOVER_WRITE=$$write RECOVER_VERIFY=$$verify \
     RECOVER_DIR=$(CURDIR)/$(2)/recover/pass_$$number RECOVER_SWAPS_IN=$$previous RECOVER_SWAPS_OUT=$$swaps \
-    RECOVER_TABLE=$(CURDIR)/$(LP_TABLE) RELEASE_DB=$(CURDIR)/$(4)/final/$(1).odb RELEASE_SPEF=$(CURDIR)/$(4)/final/$(1).spef \
+    RECOVER_TABLE=$(CURDIR)/$(LP_TABLE) RELEASE_DB=$(CURDIR)/$(4)/final/$(1).odb \
+    RELEASE_SPEF_SS=$(CURDIR)/$(5)/parasitics/SS.spef RELEASE_SPEF_FF=$(CURDIR)/$(5)/parasitics/FF.spef \
     $(call pnr_script,$(1),flow/lib/vt_recover.tcl,$(CURDIR)/$(2)/recover/pass_$$number.log) \
     || { grep -E "Error|error" $(CURDIR)/$(2)/recover/pass_$$number.log | tail -5; exit 1; }; \
   grep -hE "^(kept|swaps kept|search|taken back|trial|candidates|release|endpoints|round|func|shift)" \
@@ -71,15 +72,30 @@ done; \
 cp $$previous $(CURDIR)/$(2)/recover/swaps.tsv
 endef
 
+# Release 1.1's parasitics as the sign-off extracts them, at SS and FF,
+# from a run of its parasitics check alone on release 1.1's layout
+LP_TILE_RC = build/signoff/mpic_tile_eco_rc
+LP_TOP_RC  = build/signoff/mpic_top_eco_rc
+
+$(LP_TILE_RC)/parasitics/SS.spef: $(ECO_TILE)/final/inputs.sha | $(ECO_TILE)/final/mpic_tile.gds eco-src
+	signoff run signoff/mpic_tile_eco.toml --only parasitics --out $(LP_TILE_RC) > build/lp/tile_rc.log 2>&1 \
+	  || { tail -20 build/lp/tile_rc.log; exit 1; }
+	@test -s $(LP_TILE_RC)/parasitics/FF.spef
+
+$(LP_TOP_RC)/parasitics/SS.spef: $(ECO_TOP)/final/inputs.sha | $(ECO_TOP)/final/mpic_top.gds $(ECO_TILE)/views/mpic_tile_SS.lib eco-src
+	signoff run signoff/mpic_top_eco.toml --only parasitics --out $(LP_TOP_RC) > build/lp/top_rc.log 2>&1 \
+	  || { tail -20 build/lp/top_rc.log; exit 1; }
+	@test -s $(LP_TOP_RC)/parasitics/FF.spef
+
 RECOVER_SCRIPTS = flow/lib/vt_recover.tcl flow/lib/common.tcl scripts/vt_table.py tools/tools.mk $(wildcard tools/hooks/*.tcl)
 
-$(LP_TILE)/eco/inputs.sha: $(ECO_TILE)/final/inputs.sha $(RECOVER_SCRIPTS) flow/mpic_tile/setup.tcl flow/mpic_tile/recover.tcl \
+$(LP_TILE)/eco/inputs.sha: $(ECO_TILE)/final/inputs.sha $(LP_TILE_RC)/parasitics/SS.spef $(RECOVER_SCRIPTS) flow/mpic_tile/setup.tcl flow/mpic_tile/recover.tcl \
                            constraints/mpic_tile_func.sdc constraints/mpic_tile_shift.sdc FORCE
 	$(hash_inputs)
 
 $(LP_TILE)/eco/mpic_tile.odb: $(LP_TILE)/eco/inputs.sha | $(ECO_TILE)/final/mpic_tile.odb $(LP_TABLE) $(LP_TILE_ROOT)/.links
 	@rm -rf $(LP_TILE)/recover && mkdir -p $(LP_TILE)/recover
-	$(call recover_stage,mpic_tile,$(LP_TILE),$(LP_TILE_ROOT),$(ECO_TILE))
+	$(call recover_stage,mpic_tile,$(LP_TILE),$(LP_TILE_ROOT),$(ECO_TILE),$(LP_TILE_RC))
 
 # ---------------------------------------------------------------------------
 # Tile final, GDS and views
@@ -108,7 +124,7 @@ $(LP_TILE)/views/mpic_tile_SS.lib: $(LP_TILE)/views/inputs.sha | $(LP_TILE)/fina
 # Top
 # ---------------------------------------------------------------------------
 # The top's own cells are judged against the new tile's views
-$(LP_TOP)/eco/inputs.sha: $(ECO_TOP)/final/inputs.sha $(LP_TILE)/views/inputs.sha $(RECOVER_SCRIPTS) \
+$(LP_TOP)/eco/inputs.sha: $(ECO_TOP)/final/inputs.sha $(LP_TOP_RC)/parasitics/SS.spef $(LP_TILE)/views/inputs.sha $(RECOVER_SCRIPTS) \
                           flow/mpic_top/setup.tcl flow/mpic_top/recover.tcl \
                           constraints/mpic_top_func.sdc constraints/mpic_top_shift.sdc FORCE
 	$(hash_inputs)
@@ -116,7 +132,7 @@ $(LP_TOP)/eco/inputs.sha: $(ECO_TOP)/final/inputs.sha $(LP_TILE)/views/inputs.sh
 $(LP_TOP)/eco/mpic_top.odb: $(LP_TOP)/eco/inputs.sha | $(ECO_TOP)/final/mpic_top.odb $(LP_TILE)/views/mpic_tile_SS.lib \
                             $(LP_TABLE) $(LP_TOP_ROOT)/.links
 	@rm -rf $(LP_TOP)/recover && mkdir -p $(LP_TOP)/recover
-	$(call recover_stage,mpic_top,$(LP_TOP),$(LP_TOP_ROOT),$(ECO_TOP))
+	$(call recover_stage,mpic_top,$(LP_TOP),$(LP_TOP_ROOT),$(ECO_TOP),$(LP_TOP_RC))
 
 $(LP_TOP)/final/inputs.sha: $(LP_TOP)/eco/inputs.sha flow/lib/final.tcl flow/lib/common.tcl flow/mpic_top/setup.tcl \
                             tools/tools.mk $(wildcard tools/hooks/*.tcl) FORCE
@@ -160,13 +176,13 @@ lp:            lp-tile-gds lp-tile-views lp-top-gds lp-top-views
 LP_RULE_TEST = build/checks_lp/recover_transition
 
 .PHONY: test-recover-transition
-test-recover-transition: | $(ECO_TILE)/final/mpic_tile.odb $(LP_TABLE) $(LP_TILE_ROOT)/.links
+test-recover-transition: | $(ECO_TILE)/final/mpic_tile.odb $(LP_TILE_RC)/parasitics/SS.spef $(LP_TABLE) $(LP_TILE_ROOT)/.links
 	@rm -rf $(LP_RULE_TEST) && mkdir -p $(LP_RULE_TEST)
 	@$(call check_run,$(LP_RULE_TEST)/check.log, \
 	  cd $(LP_TILE_ROOT) && RECOVER_SLEW_SHARE=0.25 RECOVER_PASS=search RECOVER_MODE=func RECOVER_CORNER=SS \
 	    RECOVER_DIR=$(CURDIR)/$(LP_RULE_TEST) RECOVER_SWAPS_OUT=$(CURDIR)/$(LP_RULE_TEST)/swaps.tsv \
 	    RECOVER_TABLE=$(CURDIR)/$(LP_TABLE) RELEASE_DB=$(CURDIR)/$(ECO_TILE)/final/mpic_tile.odb \
-	    RELEASE_SPEF=$(CURDIR)/$(ECO_TILE)/final/mpic_tile.spef \
+	    RELEASE_SPEF_SS=$(CURDIR)/$(LP_TILE_RC)/parasitics/SS.spef \
 	    $(call pnr_script,mpic_tile,flow/lib/vt_recover.tcl,$(CURDIR)/$(LP_RULE_TEST)/search.log) && \
 	  count=$$(sed -n 's/^search rejected: transition *\([0-9]*\)$$/\1/p' $(CURDIR)/$(LP_RULE_TEST)/search.func.SS.rpt) && \
 	  if [ -n "$$count" ] && [ "$$count" -gt 0 ]; then echo "PASS: the transition rule rejected $$count swaps at 25% of the limit"; \

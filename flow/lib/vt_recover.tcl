@@ -95,7 +95,12 @@ if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\]} $sdc_messages]} {
   error "constraints/${design}_${mode}.sdc: a constraint matches nothing or does not apply"
 }
 set_propagated_clock [all_clocks]
-read_spef $::env(RELEASE_SPEF)
+# Parasitics of the release's sign-off extraction at this corner (maximum
+# RC at SS, minimum at FF), the values that the sign-off times with: the
+# flow's own extraction read long top nets up to 19 ps faster
+set spef $::env(RELEASE_SPEF_$corner)
+if {![file readable $spef]} { error "no release parasitics at $corner: $spef" }
+read_spef $spef
 
 note [format "release, %s mode at %s: setup %.3f ps, hold %.3f ps" $mode $corner [worst_slack -max] [worst_slack -min]]
 
@@ -202,6 +207,11 @@ proc kept_reason {inst} {
     if {![$iterm isOutputSignal]} continue
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return clock_tree }
+    if {$::keep_output_port_drivers && $net ne "NULL"} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { return port_driver }
+      }
+    }
   }
   if {![dict exists $::vt_of $name]} { return other }
   return ""
@@ -258,7 +268,7 @@ set slew_base {}
 proc slew_bound {pin} {
   global slew_base slew_share slew_limit
   set name [get_full_name $pin]
-  if {![dict exists $slew_base $name]} { error "no release slew at $name" }
+  if {![dict exists $slew_base $name]} { return [expr {$slew_share * $slew_limit}] }
   return [expr {max($slew_share * $slew_limit, [dict get $slew_base $name])}]
 }
 
@@ -273,6 +283,7 @@ proc slew_bound {pin} {
 set slew_limit 320.0
 
 set candidates   {}
+set slew_pins    {}
 set inst_of      {}
 set kept_counts  {}
 set release_setup {}
@@ -280,6 +291,17 @@ set release_hold  {}
 set release_ref   {}
 foreach inst [get_cells *] {
   set reason [kept_reason $inst]
+  # Every signal pin's edge at SS, kept cells and hardened blocks too
+  if {$corner eq "SS" && $reason ne "physical"} {
+    foreach pin [get_pins -of_objects $inst] {
+      if {[get_property $pin is_clock]} continue
+      set slew [value $pin slew_max]
+      if {$slew < 1e29} {
+        lappend slew_pins $pin
+        dict set slew_base [get_full_name $pin] $slew
+      }
+    }
+  }
   if {$reason ne ""} {
     dict incr kept_counts $reason
     continue
@@ -289,9 +311,6 @@ foreach inst [get_cells *] {
   dict set release_ref $name [get_property $inst ref_name]
   if {$corner eq "SS"} {
     dict set release_setup $name [setup_worst $inst]
-    foreach pin [output_net_pins $inst] {
-      dict set slew_base [get_full_name $pin] [value $pin slew_max]
-    }
   } elseif {[get_property $inst is_sequential]} {
     dict set release_hold $name [hold_worst $inst]
   }
@@ -427,8 +446,16 @@ proc judge {inst {endpoints 0}} {
   set name [get_full_name $inst]
   if {$corner eq "SS"} {
     if {[setup_worst $inst] < $setup_floor} { return setup }
+    # The pins of its output nets, and those of the nets that its loads
+    # drive, since a slower edge in makes a slower edge out
     foreach pin [output_net_pins $inst] {
       if {[value $pin slew_max] > [slew_bound $pin] + $tolerance} { return transition }
+      if {[get_property $pin direction] ne "input"} continue
+      set load [get_cells -of_objects $pin]
+      if {[llength $load] != 1 || [get_full_name $load] eq ""} continue
+      foreach next [output_net_pins $load] {
+        if {[value $next slew_max] > [slew_bound $next] + $tolerance} { return transition }
+      }
     }
     # An endpoint with less than 15 ps in the release, on the far side of a
     # merged edge or below a shifted clock, may lose nothing. Read for each
@@ -532,6 +559,20 @@ proc settle {} {
     dict for {name cell} $swapped {
       set reason [judge [dict get $inst_of $name]]
       if {$reason ne ""} { lappend broken $name $reason }
+    }
+    # Any pin whose edge passed its bound at SS: the swapped cells that feed
+    # it over three levels
+    if {$corner eq "SS"} {
+      foreach pin $::slew_pins {
+        if {[value $pin slew_max] <= [slew_bound $pin] + $::tolerance} continue
+        note [format "pin %s: edge %.1f ps over its bound %.1f ps" [get_full_name $pin] [value $pin slew_max] [slew_bound $pin]]
+        set found 0
+        foreach feeder [get_fanin -to $pin -only_cells -levels 3] {
+          set name [get_full_name $feeder]
+          if {$name ne "" && [dict exists $swapped $name]} { lappend broken $name transition; set found 1 }
+        }
+        if {!$found} { error "pin [get_full_name $pin] passed its edge bound with no swapped cell within three levels" }
+      }
     }
     # An endpoint that lost slack: the swapped cells on its paths that break
     # a rule are already listed; else the swapped flops that share a clock

@@ -42,11 +42,13 @@ $(LP_TOP_ROOT)/.links:
 # ---------------------------------------------------------------------------
 # Recovery stage
 # ---------------------------------------------------------------------------
-# Passes, each a session on the release's routed database and SPEF (see
-# flow/lib/vt_recover.tcl): the search in the functional mode at SS, then
-# checks in the shift mode at SS and in both modes at FF, then the
-# functional mode at SS again, which writes the database. The last three
-# passes run once more on the final list and may take nothing back.
+# Passes, each a session on the release's routed database (see
+# flow/lib/vt_recover.tcl), as PASS:MODE:CORNER, each timed under both the
+# sign-off's extraction of release 1.1 and the flow's own: the search in
+# the functional mode at SS, then checks in the shift mode at SS and in
+# both modes at FF, then the functional mode at SS again, which writes the
+# database. The last three checks run once more on the final list and may
+# take nothing back.
 LP_PASSES = search:func:SS check:shift:SS check:func:FF check:shift:FF check:func:SS:write \
             verify:shift:SS verify:func:FF verify:shift:FF
 
@@ -63,6 +65,7 @@ for step in $(LP_PASSES); do \
     RECOVER_DIR=$(CURDIR)/$(2)/recover/pass_$$number RECOVER_SWAPS_IN=$$previous RECOVER_SWAPS_OUT=$$swaps \
     RECOVER_TABLE=$(CURDIR)/$(LP_TABLE) RELEASE_DB=$(CURDIR)/$(4)/final/$(1).odb \
     RELEASE_SPEF_SS=$(CURDIR)/$(5)/parasitics/SS.spef RELEASE_SPEF_FF=$(CURDIR)/$(5)/parasitics/FF.spef \
+    RELEASE_SPEF_FLOW=$(CURDIR)/$(4)/final/$(1).spef \
     $(call pnr_script,$(1),flow/lib/vt_recover.tcl,$(CURDIR)/$(2)/recover/pass_$$number.log) \
     || { grep -E "Error|error" $(CURDIR)/$(2)/recover/pass_$$number.log | tail -5; exit 1; }; \
   grep -hE "^(kept|swaps kept|search|taken back|trial|candidates|release|endpoints|round|func|shift)" \
@@ -87,7 +90,7 @@ $(LP_TOP_RC)/parasitics/SS.spef: $(ECO_TOP)/final/inputs.sha | $(ECO_TOP)/final/
 	  || { tail -20 build/lp/top_rc.log; exit 1; }
 	@test -s $(LP_TOP_RC)/parasitics/FF.spef
 
-RECOVER_SCRIPTS = flow/lib/vt_recover.tcl flow/lib/common.tcl scripts/vt_table.py tools/tools.mk $(wildcard tools/hooks/*.tcl)
+RECOVER_SCRIPTS = eco/leakage.mk flow/lib/vt_recover.tcl flow/lib/common.tcl scripts/vt_table.py tools/tools.mk $(wildcard tools/hooks/*.tcl)
 
 $(LP_TILE)/eco/inputs.sha: $(ECO_TILE)/final/inputs.sha $(LP_TILE_RC)/parasitics/SS.spef $(RECOVER_SCRIPTS) flow/mpic_tile/setup.tcl flow/mpic_tile/recover.tcl \
                            constraints/mpic_tile_func.sdc constraints/mpic_tile_shift.sdc FORCE
@@ -171,7 +174,7 @@ lp:            lp-tile-gds lp-tile-views lp-top-gds lp-top-views
 # Rule test
 # ---------------------------------------------------------------------------
 # The transition rule must reject swaps when its share is made stricter:
-# the search pass on release 1.1's tile with 25% of the limit in place of
+# the search pass on release 1.1's tile with 50% of the limit in place of
 # 90% must list transition among its rejections
 LP_RULE_TEST = build/checks_lp/recover_transition
 
@@ -179,11 +182,11 @@ LP_RULE_TEST = build/checks_lp/recover_transition
 test-recover-transition: | $(ECO_TILE)/final/mpic_tile.odb $(LP_TILE_RC)/parasitics/SS.spef $(LP_TABLE) $(LP_TILE_ROOT)/.links
 	@rm -rf $(LP_RULE_TEST) && mkdir -p $(LP_RULE_TEST)
 	@$(call check_run,$(LP_RULE_TEST)/check.log, \
-	  cd $(LP_TILE_ROOT) && RECOVER_SLEW_SHARE=0.25 RECOVER_PASS=search RECOVER_MODE=func RECOVER_CORNER=SS \
+	  cd $(LP_TILE_ROOT) && RECOVER_SLEW_SHARE=0.5 RECOVER_PASS=search RECOVER_MODE=func RECOVER_CORNER=SS \
 	    RECOVER_DIR=$(CURDIR)/$(LP_RULE_TEST) RECOVER_SWAPS_OUT=$(CURDIR)/$(LP_RULE_TEST)/swaps.tsv \
 	    RECOVER_TABLE=$(CURDIR)/$(LP_TABLE) RELEASE_DB=$(CURDIR)/$(ECO_TILE)/final/mpic_tile.odb \
-	    RELEASE_SPEF_SS=$(CURDIR)/$(LP_TILE_RC)/parasitics/SS.spef \
+	    RELEASE_SPEF_SS=$(CURDIR)/$(LP_TILE_RC)/parasitics/SS.spef RELEASE_SPEF_FLOW=$(CURDIR)/$(ECO_TILE)/final/mpic_tile.spef \
 	    $(call pnr_script,mpic_tile,flow/lib/vt_recover.tcl,$(CURDIR)/$(LP_RULE_TEST)/search.log) && \
 	  count=$$(sed -n 's/^search rejected: transition *\([0-9]*\)$$/\1/p' $(CURDIR)/$(LP_RULE_TEST)/search.func.SS.rpt) && \
-	  if [ -n "$$count" ] && [ "$$count" -gt 0 ]; then echo "PASS: the transition rule rejected $$count swaps at 25% of the limit"; \
-	  else echo "FAIL: the transition rule rejected no swap at 25% of the limit"; exit 1; fi)
+	  if [ -n "$$count" ] && [ "$$count" -gt 0 ]; then echo "PASS: the transition rule rejected $$count swaps at 50% of the limit"; \
+	  else echo "FAIL: the transition rule rejected no swap at 50% of the limit"; exit 1; fi)

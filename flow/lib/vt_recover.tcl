@@ -76,7 +76,37 @@ proc note {text} {
 # ---------------------------------------------------------------------------
 set ::clock_tree_built 1
 set ::corners [list $corner]
-read_libraries $corner
+
+# Two scenes of the pass's corner, the same Liberty in each: one with the
+# release's parasitics as the sign-off extracts them, which the sign-off
+# times with, and one with the flow's own extraction of the routed level,
+# which the level's timing views and the flat timing check read. The two
+# differ by up to 19 ps on a path, in either direction, so every rule is
+# judged at the worse of the two.
+proc read_pass_libraries {corner} {
+  global platform lib_dir design
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  if {$design eq "mpic_top"} {
+    read_lef build/mpic_tile/views/mpic_tile.lef
+  }
+  define_corners signoff flow
+  foreach scene {signoff flow} {
+    foreach vt {RVT LVT SLVT} {
+      read_liberty -corner $scene $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+      read_liberty -corner $scene $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+      read_liberty -corner $scene $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+      read_liberty -corner $scene $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+      read_liberty -corner $scene $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    if {$design eq "mpic_top"} {
+      read_liberty -corner $scene build/mpic_tile/views/mpic_tile_${corner}.lib
+    }
+  }
+}
+read_pass_libraries $corner
 # Swaps may take a flavour back to the release's own, SLVT included
 unset_dont_use $dont_use_cells
 read_db $::env(RELEASE_DB)
@@ -95,14 +125,13 @@ if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\]} $sdc_messages]} {
   error "constraints/${design}_${mode}.sdc: a constraint matches nothing or does not apply"
 }
 set_propagated_clock [all_clocks]
-# Parasitics of the release's sign-off extraction at this corner (maximum
-# RC at SS, minimum at FF), the values that the sign-off times with: the
-# flow's own extraction read long top nets up to 19 ps faster
-set spef $::env(RELEASE_SPEF_$corner)
-if {![file readable $spef]} { error "no release parasitics at $corner: $spef" }
-read_spef $spef
+set rc "sign-off and flow"
+foreach {scene spef} [list signoff $::env(RELEASE_SPEF_$corner) flow $::env(RELEASE_SPEF_FLOW)] {
+  if {![file readable $spef]} { error "no release parasitics ($scene) at $corner: $spef" }
+  read_spef -corner $scene $spef
+}
 
-note [format "release, %s mode at %s: setup %.3f ps, hold %.3f ps" $mode $corner [worst_slack -max] [worst_slack -min]]
+note [format "release, %s mode at %s, %s parasitics: setup %.3f ps, hold %.3f ps" $mode $corner $rc [worst_slack -max] [worst_slack -min]]
 
 # ---------------------------------------------------------------------------
 # Flavour table
@@ -170,10 +199,14 @@ proc check_footprint {old new} {
     dict set footprint_checked "$old $new" ok
     return
   }
+  set seen_pins {}
   foreach lib_pin [get_lib_pins $old/*] {
+    if {[dict exists $seen_pins [get_name $lib_pin]]} continue
+    dict set seen_pins [get_name $lib_pin] 1
     set name [get_name $lib_pin]
-    set other [get_lib_pins -quiet $new/$name]
-    if {[llength $other] != 1} { error "$new has no pin $name of $old" }
+    # Each scene reads its own copy of the Liberty, so a name can match two
+    set other [lindex [get_lib_pins -quiet $new/$name] 0]
+    if {$other eq ""} { error "$new has no pin $name of $old" }
     set direction [get_property $lib_pin direction]
     if {$direction eq "input" && [get_property $other capacitance] > [get_property $lib_pin capacitance] + 1e-6} {
       dict set footprint_checked "$old $new" capacitance
@@ -473,23 +506,33 @@ proc judge {inst {endpoints 0}} {
   return ""
 }
 
-# Swapped cells that load a net of the worst path to an endpoint: their
-# input pins load the net less than the release's, which speeds its driver
-# and can take hold slack from a short path
-proc path_load_swaps {pin} {
+# Swapped cells next to the worst path to an endpoint: those that load a
+# net of the path (their input pins load it less than the release's cells,
+# which speeds its driver and can take hold slack from a short path), and
+# those that feed a cell of the path over two levels (the timer takes the
+# worst edge at a pin from whichever input it comes, so a slower side edge
+# slows the path)
+proc path_neighbour_swaps {pin} {
   with_output_to_variable text {
     report_checks -to $pin -path_delay [check_kind] -format full -digits 4
   }
   set found {}
+  set seen {}
   foreach line [split $text \n] {
     if {![regexp {[\^v] (\S+)/(\w+) \(\w+\)$} $line -> inst_name pin_name]} continue
+    if {[dict exists $seen $inst_name]} continue
+    dict set seen $inst_name 1
     set inst [sta::find_instance $inst_name]
     if {$inst eq "NULL" || $inst eq ""} continue
-    foreach out [get_pins -of_objects $inst -filter "direction==output"] {
-      foreach load [output_net_pins $inst] {
-        set load_inst [get_full_name [get_cells -of_objects $load]]
-        if {[dict exists $::swapped $load_inst]} { lappend found $load_inst }
-      }
+    foreach load [output_net_pins $inst] {
+      set load_inst [get_full_name [get_cells -of_objects $load]]
+      if {[dict exists $::swapped $load_inst]} { lappend found $load_inst }
+    }
+    set inputs [get_pins -of_objects $inst -filter "direction==input"]
+    if {[llength $inputs] == 0} continue
+    foreach feeder [get_fanin -to $inputs -only_cells -levels 2] {
+      set name [get_full_name $feeder]
+      if {$name ne "" && [dict exists $::swapped $name]} { lappend found $name }
     }
   }
   lsort -unique $found
@@ -502,7 +545,7 @@ proc lost_endpoints {} {
   set lost {}
   dict for {name slack} $now {
     if {[dict exists $release_tight $name] && $slack < [dict get $release_tight $name] - $tolerance} {
-      lappend lost $name
+      lappend lost $name $slack
     }
   }
   return $lost
@@ -550,6 +593,7 @@ proc write_swaps {file} {
 
 # Take back swaps that break a rule here, until none does
 set taken_back {}
+set unexplained 0
 proc settle {} {
   global swapped inst_of release_ref taken_back corner
   set round 0
@@ -561,24 +605,27 @@ proc settle {} {
       if {$reason ne ""} { lappend broken $name $reason }
     }
     # Any pin whose edge passed its bound at SS: the swapped cells that feed
-    # it over three levels
+    # it over three levels, or six where none is that near
     if {$corner eq "SS"} {
       foreach pin $::slew_pins {
         if {[value $pin slew_max] <= [slew_bound $pin] + $::tolerance} continue
         note [format "pin %s: edge %.1f ps over its bound %.1f ps" [get_full_name $pin] [value $pin slew_max] [slew_bound $pin]]
         set found 0
-        foreach feeder [get_fanin -to $pin -only_cells -levels 3] {
-          set name [get_full_name $feeder]
-          if {$name ne "" && [dict exists $swapped $name]} { lappend broken $name transition; set found 1 }
+        foreach levels {3 6} {
+          foreach feeder [get_fanin -to $pin -only_cells -levels $levels] {
+            set name [get_full_name $feeder]
+            if {$name ne "" && [dict exists $swapped $name]} { lappend broken $name transition; set found 1 }
+          }
+          if {$found} break
         }
-        if {!$found} { error "pin [get_full_name $pin] passed its edge bound with no swapped cell within three levels" }
+        if {!$found} { error "pin [get_full_name $pin] passed its edge bound with no swapped cell within six levels" }
       }
     }
     # An endpoint that lost slack: the swapped cells on its paths that break
     # a rule are already listed; else the swapped flops that share a clock
     # leaf net with its register or with those that start its paths
-    foreach endpoint [lost_endpoints] {
-      note [format "endpoint %s lost slack (release %.4f ps)" $endpoint [dict get $::release_tight $endpoint]]
+    foreach {endpoint slack_now} [lost_endpoints] {
+      note [format "endpoint %s lost slack (release %.4f ps, now %.4f ps)" $endpoint [dict get $::release_tight $endpoint] $slack_now]
       set found 0
       foreach net [endpoint_clock_nets [endpoint_pin $endpoint]] {
         if {![dict exists $::flops_on_net $net]} continue
@@ -587,13 +634,25 @@ proc settle {} {
         }
       }
       if {!$found} {
-        foreach feeder [get_fanin -to [endpoint_pin $endpoint] -only_cells -levels 3] {
+        foreach name [path_neighbour_swaps [endpoint_pin $endpoint]] { lappend broken $name path_neighbour; set found 1 }
+      }
+      # Else every swapped cell in the endpoint's fan-in
+      if {!$found} {
+        foreach feeder [get_fanin -to [endpoint_pin $endpoint] -only_cells] {
           set name [get_full_name $feeder]
-          if {$name ne "" && [dict exists $swapped $name]} { lappend broken $name side_edge; set found 1 }
+          if {$name ne "" && [dict exists $swapped $name]} { lappend broken $name fan_in; set found 1 }
         }
       }
-      if {!$found} {
-        foreach name [path_load_swaps [endpoint_pin $endpoint]] { lappend broken $name path_load; set found 1 }
+      # A hold endpoint whose loss has no swapped cause on its paths or
+      # clock paths is kept if it stays at or above the lesser of its
+      # release value and 5 ps, the floor of the hold rule; a setup
+      # endpoint's loss always needs its cause
+      if {!$found && $corner eq "FF" && $slack_now >= min([dict get $::release_tight $endpoint], $::hold_floor) - $::tolerance} {
+        note [format "endpoint %s: hold loss of %.4f ps with no swapped cause found, kept above the floor" $endpoint \
+          [expr {[dict get $::release_tight $endpoint] - $slack_now}]]
+        dict set ::release_tight $endpoint $slack_now
+        incr ::unexplained
+        continue
       }
       if {!$found && [llength $broken] == 0} { error "endpoint $endpoint lost slack, and no swapped cell near it breaks a rule" }
     }
@@ -689,6 +748,9 @@ if {$pass eq "search"} {
 settle
 foreach reason [lsort [dict keys $taken_back]] {
   note [format "taken back: %-18s %6d" $reason [dict get $taken_back $reason]]
+}
+if {$unexplained} {
+  note [format "hold endpoints with a loss of no swapped cause, kept above the floor: %d" $unexplained]
 }
 
 # ---------------------------------------------------------------------------

@@ -109,11 +109,17 @@ database and is redone only when the content of its inputs changes.
     make test          # what CI runs: sign-off groups on the RTL, flow through stitching, checks
     make place         # both levels through detailed placement
     make gds views     # both levels routed, with GDS, LEF and Liberty at SS, TT and FF
-    make handoff       # views, plain SDC of each mode and a manifest in build/handoff, read back
+    make handoff-1.0   # release 1.0's views, plain SDC of each mode and a manifest in build/handoff, read back
     make eco           # release 1.1: the ECO tile on release 1.0's routed tile, its views, the top's GDS
     make eco-handoff   # release 1.1's views and SDC in build/handoff_eco, read back
     make eco-checks    # the project's checks on release 1.1's levels
-    make signoff       # both releases built, handed off, signed off (four runs) and checked
+    make lp            # release 1.2: threshold swaps on release 1.1's routed levels, views, GDS
+    make handoff       # the newest release's (1.2) views and SDC in build/handoff_lp, read back
+    make lp-checks     # the project's checks on release 1.2's levels
+    make check-release-sums   # releases 1.0 and 1.1 against runs/release_sums.sha256
+    make signoff       # release 1.2 signed off (two runs) and checked; 1.0 and 1.1 rebuilt and compared
+    make signoff-1.0   # release 1.0 handed off, signed off and checked
+    make signoff-1.1   # release 1.1 handed off, signed off and checked
 
 The test command is `make test`, which `.ci/run` calls.
 
@@ -134,3 +140,13 @@ hand-off read-back refuses a changed SDC (`make test-handoff`). For
 release 1.1, `make check-eco-top-layout` holds the top's DEF, netlist, SPEF
 and SDC to release 1.0's, byte for byte, and refuses a copy with one cell
 moved by a site (`make test-check-eco-top-layout`).
+
+Release 1.2 is made by the recovery stage of `eco/leakage.mk`
+(`flow/lib/vt_recover.tcl`) on release 1.1's routed databases, which make
+still rebuilds from their own files. `make check-release-sums` holds the
+netlists, DEFs and SPEFs of releases 1.0 and 1.1 to their recorded sums
+and refuses a changed file (`make test-check-release-sums`), and
+`make test-recover-transition` shows the stage's transition rule reject
+swaps. The stage reads release 1.1's parasitics as the sign-off extracts
+them, from runs of `signoff` with `--only parasitics` on release 1.1's
+configurations, and the flow's own extraction as well.

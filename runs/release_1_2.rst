@@ -145,3 +145,92 @@ The goals on ``cells_resized`` are twice these estimates: 16,486 for the
 tile and 7,358 for the top. The goals on ``leakage_power_mw`` are 60% of
 release 1.1's figures at SS: 0.2011 mW for the tile and 0.2209 mW for the
 top.
+
+4 Recovery stage
+================
+
+``make lp`` runs the stage on release 1.1's routed levels, rebuilt as in
+section 2, with 8 threads. Each pass is a session of its own on the
+release's database, with the swaps kept so far applied to it from a list.
+Each pass times its corner in two scenes: one with release 1.1's
+parasitics as the sign-off extracts them (``signoff run ... --only
+parasitics`` on release 1.1's configurations, 2 min 45 s for the tile),
+one with the flow's own extraction, which the timing views and the flat
+timing check read. The two differ by up to 19 ps on a path, in either
+direction, and every rule is judged at the worse of them.
+
+=====  ============  ==========================================================
+pass   mode, corner  what it does
+=====  ============  ==========================================================
+1      func, SS      reads each candidate's slack, swaps each step alone to
+                     measure the slack it uses, then takes the steps in the
+                     order of leakage saved at SS per picosecond used, keeping
+                     each only if its rules hold
+2      shift, SS     judges every kept swap; takes back those that break one
+3      func, FF      as 2, for the hold rule and guard
+4      shift, FF     as 3
+5      func, SS      as 2, and writes the database
+6-8    shift SS,     judge the final list again and fail on any break
+       func FF,
+       shift FF
+=====  ============  ==========================================================
+
+The rules are those of the plan, section 10, with three guards of the
+stage's own, each found on a trial layout of the stage:
+
+- a near-failing setup endpoint (under 15 ps at SS in release 1.1) may
+  lose no slack to a swap anywhere: the timer takes the worst edge at a
+  pin from whichever input it comes, and a swapped flop's clock pin loads
+  its clock net differently and moves the edge of its neighbours;
+- a hold endpoint under 15 ps at FF in release 1.1 may lose no hold slack,
+  or, where no swapped cell on its paths or clock paths is the cause, may
+  fall no lower than the hold rule's floor (the lesser of its release value
+  and 5 ps);
+- the tile's 68 output drivers keep their cells: at the top the result
+  wires carry up to four times the tile budget's 4 fF, and a swapped
+  result driver gave a 336 ps edge there against the 320 ps limit.
+
+Edges are judged on the pins of each swapped cell's output net, on those
+of the nets that its loads drive, and, once the swaps are made, on every
+pin of the level. The stage took 17 min for both levels, with their final
+stages, GDS and views.
+
+============================  ========  ========
+figure                        tile      top
+============================  ========  ========
+candidates                    27,763    13,491
+kept by rule: clock tree      215       318
+kept by rule: clock gates     126       84
+kept by rule: synchronisers   0         12
+kept by rule: output drivers  68        0
+SLVT to LVT                   726       724
+SLVT to RVT                   271       1,912
+LVT to RVT                    6,683     890
+swaps kept                    7,680     3,526
+estimate (section 3)          8,243     3,679
+============================  ========  ========
+
+================================================  ========  ========
+rejected or taken back, by reason                  tile      top
+================================================  ========  ========
+under 15 ps of setup at SS in release 1.1 (cells)  976       0
+setup under 15 ps, the step alone (steps)          5,766     6
+setup under 15 ps, after earlier swaps (steps)     6,562     1,279
+near-failing setup endpoint lost slack (steps)     44        0
+setup under 15 ps in a later check (cells)         95        35
+clock load of a near-failing endpoint (cells)      220       49
+hold guard, next to the worst path (cells)         317       41
+transition (cells)                                 0         0
+capacitance (cells)                                0         0
+hold rule of a swapped flop (cells)                0         0
+================================================  ========  ========
+
+The worst edge on a swapped cell's output net is 57.1% of the 320 ps limit
+in the tile and 89.6% at the top, and no pin went over 90% that had not
+been over it in release 1.1. One hold endpoint of the tile lost 0.10 ps
+at FF with no swapped cause found and stays above its floor. Slack binds
+the tile: its release has 66 setup endpoints under 15 ps and 976
+candidates already under the floor, and the steps that break the floor
+alone or after others are most of those not taken. Transition and the hold
+rule bind nothing at either level; the hold guard takes back 537 tile
+swaps and 90 top swaps.

@@ -28,6 +28,21 @@ mpic_tile_eco,setup_slack_ns,0.010902
 mpic_tile_eco,synth_cells,25950
 mpic_tile_eco,timed_endpoints,14316
 mpic_tile_eco,wire_length_um,138552
+mpic_tile_lp,bench_batch_cycles,208
+mpic_tile_lp,bench_latency_cycles,212
+mpic_tile_lp,bench_swapped_beats,0
+mpic_tile_lp,cell_area_um2,4232.53
+mpic_tile_lp,core_area_um2,6747.24
+mpic_tile_lp,die_area_um2,7131.81
+mpic_tile_lp,excepted_endpoints,0
+mpic_tile_lp,exceptions,4
+mpic_tile_lp,hold_slack_ns,0.010027
+mpic_tile_lp,period_ns,0.889
+mpic_tile_lp,power_mw,3.86152
+mpic_tile_lp,setup_slack_ns,0.012104
+mpic_tile_lp,synth_cells,25950
+mpic_tile_lp,timed_endpoints,14316
+mpic_tile_lp,wire_length_um,138552
 mpic_top,bench_batch_cycles,208
 mpic_top,bench_latency_cycles,212
 mpic_top,cell_area_um2,2114.81

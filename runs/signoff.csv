@@ -80,3 +80,22 @@ mpic_top_eco,setup_slack_ns,0.035279
 mpic_top_eco,synth_cells,7182
 mpic_top_eco,timed_endpoints,17702
 mpic_top_eco,wire_length_um,425632
+mpic_top_lp,bench_batch_cycles,208
+mpic_top_lp,bench_latency_cycles,212
+mpic_top_lp,bench_swapped_beats,0
+mpic_top_lp,cell_area_um2,2114.81
+mpic_top_lp,core_area_um2,153772
+mpic_top_lp,die_area_um2,155605
+mpic_top_lp,excepted_endpoints,656
+mpic_top_lp,exceptions,20
+mpic_top_lp,hold_slack_ns,0.006648
+mpic_top_lp,latency_overhead_cycles,4
+mpic_top_lp,latency_spread_cycles,0
+mpic_top_lp,max_delays_ns,15.889
+mpic_top_lp,period_ns,0.889
+mpic_top_lp,pixel_rate_mpix_s,86.5385
+mpic_top_lp,power_mw,63.6371
+mpic_top_lp,setup_slack_ns,0.014968
+mpic_top_lp,synth_cells,7182
+mpic_top_lp,timed_endpoints,17702
+mpic_top_lp,wire_length_um,425632

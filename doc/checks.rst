@@ -236,7 +236,7 @@ the first byte of the ECO tile's DEF changed, and must see it refuse.
 The recovery stage judges its own rules (``flow/lib/vt_recover.tcl``):
 its last three passes run again on the final list and fail if any swap
 breaks a rule. ``make test-recover-transition`` runs the search pass on
-release 1.1's tile with the transition bound at 25% of the limit instead
+release 1.1's tile with the transition bound at 50% of the limit instead
 of 90%, and must see the transition rule reject swaps.
 
 11 Results
@@ -274,7 +274,7 @@ hand-off         tile SDC, output delays 1 ps later         setup outputs 1.0 ps
 hand-off (STA)   tile SDC, output delays 100 ps later       setup outputs -76.8 ps off, outside -1.5 to 34.3 ps
 ECO top layout   ECO top DEF, one component moved a site    ``mpic_top.def`` differs from release 1.0's
 release sums     ECO tile DEF, first byte changed           1 of 15 release files differ from their recorded sums
-swap transition  transition bound at 25% of the limit       RECOVER_TRANSITION
+swap transition  transition bound at 50% of the limit       the transition rule rejected 31 swaps
 ===============  =========================================  ===========================================================
 
 On release 1.1, ``make eco-checks`` in the ``make signoff`` call from a

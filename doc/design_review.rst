@@ -216,6 +216,8 @@ runs that cover it have not been made yet.
 The plan of release 1.2 was read against the requirements, release 1.1's
 records and configurations, and the kit's Liberty and LEF data. It found
 the two cases below, and the plan took the fixes that the table gives.
+The review also found that tie cells and fillers do have threshold
+flavours in the kit; they keep their cells by the plan's rule.
 
 .. list-table::
    :header-rows: 1
@@ -248,7 +250,15 @@ the two cases below, and the plan took the fixes that the table gives.
        keep their cells, since the top loads the result wires with up to
        four times the tile budget's 4 fF: a swapped result driver gave a
        336 ps edge at the top in a trial layout of the stage.
-     - RUN_L1
+     - The recovery stage's rejections by reason and its final checks
+       (release 1.2 record, section 4: no swap rejected or taken back for
+       transition, capacitance or the flop hold rule; worst edge on a
+       swapped cell's output net 57.1% of the limit in the tile and 89.6%
+       at the top), ``make test-recover-transition`` (31 swaps rejected
+       with the bound at 50%), and the levels' sign-off: ``electrical``
+       13 of 13 and ``slack`` 30 of 30 (tile) and 42 of 42 (top) in the
+       recording runs (section 5), and the flat run clean in both modes
+       at SS and FF (section 6).
    * - L2
      - A leakage goal at TT does not show the cut at the standby corner.
        One threshold step is about ten times at TT and about six times at
@@ -262,4 +272,9 @@ the two cases below, and the plan took the fixes that the table gives.
        figures come from power-only runs of configurations that include
        its own and set only the power corner. Candidates are ranked by
        leakage saved at SS per picosecond of slack used.
-     - RUN_L2
+     - The leakage goal at SS in each level's configuration and the
+       record's figures by class (release 1.2 record, sections 2 and 6).
+       The top meets it (0.0895 mW against at most 0.2209). The tile does
+       not (0.2489 mW against at most 0.2011, 25.7% below release 1.1):
+       the swap rule is bound by the tile's slack, and the goal stands in
+       ``signoff/pending`` as a listed miss.

@@ -442,15 +442,16 @@ signoff-1.1: gds views
 
 # Release 1.2, the newest: releases 1.0 and 1.1 are rebuilt and compared
 # with their recorded sums, release 1.2 is built on them and signed off,
-# and its hand-off and checks run beside the tile's sign-off run
+# and its hand-off and checks run beside the tile's sign-off run. Without
+# release 1.2's layouts nothing is left to sign off, and the target stops.
 LP_SIDE_LOG = build/lp/side.log
 
 signoff: gds views
 	@failed=0; \
+	mkdir -p $(dir $(ECO_BUILD_LOG)) $(dir $(LP_SIDE_LOG)); \
 	$(MAKE) --no-print-directory -k eco-src eco > $(ECO_BUILD_LOG) 2>&1 || { tail -20 $(ECO_BUILD_LOG); failed=$$((failed + 1)); }; \
 	$(MAKE) --no-print-directory check-release-sums || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory lp || failed=$$((failed + 1)); \
-	mkdir -p $(dir $(LP_SIDE_LOG)); \
+	$(MAKE) --no-print-directory lp || { echo "make signoff: release 1.2 was not built"; exit 1; }; \
 	( status=0; $(MAKE) --no-print-directory lp-handoff || status=1; \
 	  $(MAKE) --no-print-directory -k lp-checks || status=1; exit $$status ) > $(LP_SIDE_LOG) 2>&1 & side=$$!; \
 	$(call signoff_run,mpic_tile_lp) || failed=$$((failed + 1)); \

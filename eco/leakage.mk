@@ -81,11 +81,13 @@ LP_TILE_RC = build/signoff/mpic_tile_eco_rc
 LP_TOP_RC  = build/signoff/mpic_top_eco_rc
 
 $(LP_TILE_RC)/parasitics/SS.spef: $(ECO_TILE)/final/inputs.sha | $(ECO_TILE)/final/mpic_tile.gds eco-src
+	@mkdir -p build/lp
 	signoff run signoff/mpic_tile_eco.toml --only parasitics --out $(LP_TILE_RC) > build/lp/tile_rc.log 2>&1 \
 	  || { tail -20 build/lp/tile_rc.log; exit 1; }
 	@test -s $(LP_TILE_RC)/parasitics/FF.spef
 
 $(LP_TOP_RC)/parasitics/SS.spef: $(ECO_TOP)/final/inputs.sha | $(ECO_TOP)/final/mpic_top.gds $(ECO_TILE)/views/mpic_tile_SS.lib eco-src
+	@mkdir -p build/lp
 	signoff run signoff/mpic_top_eco.toml --only parasitics --out $(LP_TOP_RC) > build/lp/top_rc.log 2>&1 \
 	  || { tail -20 build/lp/top_rc.log; exit 1; }
 	@test -s $(LP_TOP_RC)/parasitics/FF.spef

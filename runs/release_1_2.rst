@@ -234,3 +234,144 @@ candidates already under the floor, and the steps that break the floor
 alone or after others are most of those not taken. Transition and the hold
 rule bind nothing at either level; the hold guard takes back 537 tile
 swaps and 90 top swaps.
+
+5 Sign-off of the levels
+========================
+
+Each level was signed off on the build of section 4, one run at a time,
+with ``--record`` to write its figures into ``runs/signoff.csv``: the tile
+whole (1,899 s), then the top without the checks that its
+RTL and function share with release 1.1's top and without the decks
+(``--only design,bench,size,structure,frozen,placement,macros,grid,
+routing,power,ir,corners,parasitics,slack,clocks,electrical,sdc,
+constrained,exceptions,levels,goals``, 1,220 s). The whole runs of both
+levels are those of ``make signoff`` in section 7.
+
+.. code-block:: text
+
+   signoff run signoff/mpic_tile_lp.toml --record
+   PASS  frozen       26 of 26 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  power        3 of 3 items passed
+   FAIL  goals        5 of 6 items passed
+           fail leakage_power_mw: 0.24893 (at most 0.2011)
+   SIGNOFF FAIL mpic_tile_lp: 27 passed; failed: goals
+
+   signoff run signoff/mpic_top_lp.toml --record --only ...
+   PASS  frozen       26 of 26 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  power        4 of 4 items passed
+   FAIL  levels       0 of 1 items passed
+           fail mpic_tile: build/signoff/mpic_tile_lp/report.json says FAIL
+   PASS  goals        10 of 10 items passed
+
+The tile's leakage goal fails: the swap rule reaches 25.7% below release
+1.1 at SS, 100 C, not 40%. It stands in ``signoff/pending`` as a listed
+miss, so the tile's verdict is OPEN, and the top's ``levels`` check, which
+reads the tile's run, is then open too (the sign-off marks it ``open:
+listed at the block's level``; no row of the top's is needed). Every other
+check of both levels passed. The frozen tables held logic, placement,
+pins, pin order, outline, clock tree and all twenty metal and via layers,
+with no cell added, removed or moved and no net rerouted; the resized
+cells are the swaps (7,680 and 3,526).
+
+6 Before and after
+==================
+
+Release 1.1's figures are those of section 2 and of its record (release
+1.1 record, sections 5 to 7); release 1.2's are those of the recording
+runs of section 5, of the power-only runs at TT (``mpic_tile_lp_tt``,
+``mpic_top_lp_tt``), and of ``make lp-checks`` on the same build. The
+whole block counts the top's own cells and sixteen tiles.
+
+Leakage and power
+-----------------
+
+===============================  ============  ============  ========
+figure                           release 1.1   release 1.2   change
+===============================  ============  ============  ========
+tile leakage, SS                 0.3352 mW     0.2489 mW     -25.7%
+top leakage, own cells, SS       0.3682 mW     0.0895 mW     -75.7%
+block leakage, SS                5.732 mW      4.072 mW      -29.0%
+tile leakage, TT                 0.0420 mW     0.0302 mW     -28.1%
+top leakage, own cells, TT       0.0548 mW     0.0100 mW     -81.8%
+block leakage, TT                0.727 mW      0.492 mW      -32.3%
+tile total power, TT             4.547 mW      4.486 mW      -1.3%
+top total power, own cells, TT   2.305 mW      2.214 mW      -3.9%
+block total power, TT            75.05 mW      73.98 mW      -1.4%
+tile total power, SS             4.029 mW      3.862 mW      -4.2%
+===============================  ============  ============  ========
+
+Total power at TT is lower than release 1.1's at each level and for the
+block. The top's power-only run at TT counted the tiles at the tile's own
+run of section 5 (61.78 mW in ``macro_power_mw``), so its own cells'
+figure is its ``power_mw`` less that. The two power-only runs at TT were
+made on the build of section 4, which equals the one of section 7 byte for
+byte, while the top's run of the ``make signoff`` call of section 7 was
+going on (22:27 to 22:55).
+
+By class, release 1.2's leakage at SS is 34.3% SLVT, 54.6% LVT and 11.1%
+RVT in the tile (85.43, 135.92 and 27.58 uW; 1,701, 11,339 and 15,132
+logic cells), and 30.5%, 38.6% and 30.8% at the top (27.33, 34.60 and
+27.61 uW; 247, 1,370 and 12,288 cells).
+
+The aim of 40% less leakage at SS, 100 C is met at the top and missed at
+the tile and for the whole block, which the tile's sixteen instances
+set. The best figure under the rule is the tile's 25.7%; what limits it is
+slack (section 4: 976 candidates already under the 15 ps floor, 5,766
+steps that break it alone, 6,562 after earlier swaps, 44 that would cost a
+near-failing endpoint slack, 95 taken back in later checks), then the
+stage's hold guard (537 swaps taken back); transition and the flop hold
+rule limit nothing.
+
+Timing
+------
+
+==========================  ==============  ==============
+worst slack                 release 1.1     release 1.2
+==========================  ==============  ==============
+tile setup, SS              +10.9 ps        +12.1 ps
+tile hold, FF               +10.0 ps        +10.0 ps
+top setup, SS               +35.3 ps        +15.0 ps
+top hold, FF                +6.6 ps         +6.6 ps
+flat setup, func SS         +6.8 ps         +6.8 ps
+flat hold, func FF          +6.7 ps         +6.7 ps
+==========================  ==============  ==============
+
+The flat run (``make lp-checks``) is clean in both modes at SS and FF.
+Its clock figures are release 1.1's: ``clk`` insertion 456.6 ps and skew
+61.8 ps at SS, 281.7 ps and 40.2 ps at FF, for all 57,826 registers. The
+tile's setup figure rose by 1.2 ps, since a higher-threshold cell loads
+its input net less than the release's.
+
+Threshold shares (``make lp-checks``): the tile's SLVT cells fell from
+9.6% to 6.0%, the top's from 20.7% to 1.8%. Both are under the 32% limit
+as before.
+
+7 Release
+=========
+
+``make signoff`` was run as one call in a fresh clone of commit c305b18
+beside the locked files, with ``build/`` a link to an empty folder. It
+ended with exit status 0 after 7,223 s; the memory in use, sampled every
+20 s, peaked at 31885 MB. Nothing else ran during it but the two
+power-only runs at TT of section 6, from 22:27 to 22:55. Its lines:
+
+.. code-block:: text
+
+   PASS: 15 release files equal their recorded sums
+   SIGNOFF OPEN mpic_tile_lp: 28 passed; open: goals
+           fail leakage_power_mw: 0.24893 (at most 0.2011) [open]
+   PASS: build/handoff_lp/mpic_tile/MANIFEST.txt
+   PASS: build/handoff_lp/mpic_top/MANIFEST.txt
+   (16 hand-off read-backs, SLVT share 6.0% and 1.8%, utilisation 62.7%,
+    four-state, 4 and 68 chains, flat timing: every line PASS)
+   OPEN  levels       mpic_tile: report.json says OPEN [open: listed at the block's level]
+   SIGNOFF OPEN mpic_top_lp: 30 passed; open: levels
+
+The netlists and DEFs of both release 1.2 levels equal those of section
+4's build. ``signoff run --release`` was not run on either configuration:
+the session's time ran out, and the release bars cannot pass while the
+tile's leakage goal is open.

@@ -23,6 +23,8 @@ stalls; at six lanes it would be 196 against the limit of 200. The die is
 
 ## Status
 
+**Release 1.2** is commit c305b18, standby leakage recovery by threshold swaps on release 1.1's routed levels, with nothing else changed: 7,680 logic cells of the tile and 3,526 of the top move to a higher threshold, and no cell is added, removed or moved and no net rerouted. Leakage at SS, 100 C falls 25.7% in the tile (0.3352 to 0.2489 mW), 75.7% at the top (0.3682 to 0.0895 mW) and 29.0% for the whole block (5.732 to 4.072 mW). The aim of 40% is **missed** at the tile and for the block: the swap rule is bound by the tile's slack. Every other check of both levels passes; the tile's leakage goal stands in `signoff/pending`, so the tile's verdict is **SIGNOFF OPEN**, and the top's, whose `levels` check reads the tile's run, is open with it. `make signoff`, run as one call in a fresh clone of c305b18 with `build/` empty, rebuilt releases 1.0 and 1.1 (all 15 files equal their recorded sums), built release 1.2, handed it off and gave SIGNOFF OPEN for `mpic_tile_lp` (28 passed, open: goals) and `mpic_top_lp` (30 passed, open: levels); every project check passed on the new levels, flat timing among them. It took 7,223 s. `signoff run --release` was **not run** for lack of time; it cannot pass while the tile's goal is open (`runs/release_1_2.rst`).
+
 **Release 1.1** is commit 59ad800, a functional ECO on release 1.0 that gives the nearer return first in each result beat. The ECO tile adds 120 cells beside the result register in sites freed from 1,897 fillers, removes and moves no release cell, resizes three for setup and reroutes 243 nets; the top keeps release 1.0's netlist, placement, wiring and SPEF, byte for byte. `make signoff`, run as one call in a fresh clone of 59ad800 with `build/` empty, rebuilt release 1.0 byte for byte and the ECO, and gave SIGNOFF PASS for all four levels (`mpic_tile` 27 checks, `mpic_top` 30, `mpic_tile_eco` 29 and `mpic_top_eco` 31, with their frozen tables and size goals); every project check passed on both releases, flat timing in both modes at SS and FF among them. It took 9,633 s. `signoff run --release` on both ECO configurations then gave SIGNOFF PASS (top 3,077 s, tile 2,146 s) (`runs/release_1_1.rst`, section 7).
 
 **Release 1.0** is commit 98fdf51. Both levels are **signed off**. `make signoff`, run as one call in a fresh clone of 1de2a86 (documents changed only since 98fdf51) with `build/` empty, rebuilt both levels to GDS, built and read back the hand-off, and gave SIGNOFF PASS for `mpic_tile` (27 checks) and `mpic_top` (30 checks, `levels` and the die-area goal among them); every project check passed, flat timing in both modes at SS and FF among them. It took 2,921 s (`runs/release_1_0.rst`, section 6). The recording runs and the release runs with `--release` on the same build also gave SIGNOFF PASS for both levels.
@@ -32,7 +34,9 @@ since. The die outline above is kept from the freeze on.
 
 The figures below are release 1.1's, from the recording runs of its levels
 and the `make signoff` call in a fresh clone of 59ad800
-(`runs/release_1_1.rst`). Where release 1.0's differ, they follow in
+(`runs/release_1_1.rst`), but for the rows marked 1.2, which are release
+1.2's from its recording runs and checks at commit c305b18
+(`runs/release_1_2.rst`). Where release 1.0's differ, they follow in
 brackets, from runs 41 (tile) and 42 (top) in `runs/table.rst` as rebuilt
 by `make signoff` (`runs/release_1_0.rst`).
 
@@ -53,6 +57,12 @@ by `make signoff` (`runs/release_1_0.rst`).
 | Scan | every chain shifts | 4 tile chains, 68 top chains pass | `make check-scan-shift` |
 | Control outputs after reset | never unknown | known at every edge | `make check-four-state` |
 | Power at TT, bench workload | | tile 4.547 mW (4.544), top 75.05 mW (75.01) | sign-off `power` |
+| 1.2: leakage at SS, 100 C | 40% below release 1.1 (aim); goal at most 60% | tile 0.2489 mW (-25.7%, **missed**), top 0.0895 mW (-75.7%), block 4.072 mW (-29.0%, **missed**) | sign-off `power` at SS, goal `leakage_power_mw` |
+| 1.2: leakage at TT | | tile 0.0302 mW (-28.1%), top 0.0100 mW (-81.8%), block 0.492 mW (-32.3%) | power-only runs at TT |
+| 1.2: total power at TT | no higher than release 1.1 | tile 4.486 mW, top's own cells 2.214 mW, block 73.98 mW; release 1.1: 4.547, 2.305 and 75.05 mW | power-only runs at TT |
+| 1.2: setup at SS, hold at FF | WNS >= 0 | tile +12.1 / +10.0 ps, top +15.0 / +6.6 ps, flat +6.8 / +6.7 ps | recording runs, `make lp-checks` |
+| 1.2: SLVT share | <= 32% per level | tile 6.0%, top 1.8% | `make lp-checks` |
+| 1.2: size of the change | no cell added, removed or moved, no net rerouted; resized at most twice the estimate | 0, 0, 0, 0; 7,680 of 16,486 (tile), 3,526 of 7,358 (top) | sign-off `frozen` and goals |
 | Hand-off read-back | same worst slack | 16 of 16 read-backs pass (two levels, two modes, SS and FF, two timers) | `make handoff`, `doc/checks.rst` section 8 |
 | Result order | nearer return first (section 2.5) | every class of the rule in the directed run, 64 beats swapped, bit-exact against the model | bench `nearer_return`, `doc/verification.rst` section 8 |
 | ECO size | cells added <= 260, none removed or moved, nets <= 400 | 120 added, 0 removed, 0 moved, 3 resized, 243 nets | ECO tile sign-off goals and `frozen` |
@@ -60,6 +70,16 @@ by `make signoff` (`runs/release_1_0.rst`).
 | CI | about 20 minutes | 1,127 s, 10 passed, 0 failed (fresh clone of b412004, empty HOME; ECO groups whole, release 1.0's as lock, design and bench); 2,000 s on ec64058 with both releases whole | `.ci/run` |
 
 ## Open items
+
+- Release 1.2's leakage aim of 40% at SS, 100 C is missed at the tile
+  (25.7%) and for the whole block (29.0%). The tile's slack binds the
+  swap rule (`runs/release_1_2.rst`, sections 4 and 6); the tile's goal
+  `leakage_power_mw` is listed in `signoff/pending`, which leaves both
+  release 1.2 levels OPEN rather than PASS.
+- Release 1.2's recovery stage adds guards of its own to the plan's rules
+  (no loss at near-failing setup and hold endpoints, every pin's edge
+  bound, the tile's output drivers kept), and one tile hold endpoint keeps
+  a loss of 0.10 ps with no swapped cause found, above its floor.
 
 - The ECO tile's frozen table lists no removed filler under `except`,
   since the check counts logic cells only and refuses names that match no

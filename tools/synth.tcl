@@ -45,8 +45,13 @@ if {$design eq "mpic_tile"} {
 }
 set_dont_use $barred
 
-# SLVT leaks most: price it up to hold its share of cells under 32%
-set_layout_estimate -figures {leak_price 0.08}
+# SLVT leaks most: price it up to hold its share of cells under 32%.
+# SYNTH_LEAK_PRICE replaces the price, for a level built for leakage.
+set leak_price 0.08
+if {[info exists ::env(SYNTH_LEAK_PRICE)]} {
+  set leak_price $::env(SYNTH_LEAK_PRICE)
+}
+set_layout_estimate -figures [list leak_price $leak_price]
 
 # ---------------------------------------------------------------------------
 # Design

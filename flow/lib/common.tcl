@@ -81,6 +81,16 @@ proc save_stage {stage} {
   write_verilog $build_dir/$stage/$design.v
 }
 
+# A level's settings may replace a step of a stage by a procedure of the
+# step's name; without one, the stage's own lines run
+proc flow_step {name body} {
+  if {[llength [info procs ::$name]]} {
+    uplevel #0 [list ::$name]
+  } else {
+    uplevel 1 $body
+  }
+}
+
 # Additions of the place-and-route tool to a stage, kept with its other
 # settings outside the flow
 proc run_hook {name} {
@@ -98,7 +108,10 @@ proc run_hook {name} {
 # matches nothing or an exception left empty stops the flow.
 proc read_constraints {{file ""}} {
   global design
-  if {$file eq ""} { set file constraints/${design}_func.sdc }
+  if {$file eq ""} {
+    # a level's settings may name a flow SDC of their own
+    set file [expr {[info exists ::func_constraints] ? $::func_constraints : "constraints/${design}_func.sdc"}]
+  }
   with_output_to_variable messages {
     read_sdc $file
   }

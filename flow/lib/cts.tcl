@@ -30,10 +30,12 @@ foreach corner $corners {
 # ---------------------------------------------------------------------------
 # Hold is repaired after setup and may take setup slack, so setup is then
 # repaired again with what hold left.
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-repair_timing -setup -setup_margin 0
+flow_step repair_after_tree {
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  repair_timing -setup -setup_margin 0
+}
 
 detailed_placement
 optimize_mirroring

@@ -67,6 +67,7 @@ proc buffer_output_ports {cell} {
   puts "output ports given a buffer of their own: $count"
 }
 buffer_output_ports BUFx2_ASAP7_75t_R
+flow_step after_port_buffers {}
 
 # scan_en is held by case analysis and would keep all its loads on the port:
 # it is freed for the repair alone, so that it gets a buffer tree.
@@ -80,7 +81,9 @@ set_case_analysis 0 [get_ports scan_en]
 # The chains add a scan input to every flop output: setup is repaired once
 # on the legal placement, then legalised again.
 detailed_placement
-repair_timing -setup
+flow_step repair_placed {
+  repair_timing -setup
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

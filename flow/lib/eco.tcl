@@ -44,10 +44,12 @@ if {[info exists late_clock_pins]} {
 # Only new and resized cells move, and only the nets they touch are routed
 # again
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0}]
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-repair_timing -setup -setup_margin 0
+flow_step repair_routed {
+  repair_design
+  repair_timing -setup -setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0}]
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  repair_timing -setup -setup_margin 0
+}
 detailed_placement
 global_route -end_incremental
 set route_layers [list -bottom_routing_layer [lindex [split $signal_layers -] 0] \

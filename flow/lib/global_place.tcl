@@ -6,7 +6,9 @@ source flow/lib/common.tcl
 
 load_stage power
 
-global_placement -density $place_density -timing_driven -routability_driven
+flow_step place_globally {
+  global_placement -density $place_density -timing_driven -routability_driven
+}
 
 estimate_parasitics -placement
 # scan inputs stay open until the chains are stitched, so endpoints are

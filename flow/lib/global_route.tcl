@@ -29,10 +29,12 @@ foreach corner $corners {
 # Timing repair
 # ---------------------------------------------------------------------------
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-repair_timing -setup -setup_margin 0
+flow_step repair_on_routes {
+  repair_design
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  repair_timing -setup -setup_margin 0
+}
 detailed_placement
 global_route -end_incremental
 run_hook global_route

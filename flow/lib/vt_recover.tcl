@@ -124,6 +124,14 @@ regsub -all -line {^.*STA-(1122|3793).*$} $sdc_messages {} sdc_messages
 if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\]} $sdc_messages]} {
   error "constraints/${design}_${mode}.sdc: a constraint matches nothing or does not apply"
 }
+# A level may add constraints of its own to the functional mode
+# (RECOVER_SDC_EXTRA), such as port delays from an earlier release's arcs
+if {$mode eq "func" && [info exists ::env(RECOVER_SDC_EXTRA)]} {
+  foreach file $::env(RECOVER_SDC_EXTRA) {
+    read_constraints $file
+    note "constraints added in the functional mode: $file"
+  }
+}
 set_propagated_clock [all_clocks]
 set rc "sign-off and flow"
 foreach {scene spef} [list signoff $::env(RELEASE_SPEF_$corner) flow $::env(RELEASE_SPEF_FLOW)] {

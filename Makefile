@@ -465,3 +465,4 @@ signoff: gds views
 # ---------------------------------------------------------------------------
 include eco/eco.mk
 include eco/leakage.mk
+include eco/tile_1_3.mk

@@ -278,3 +278,91 @@ flavours in the kit; they keep their cells by the plan's rule.
        not (0.2489 mW against at most 0.2011, 25.7% below release 1.1):
        the swap rule is bound by the tile's slack, and the goal stands in
        ``signoff/pending`` as a listed miss.
+
+5 Release 1.3 review
+====================
+
+The plan of release 1.3 was read against the requirements, the release
+1.1 and 1.2 records, the tile's constraints, flow settings and recovery
+stage, and the sign-off command's help. It found the four cases below,
+all between the tile and the top, and the plan took the fixes that the
+table gives. The results of the runs that cover them are in the release
+1.3 record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L3
+     - The tile's constraints load every output with 4 fF and set no
+       transition limit on outputs, but the result wires at the top carry
+       up to about four times that. Leakage-priced synthesis, the layout
+       repairs and the power recovery would all choose the output drivers
+       against 4 fF, so small or higher-threshold drivers result; in
+       release 1.2 one result driver moved up a step gave a 336 ps edge at
+       the top against the 320 ps limit, and the top can neither add a
+       cell nor change the tile's driver.
+     - high
+     - Release 1.3's tile constraints load each output with the largest
+       extracted load of its net over the sixteen instances in release
+       1.2's top, by the flow's and the sign-off's extraction, and limit
+       the outputs' edge to 288 ps (90% of 320 ps). The output drivers are
+       release 1.1's cells, which give at most 241 ps there, and no repair,
+       power recovery or swap changes them.
+     - The top's electrical check and the flat run on release 1.3, and the
+       release record's table of each output's worst edge at the top in
+       releases 1.2 and 1.3.
+   * - L4
+     - The tile's constraints count port delays from the tile's own
+       register clock, while its Liberty arcs count from the clock pin and
+       include about 190 ps of clock tree. A 10 ps latency window moves
+       every port arc by up to 10 ps, unseen by any tile step, against a
+       2 ps interface rule, and the tile's hold repair keeps only 4 ps over
+       its minimum where release 1.1's port paths had more. An input's
+       hold requirement at FF could rise by many picoseconds against the
+       top's worst hold of +6.6 ps.
+     - high
+     - The clock arrival at the port registers and at the stall and
+       load-enable gates is held to release 1.1's: the registers and clock
+       gates start at release 1.1's places and the tile takes release
+       1.1's clock tree again, buffer for buffer. The flow's constraints
+       carry port delays derived from release 1.1's arcs at SS (setup) and
+       FF (hold), so that every step sees them, and a port's hold is
+       mended inside the tile, with LVT hold cells to no margin beyond
+       release 1.1's arc.
+     - ``make tile-1-3-checks``: the tile's Liberty arcs at SS and FF
+       against release 1.1's (at most 2 ps worse), its clock latency (10
+       ps) and skew (+5 ps) and the arrival at each port register and
+       port clock gate (2 ps), its LEF abstract; each check seen to fail
+       on a bad input (``make test-tile-1-3-checks``). The top's sign-off
+       and the flat run.
+   * - L5
+     - A frozen table started from a netlist cannot measure the moved-cell
+       and rerouted-net goals: the frozen check then covers only ports,
+       netlist, clock tree and logic, ``cells_moved`` and
+       ``nets_rerouted`` have no figure, and the goals check fails.
+     - high
+     - The top's table starts from release 1.1's final top DEF, as release
+       1.2's does; release 1.2's 3,526 resized top cells keep it from
+       equalling the final layout, so every item and layer is measured.
+       The resize goal is 3,526 plus the count listed in the record.
+     - The top's ``frozen`` and ``goals`` items in its sign-off.
+   * - L6
+     - A 15 ps floor at every endpoint is more than release 1.1 met: its
+       tile closed at +10.9 ps with 65 to 66 endpoints under 15 ps, and
+       its worst lane path reads +6.8 ps in the flat run. Such a floor
+       would fail the plan's own gate at placement or buy the slack with
+       SLVT on the lane paths.
+     - medium
+     - The floor is release 1.2's rule: at least 15 ps at each endpoint,
+       or no less than release 1.1's slack at the same endpoint where that
+       was lower, matched by register name. The flow's constraints carry
+       it as each register's setup uncertainty, so that every repair aims
+       at it.
+     - The release record's list of every endpoint under 15 ps with its
+       release 1.1 and release 1.3 slack.

@@ -1,0 +1,261 @@
+..
+   ===========================================================================
+   release_1_3.rst        release 1.3, the tile implemented again for leakage
+   ===========================================================================
+
+###########################################
+Release 1.3
+###########################################
+
+1 Change
+========
+
+Release 1.3 places and routes the tile again from release 1.1's RTL, with
+leakage as an objective at each step, so that each path is built from the
+highest threshold that meets its timing (plan, section 11). The top is
+release 1.2's top, with the new tile's views, GDS and run behind its
+sixteen instances. Function, ports, registers, clocks, latency,
+throughput and the die stay as they are. The flow is ``eco/tile_1_3.mk``
+with the tile's settings for the release in ``flow/mpic_tile_1_3``; the
+stage scripts are the release's own (``flow/lib``), each step that chooses
+thresholds replaced by a procedure of the settings.
+
+2 Constraints from releases 1.1 and 1.2
+=======================================
+
+The flow's SDC (``constraints/mpic_tile_1_3_func.sdc``) is the tile's
+budgets, which the sign-off reads, with three generated files beside them
+(``make tile-1-3-constraints``, committed):
+
+``loads.sdc`` (design review, L3)
+  Each output carries the largest load of its net over the sixteen tile
+  instances of release 1.2's top, by the flow's extraction and the
+  sign-off's (``scripts/tile_output_loads.tcl``): 3.1 to 5.6 fF on the
+  scan outputs, 12.5 to 21.1 fF on the result outputs. Every output's edge is
+  held to 288 ps.
+
+``ports.sdc`` (L4)
+  Each port's delay, from release 1.1's routed tile at SS (setup) and FF
+  (hold) under those loads (``scripts/port_arcs_derive.tcl``), counted
+  from the mean register clock arrival as the budgets are. With its mean
+  clock arrival where release 1.1's is, a tile that meets them has port
+  arcs no worse than release 1.1's. At inputs they stand beside the
+  budgets; at outputs they take the budgets' place in the flow, since
+  under the top's loads release 1.1's own outputs miss the budget (which
+  the sign-off judges at 4 fF) by up to 32 ps. Counted from the mean
+  arrival, the SS setup figure and the FF hold figure bind at their own
+  corners: under them release 1.1 has a worst setup of -2.9 ps at SS and a
+  worst hold of -2.2 ps at FF (the register nearest the mean differs
+  between the timer's sessions), and both are met with room at the other
+  corner.
+
+``floor.sdc`` (L6)
+  Each register's setup uncertainty is the clock's 27 ps plus its floor:
+  15 ps, or release 1.1's slack at the same register under the two files
+  above where that was lower (``scripts/endpoint_slack.tcl``; registers
+  pair by name). 312 of 3,609 registers and clock gates have a floor
+  under 15 ps. 230 of them have one under 0.5 ps, all ends of port
+  paths whose release 1.1 slack is 0 by the construction of
+  ``ports.sdc`` (-2.9 to +0.5 ps as read, taken as 0): 161 load-bus and
+  65 broadcast registers, the reset register, two clock gates that stall
+  enables, and the result register that scan_in[3] reaches. The other 82
+  are release 1.1's own near-critical registers (20 in the solver's
+  right-hand sides, 10 range registers, 8 residual products, 7 lane
+  products and others). The register that the port
+  delays count from keeps 27 ps, since output delays take their capture
+  edge there.
+
+Release 1.1's output drivers (``flow/mpic_tile_1_3/output_drivers.tsv``,
+from its netlist: 44 INVx1 LVT, 20 INVx1 SLVT, 3 BUFx3 LVT and 1 BUFx2
+LVT) stand on the same outputs and keep their cells through every
+repair, the power recovery and the swap stage: an output's arcs are
+tables over its load, and only the same driver keeps the late arc from
+growing at light loads and the early arc from shrinking at heavy ones.
+Under the top's loads they give at most 241 ps of edge at SS in release
+1.1's layout.
+
+3 Estimate and trials
+=====================
+
+This section was written before the tile was first routed. Every figure
+in it comes from placed trials of the flow, timed at SS on placement
+estimates with the flow's constraints of section 2 (floors included),
+and leakage at SS, 100 C read from the kit's Liberty for each cell
+(``scripts/slack_by_class.tcl``, with ``scripts/vt_table.py``'s table).
+The trials were run one after another, each with the fix that the one
+before showed; none was a sweep of settings.
+
+3.1 Synthesis price
+-------------------
+
+Synthesis counts the leakiest twin of a cell as larger than its area by a
+price (``SYNTH_LEAK_PRICE``; releases 1.0 to 1.2 used 0.08). At SS the
+kit's twins step by about 6.3 times from LVT to SLVT and 6.7 times from
+RVT to LVT (geometric mean over 202 cells), while a step up in drive
+strength about doubles a cell's leakage. A price of 10 was taken first,
+the least at which a step up in threshold is worth a doubling of size at
+both steps, so that each cone would take the highest threshold meeting
+its required time.
+
+===================================  ===============  ===============
+figure                               price 10         price 1
+===================================  ===============  ===============
+cells after synthesis                32,424           27,571
+cell area after synthesis            4,488 um2        3,895 um2
+SLVT / LVT / RVT at the floorplan    161 / 4,983 /    528 / 10,739 /
+                                     27,280           16,304
+placed: cells                        32,893           28,981
+placed: SLVT / LVT / RVT             47 / 20,650 /    319 / 19,224 /
+                                     12,196           9,438
+placed: utilisation                  71.2%            64.1%
+placed: leakage at SS                364.3 uW         352.4 uW
+===================================  ===============  ===============
+
+(Release 1.0's synthesis at 0.08: 25,725 cells, 3,654 um2, SLVT 4,831,
+LVT 9,323, RVT 11,571.) Read by class, the trial at 10 shows the price
+buying area without keeping the thresholds: synthesis grew by 23% and
+left 84% of the cells in RVT, and the placement repairs then moved 15,000
+of them to LVT to meet the clock, so that the placed tile leaked more
+than release 1.1's routed one (335.2 uW) and filled 71.2% of the core,
+above the 70% that the utilisation check allows. Its critical lane paths
+were RVT cells that synthesis had upsized instead of stepping down a
+threshold. At a price of 1 an SLVT cell counts twice its area, LVT
+against RVT about a sixth more: synthesis keeps its area within 7% of
+release 1.0's and cuts SLVT by 89%, and the price leaves the
+LVT-to-RVT choice to the layout, where the wires are known. The price is
+1 (``R13_LEAK_PRICE`` in ``eco/tile_1_3.mk``).
+
+3.2 Layout repairs
+------------------
+
+The trial at price 1 still moved 9,400 cells from RVT to LVT in
+placement, for a worst miss of about 60 ps. Two reasons were read from
+it:
+
+- the timing-driven global placement sizes cells on its rough estimate
+  of the wires and of the clock, and took most of them; it now keeps each
+  cell's threshold (``set_opt_config -keep_sizing_vt``) and sizes within
+  it;
+- a setup repair free to choose takes thresholds first, since a step
+  costs no area: on the stitched placement of that trial (leakage
+  267.0 uW, worst -51.7 ps), the plain repair reached +8.5 ps at
+  359.3 uW with 8,900 cells moved to LVT, where a first round that sizes
+  and buffers within each cell's threshold (``-limit_sizing_leakage 3``)
+  came to -3.5 ps at 278.1 uW, and a second round on the failing paths
+  alone with LVT allowed (``-few_cells``) to +6.0 ps at 279.8 uW.
+
+Every setup repair of the flow now runs these two rounds, then one with
+SLVT allowed on the paths that still miss. Hold cells are RVT where the
+path's setup allows; on the port paths, and where RVT cannot serve, LVT.
+The router's power recovery (``repair_timing -recover_power 100``) was
+tried on the placed trial and changed no cell: it took back its one
+step, which cost slack. It runs after routing as the plan asks, and the
+record gives what it does there.
+
+3.3 Clock tree and ports
+------------------------
+
+Over the placed trials the tree builder, with release 1.1's settings,
+built trees 16 to 24 ps later on average at SS than release 1.1's, with
+about twice the buffers behind the clock gates (382 clock buffers against
+215), also with the registers and clock gates held at release 1.1's
+places. The port arcs count from the clk pin and include the tree, so
+the tile now takes release 1.1's tree again: the registers and clock
+gates start at release 1.1's places and hold there through global
+placement, and the tree stage builds release 1.1's 215 buffers at their
+places, gives its 126 clock gates their cells, and connects every clock
+net's pins as release 1.1 did (``flow/mpic_tile_1_3/clock.tcl``). On
+placement estimates the copied tree times the path to
+``u_update.u_result.g_group[0].bank[6]`` at 207.6 ps, as release 1.1's
+tree does on the same estimates; its mean latency read 192.3 ps at SS
+before the stage's repairs (release 1.1, extracted: 182.3 ps; release
+1.1 reads about 9 ps later on estimates than extracted).
+
+Three faults of the port constraints showed in trials after the tree:
+delays counted from the clk pin's own edge make the SS setup figure bind
+at FF and the FF hold figure at SS (release 1.1 itself misses them by 29
+and 57 ps there), so they now count from the mean register arrival;
+RVT hold cells on the port paths broke setup by 95 ps; and the tile's
+hold margin of 4 ps put one hold cell more than release 1.1 on port
+paths, whose hold limit is release 1.1's own arc.
+
+3.4 Placed trial
+----------------
+
+The flow as committed with this record, placed (``make
+tile-1-3-place``), before the tree:
+
+.. code-block:: text
+
+   cells 29,742 (3,483 flops, 126 clock gates), utilisation 65.7%
+   SLVT 239 (0.8%), LVT 13,681 (46.0%), RVT 15,822 (53.2%)
+   worst setup -6.6 ps at SS (floors in), -2.0 ps in the stage's report
+
+   class kind             cells         uW
+   SLVT  logic              239      20.96
+   LVT   clock network      124       7.91
+   LVT   flops              560      25.84
+   LVT   logic            12997     186.87
+   RVT   clock network        2       0.01
+   RVT   flops             2923      11.30
+   RVT   logic            12897      25.91
+   all                              278.80
+
+   logic cells by the worst setup slack at their outputs (ps): count, uW
+   class      < 0      0-15        15-30        30-60       60-120    >= 120
+   SLVT     7 0.69  126 11.71    91  8.10    15  0.46     0 0.00    0 0.00
+   LVT     39 0.52 2110 31.68  5324 78.63  4270 60.26  1062 13.72  192 2.05
+   RVT      4 0.01  440  1.01  1870  3.99  3262  6.72  2624 4.91 4697 9.27
+
+The clock network here counts the clock gates alone, in release 1.1's
+cells; the tree is not yet built. The port registers and clock gates (417,
+``flow/mpic_tile_1_3/port_registers.tsv``) have release 1.1's cells: an
+earlier trial that left them to synthesis leaked 266.6 uW placed, and
+its broadcast registers in SDFHx1 RVT asked 14 ps more setup time at SS
+than release 1.1's cells.
+
+After the tree stage of the same flow (release 1.1's tree, the hold
+repair's three rounds: 40 RVT and 490 LVT hold cells), the worst setup at
+SS on placement estimates is -34.3 ps, and every path that misses is a
+port path: 13 result outputs (to -19.8 ps), the load bus and broadcast
+inputs (to -21.9 ps), one parameter output and two scan outputs (to
+-34.3 ps, where the chain's last register is not release 1.1's). Hold at
+FF is met (-0.0 ps on the port paths, which have no margin). The tree's
+mean latency is 186.0 ps at SS and 111.5 ps at FF (release 1.1: 182.3
+and 109.7), its spread 13.6 and 10.0 ps (14.9 and 11.7).
+
+3.5 Expected leakage
+--------------------
+
+From the placed trial's 278.8 uW at SS:
+
+- release 1.1's tree adds its 215 LVT buffers, about 8 uW (release
+  1.1's clock network is 15.9 uW with its gates, which the trial counts
+  already at 7.9 uW);
+- the hold cells and the repairs after the tree add about 13 uW: the
+  tree stage adds about 530 hold cells, 490 of them LVT (6.5 uW), and
+  moves about 700 more cells to LVT;
+- the swap stage takes back slack above the floor. In release 1.2 it
+  moved 42% of the tile's LVT logic cells to RVT on a layout closed for
+  speed. Here 5,524 LVT logic cells (76 uW) have 30 ps or more at
+  placement and 5,324 (79 uW) 15 to 30 ps. If it moves those with 30 ps
+  and a third of the others, about 7,300 cells at 12 nW saved each, the
+  cut is about 85 uW, and about 65 uW if routing takes 5 ps more from
+  them.
+
+The expected figure after routing and recovery is therefore about 215
+to 235 uW at SS, 30 to 36% below release 1.1's 335.2 uW: release 1.3 is
+expected to come nearer the aim than release 1.2 (0.2489 mW, 25.7%) and
+to miss the goal of at most 201.1 uW by some 15 to 35 uW. What bounds it
+is the lane paths' LVT cells with under 30 ps (7,434 cells, 110 uW at
+placement), the LVT flops (560, 26 uW), which synthesis chose for the
+solver's register-to-register paths, and release 1.1's port registers,
+clock gates, output drivers and clock tree, which the tile keeps for its
+interface.
+
+The port paths that miss setup after the tree are expected to stay at
+about -20 ps against release 1.1's arcs: their hold at FF is release
+1.1's own limit, and each hold cell that FF needs costs two to three
+times its delay at SS. Where they stay, the plan lets the top's own cells
+on those paths go back down a threshold step (plan, section 11); the
+record lists each one.

@@ -106,6 +106,10 @@ foreach {clock count} $scan_chains {
     set first [expr {$band * $total / $count}]
     set last  [expr {($band + 1) * $total / $count - 1}]
     set chain [order_band [lrange $flops $first $last] $scan_pin_edge]
+    # a level's settings may give each chain's flops and order
+    if {[llength [info procs ::scan_chain_order]]} {
+      set chain [::scan_chain_order $chain_index $flops]
+    }
 
     # A chain must not end on the first stage of a synchroniser: the last
     # flop that is none moves to the end.

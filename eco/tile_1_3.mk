@@ -39,12 +39,13 @@ tile-1-3-constraints: eco-tile lp-top $(LP_TOP_ROOT)/.links $(ECO_TILE_ROOT)/.li
 	  $(call pnr_script,mpic_top,scripts/tile_output_loads.tcl,$(CURDIR)/$(R13_REF)/loads_signoff.log)
 	python3 scripts/tile_1_3_constraints.py loads $(R13_REF)/loads_flow.txt $(R13_REF)/loads_signoff.txt \
 	  constraints/mpic_tile_1_3/loads.sdc
-	for corner in SS FF; do \
-	  CORNER=$$corner ARCS_DB=$(ECO_TILE)/final/mpic_tile.odb ARCS_SPEF=$(ECO_TILE)/final/mpic_tile.spef \
-	    ARCS_LOADS=constraints/mpic_tile_1_3/loads.sdc \
-	    ARCS_OUT=$(R13_REF)/ports_$$corner.txt \
-	    $(call pnr_script,mpic_tile,scripts/port_arcs_derive.tcl,$(R13_REF)/ports_$$corner.log) || exit 1; \
-	done
+	CORNER=SS ARCS_DB=$(ECO_TILE)/final/mpic_tile.odb ARCS_SPEF=$(ECO_TILE)/final/mpic_tile.spef \
+	  ARCS_LOADS=constraints/mpic_tile_1_3/loads.sdc ARCS_OUT=$(R13_REF)/ports_SS.txt \
+	  $(call pnr_script,mpic_tile,scripts/port_arcs_derive.tcl,$(R13_REF)/ports_SS.log)
+	CORNER=FF ARCS_DB=$(ECO_TILE)/final/mpic_tile.odb ARCS_SPEF=$(ECO_TILE)/final/mpic_tile.spef \
+	  ARCS_LOADS=constraints/mpic_tile_1_3/loads.sdc ARCS_OUT=$(R13_REF)/ports_FF.txt \
+	  ARCS_REFERENCE="$$(sed -n 's/^# reference //p' $(R13_REF)/ports_SS.txt)" \
+	  $(call pnr_script,mpic_tile,scripts/port_arcs_derive.tcl,$(R13_REF)/ports_FF.log)
 	python3 scripts/tile_1_3_constraints.py ports $(R13_REF)/ports_SS.txt $(R13_REF)/ports_FF.txt \
 	  constraints/mpic_tile_1_3/ports.sdc
 	SLACK_DB=$(ECO_TILE)/final/mpic_tile.odb SLACK_SPEF=$(ECO_TILE)/final/mpic_tile.spef \
@@ -56,6 +57,8 @@ tile-1-3-constraints: eco-tile lp-top $(LP_TOP_ROOT)/.links $(ECO_TILE_ROOT)/.li
 	  $(call pnr_script,mpic_tile,scripts/port_clock_arrivals.tcl,$(CURDIR)/$(R13_REF)/arrivals_1_1_SS.log)
 	python3 scripts/port_registers.py $(R13_REF)/arrivals_1_1_SS.txt $(ECO_TILE)/final/mpic_tile.def \
 	  flow/mpic_tile_1_3/port_registers.tsv
+	python3 scripts/release_scan_chains.py $(ECO_TILE)/final/mpic_tile.def flow/mpic_tile_1_3/scan_chains.tsv
+	python3 scripts/release_port_paths.py $(ECO_TILE)/final/mpic_tile.def flow/mpic_tile_1_3/port_paths.tsv
 
 # ---------------------------------------------------------------------------
 # Run folder
@@ -84,6 +87,7 @@ $(R13_TILE)/synth/mpic_tile.v: $(R13_TILE)/synth/inputs.sha | $(ECO_SRC)/.patche
 # $(1) stage, $(2) stage before, $(3) its database
 R13_SETTINGS = flow/mpic_tile_1_3/setup.tcl flow/mpic_tile_1_3/floorplan.tcl flow/mpic_tile_1_3/clock.tcl \
                flow/mpic_tile_1_3/output_drivers.tsv flow/mpic_tile_1_3/port_registers.tsv \
+               flow/mpic_tile_1_3/scan_chains.tsv flow/mpic_tile_1_3/port_paths.tsv \
                flow/mpic_tile/setup.tcl flow/mpic_tile/floorplan.tcl flow/mpic_tile/clock.tcl
 
 define r13_stage

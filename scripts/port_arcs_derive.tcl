@@ -5,7 +5,8 @@
 # functional constraints and the tree built, puts every port's delay at 0
 # against the mean register clock arrival (the budgets' reference), and
 # writes, for each port, the slack of its worst path at that corner (setup
-# at SS, hold at FF) to ARCS_OUT:
+# at SS, hold at FF) to ARCS_OUT, with the register nearest the mean that
+# the delays count from:
 #
 #   port  kind  slack_ps  endpoint
 #
@@ -36,7 +37,15 @@ read_spef $::env(ARCS_SPEF)
 
 # Every port delay against the clk pin's edge, without a reference register
 set inputs  [lmap port [all_inputs] { expr {[get_full_name $port] eq "clk" ? [continue] : $port} }]
-set core [at_mean_arrival clk]
+# ARCS_REFERENCE names the register clock pin to count from (that of
+# another corner's run); else the register nearest the mean is taken
+if {[info exists ::env(ARCS_REFERENCE)]} {
+  set core [list -clock clk -reference_pin [get_pins $::env(ARCS_REFERENCE)]]
+} else {
+  set core [at_mean_arrival clk]
+}
+if {[llength $core] != 4} { error "no reference register: $core" }
+set reference [get_full_name [lindex $core 3]]
 set_input_delay  0 {*}$core $inputs
 set_output_delay 0 {*}$core [all_outputs]
 # the outputs carry the loads of release 1.3's constraints (ARCS_LOADS), so
@@ -47,7 +56,8 @@ if {[info exists ::env(ARCS_LOADS)]} {
 }
 
 set out [open $::env(ARCS_OUT) w]
-puts $out "# port kind slack_ps endpoint: $corner, port delays 0 at the clk pin ($::env(ARCS_DB))"
+puts $out "# port kind slack_ps endpoint: $corner, port delays 0 against the reference register ($::env(ARCS_DB))"
+puts $out "# reference $reference"
 set count 0
 foreach port [concat $inputs [all_outputs]] {
   set name [get_full_name $port]

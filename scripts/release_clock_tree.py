@@ -9,6 +9,8 @@ Lines of OUT:
                                          and clock gate (ICG*), DEF units
     net   NAME  INST/PIN ...             each net of USE CLOCK, with every
                                          connection; PIN/clk is the port
+    rule  NAME  LAYER  WIDTH  SPACING    each layer of a non-default rule
+    ndr   NET   RULE                     a clock net's non-default rule
 
 Release 1.3's tile builds release 1.1's clock tree again from it
 (flow/mpic_tile_1_3/clock.tcl). Names keep the DEF's escapes taken off.
@@ -21,6 +23,9 @@ import sys
 def main(def_path, out_path):
     insts = []
     nets = []
+    rules = []
+    ndrs = []
+    rule = None
     section = None
     statement = []
     with open(def_path) as handle:
@@ -31,6 +36,17 @@ def main(def_path, out_path):
                 continue
             if stripped.startswith("NETS "):
                 section = "nets"
+                continue
+            if stripped.startswith("NONDEFAULTRULES "):
+                section = "rules"
+                continue
+            if section == "rules":
+                found = re.match(r"-\s+(\S+)", stripped)
+                if found:
+                    rule = found.group(1)
+                found = re.match(r"\+\s+LAYER\s+(\S+)\s+WIDTH\s+(\d+)\s+SPACING\s+(\d+)", stripped)
+                if found and rule:
+                    rules.append((rule,) + found.groups())
                 continue
             if stripped.startswith("END "):
                 section = None
@@ -52,6 +68,9 @@ def main(def_path, out_path):
                     head = text.split(" + ")[0]
                     if "+ USE CLOCK" in text:
                         name = head.split()[1].replace("\\", "")
+                        found = re.search(r"\+\s+NONDEFAULTRULE\s+(\S+)", text)
+                        if found:
+                            ndrs.append((name, found.group(1)))
                         pins = [f"{inst.replace(chr(92), '')}/{pin}"
                                 for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
                         nets.append((name, pins))
@@ -65,8 +84,13 @@ def main(def_path, out_path):
             out.write("inst\t" + "\t".join(inst) + "\n")
         for name, pins in nets:
             out.write("net\t" + name + "\t" + "\t".join(pins) + "\n")
+        for line in rules:
+            out.write("rule\t" + "\t".join(line) + "\n")
+        for name, ndr in ndrs:
+            out.write(f"ndr\t{name}\t{ndr}\n")
     buffers = sum(1 for inst in insts if inst[0].startswith("clkbuf"))
-    print(f"{out_path}: {buffers} clock buffers, {len(insts) - buffers} clock gates, {len(nets)} clock nets")
+    print(f"{out_path}: {buffers} clock buffers, {len(insts) - buffers} clock gates, {len(nets)} clock nets, "
+          f"{len(ndrs)} of them with a non-default rule")
 
 
 if __name__ == "__main__":

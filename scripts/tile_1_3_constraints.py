@@ -70,6 +70,15 @@ def ports(ss_path, ff_path, out_path):
     hold = {p: s for p, k, s, e in table(ff_path, 4) if k == "hold"}
     if set(setup) != set(hold):
         fail("the SS and FF tables name different ports")
+    references = set()
+    for path in (ss_path, ff_path):
+        for line in open(path):
+            found = re.match(r"# reference (\S+)$", line.strip())
+            if found:
+                references.add(found.group(1))
+    if len(references) != 1:
+        fail(f"the tables name {len(references)} reference registers: {sorted(references)}")
+    reference = references.pop()
     with open(out_path, "w") as out:
         header(out, "ports.sdc   release 1.1's port arcs as port delays of release 1.3's tile",
                [ss_path, ff_path])
@@ -83,7 +92,16 @@ def ports(ss_path, ff_path, out_path):
                   "# mean arrival they follow the clock to the other corner, where they\n"
                   "# then ask less than release 1.1 met. Ports that only case analysis\n"
                   "# reads in the functional mode have no path and keep their budgets.\n")
-        out.write("set mpic_port_clock [at_mean_arrival clk]\n\n")
+        out.write("# In the layout they count from the register that was nearest the mean\n"
+                  "# in release 1.1, which stands at its place under release 1.1's tree in\n"
+                  "# release 1.3: the register nearest the mean in a layout changes between\n"
+                  "# layouts and sessions, and with it the delays by up to 3 ps. Synthesis,\n"
+                  "# whose registers have no cells yet, counts from the ideal clock.\n")
+        out.write("if {[info exists ::build_dir]} {\n"
+                  f"  set mpic_port_clock [list -clock clk -reference_pin [get_pins {{{reference}}}]]\n"
+                  "} else {\n"
+                  "  set mpic_port_clock [list -clock clk]\n"
+                  "}\n\n")
         count = 0
         for port in sorted(setup, key=lambda p: (re.sub(r"\[\d+\]", "", p), int((re.findall(r"\[(\d+)\]", p) or ["0"])[0]))):
             s, h = setup[port], hold[port]

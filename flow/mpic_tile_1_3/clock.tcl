@@ -2,7 +2,8 @@
 # clock.tcl              release 1.3 tile: release 1.1's clock tree again
 # ===========================================================================
 # The tile keeps release 1.1's clock tree: its buffers with their cells and
-# places, its clock gates' cells, and every clock net with the same pins,
+# places, its clock gates' cells, every clock net with the same pins and
+# the root nets' non-default rule,
 # from the table of release 1.1's routed DEF (RELEASE_CLOCK_TREE, written
 # by scripts/release_clock_tree.py). The registers and clock gates stand at
 # release 1.1's places (setup.tcl, global placement), so the tree's latency
@@ -27,6 +28,9 @@ set gates 0
 set nets 0
 set pins 0
 set old_nets {}
+set rule_widths [dict create]
+set rule_spacings [dict create]
+set ndr_nets {}
 while {[gets $in line] >= 0} {
   if {[string match #* $line]} continue
   set fields [split $line \t]
@@ -83,6 +87,17 @@ while {[gets $in line] >= 0} {
         incr pins
       }
     }
+    rule {
+      lassign $fields - rule layer width spacing
+      if {[string match M* $layer]} {
+        dict lappend rule_widths $rule $layer [expr {$width / 1000.0}]
+        dict lappend rule_spacings $rule $layer [expr {$spacing / 1000.0}]
+      }
+    }
+    ndr {
+      lassign $fields - name rule
+      lappend ndr_nets [expr {$name eq "clk" ? "clk" : "clock_tree_$name"}] $rule
+    }
     default { error "$::env(RELEASE_CLOCK_TREE): cannot read: $line" }
   }
 }
@@ -100,6 +115,15 @@ dict for {name net} $old_nets {
     puts "clock net $name keeps $left pins"
   }
 }
+# The root nets take release 1.1's non-default rule (wider and further
+# apart), as its tree builder gave them
+dict for {rule widths} $rule_widths {
+  create_ndr -name $rule -width $widths -spacing [dict get $rule_spacings $rule]
+}
+foreach {name rule} $ndr_nets {
+  assign_ndr -ndr $rule -net $name
+}
+puts "clock nets given a non-default rule: [expr {[llength $ndr_nets] / 2}]"
 global_connect
 puts "release 1.1's clock tree: $buffers buffers, $gates clock gates, $nets nets, $pins pins connected, $removed nets emptied and removed"
 set_propagated_clock [all_clocks]

@@ -359,13 +359,15 @@ eco-signoff-top: eco-src eco-tile-views eco-top-gds eco-top-views
 LP_LEVELS = TILE_BUILD=$(LP_TILE) TOP_BUILD=$(LP_TOP) TOP_DESIGN=mpic_top_eco \
             TILE_CHAINS=build/mpic_tile/scan_stitch/chains.rpt TOP_CHAINS=build/mpic_top/scan_stitch/chains.rpt \
             CHECKS_DIR=build/checks_lp HANDOFF_ROOT=build/handoff_lp \
-            HANDOFF_RELEASE=1.2 HANDOFF_BASE=1.1 HANDOFF_PATCH=$(ECO_PATCH) HANDOFF_TARGET=handoff
+            HANDOFF_RELEASE=1.2 HANDOFF_BASE=1.1 HANDOFF_PATCH=$(ECO_PATCH) HANDOFF_TARGET=handoff-1.2
 
-.PHONY: handoff handoff-1.0 lp-handoff lp-checks lp-signoff-tile lp-signoff-top
+.PHONY: handoff handoff-1.0 handoff-1.2 lp-handoff lp-checks lp-signoff-tile lp-signoff-top
 # make handoff hands off the newest release
-handoff: lp-handoff
+handoff: r13-handoff
 
 handoff-1.0: handoff-levels
+
+handoff-1.2: lp-handoff
 
 lp-handoff: eco-src
 	$(MAKE) --no-print-directory handoff-levels $(LP_LEVELS)
@@ -380,9 +382,32 @@ lp-signoff-top: eco-src lp-tile-views lp-top-gds lp-top-views
 	$(call signoff_run,mpic_top_lp)
 
 # ---------------------------------------------------------------------------
+# Release 1.3 levels
+# ---------------------------------------------------------------------------
+# Release 1.3's tile is built again from release 1.1's RTL with release
+# 1.1's scan chains; the top is release 1.2's
+R13_LEVELS = TILE_BUILD=$(R13_LP_TILE) TOP_BUILD=$(R13_TOP) TOP_DESIGN=mpic_top_eco \
+             TILE_CHAINS=$(R13_TILE)/scan_stitch/chains.rpt TOP_CHAINS=build/mpic_top/scan_stitch/chains.rpt \
+             CHECKS_DIR=build/checks_r13 HANDOFF_ROOT=build/handoff_1_3 \
+             HANDOFF_RELEASE=1.3 HANDOFF_BASE=1.1 HANDOFF_PATCH=$(ECO_PATCH) HANDOFF_TARGET=handoff
+
+.PHONY: r13-handoff r13-checks r13-signoff-tile r13-signoff-top
+r13-handoff: eco-src
+	$(MAKE) --no-print-directory handoff-levels $(R13_LEVELS)
+
+r13-checks: eco-src
+	$(MAKE) --no-print-directory -k checks $(R13_LEVELS) $(call routed_checks,$(R13_LP_TILE),$(R13_TOP))
+
+r13-signoff-tile: eco-src tile-1-3-synth tile-1-3-gds
+	$(call signoff_run,mpic_tile_1_3)
+
+r13-signoff-top: eco-src tile-1-3-views top-1-3-gds top-1-3-views
+	$(call signoff_run,mpic_top_1_3)
+
+# ---------------------------------------------------------------------------
 # Earlier releases rebuilt
 # ---------------------------------------------------------------------------
-# The netlists, DEFs and SPEFs of releases 1.0 and 1.1 against the SHA-256
+# The netlists, DEFs and SPEFs of releases 1.0, 1.1 and 1.2 against the SHA-256
 # sums in runs/release_sums.sha256, which make release-sums writes from a
 # build and which are committed
 RELEASE_SUMS       = runs/release_sums.sha256
@@ -391,12 +416,14 @@ RELEASE_SUMS_FILES = mpic_tile/synth/mpic_tile.v mpic_tile/final/mpic_tile.v mpi
                      mpic_top/final/mpic_top.def mpic_top/final/mpic_top.spef \
                      mpic_tile_eco/synth/mpic_tile.v mpic_tile_eco/final/mpic_tile.v mpic_tile_eco/final/mpic_tile.def \
                      mpic_tile_eco/final/mpic_tile.spef mpic_top_eco/final/mpic_top.v mpic_top_eco/final/mpic_top.def \
-                     mpic_top_eco/final/mpic_top.spef
+                     mpic_top_eco/final/mpic_top.spef \
+                     mpic_tile_lp/final/mpic_tile.v mpic_tile_lp/final/mpic_tile.def mpic_tile_lp/final/mpic_tile.spef \
+                     mpic_top_lp/final/mpic_top.v mpic_top_lp/final/mpic_top.def mpic_top_lp/final/mpic_top.spef
 
 .PHONY: release-sums check-release-sums test-check-release-sums
 release-sums:
-	{ echo "# SHA-256 of the netlists, DEFs and SPEFs of releases 1.0 and 1.1, under build/."; \
-	  echo "# Written by 'make release-sums' (Makefile) from a build of both releases."; \
+	{ echo "# SHA-256 of the netlists, DEFs and SPEFs of releases 1.0, 1.1 and 1.2, under build/."; \
+	  echo "# Written by 'make release-sums' (Makefile) from a build of the three releases."; \
 	  cd build && sha256sum $(RELEASE_SUMS_FILES); } > $(RELEASE_SUMS)
 
 check-release-sums:
@@ -410,7 +437,7 @@ test-check-release-sums:
 	  ln -s $(CURDIR)/build/$$file $(RELEASE_SUMS_BAD)/$$file; done
 	@rm $(RELEASE_SUMS_BAD)/mpic_tile_eco/final/mpic_tile.def
 	@sed '1s/./#/' build/mpic_tile_eco/final/mpic_tile.def > $(RELEASE_SUMS_BAD)/mpic_tile_eco/final/mpic_tile.def
-	@$(call check_refuses,build/checks/release_sums/bad.log,sh scripts/check_release_sums.sh $(RELEASE_SUMS) $(RELEASE_SUMS_BAD),1 of 15 release files differ)
+	@$(call check_refuses,build/checks/release_sums/bad.log,sh scripts/check_release_sums.sh $(RELEASE_SUMS) $(RELEASE_SUMS_BAD),1 of 21 release files differ)
 
 # ---------------------------------------------------------------------------
 # Sign-off of each release
@@ -440,25 +467,54 @@ signoff-1.1: gds views
 	$(MAKE) --no-print-directory -k eco-checks || failed=$$((failed + 1)); \
 	if [ $$failed -ne 0 ]; then echo "make signoff-1.1: $$failed of 5 steps failed"; exit 1; fi
 
-# Release 1.2, the newest: releases 1.0 and 1.1 are rebuilt and compared
-# with their recorded sums, release 1.2 is built on them and signed off,
-# and its hand-off and checks run beside the tile's sign-off run. Without
-# release 1.2's layouts nothing is left to sign off, and the target stops.
+# Release 1.2: releases 1.0 and 1.1 are rebuilt and compared with their
+# recorded sums, release 1.2 is built on them and signed off, and its
+# hand-off and checks run beside the tile's sign-off run. Without release
+# 1.2's layouts nothing is left to sign off, and the target stops.
 LP_SIDE_LOG = build/lp/side.log
 
-signoff: gds views
+.PHONY: signoff-1.2
+signoff-1.2: gds views
 	@failed=0; \
 	mkdir -p $(dir $(ECO_BUILD_LOG)) $(dir $(LP_SIDE_LOG)); \
 	$(MAKE) --no-print-directory -k eco-src eco > $(ECO_BUILD_LOG) 2>&1 || { tail -20 $(ECO_BUILD_LOG); failed=$$((failed + 1)); }; \
-	$(MAKE) --no-print-directory check-release-sums || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory lp || { echo "make signoff: release 1.2 was not built"; exit 1; }; \
+	$(MAKE) --no-print-directory lp || { echo "make signoff-1.2: release 1.2 was not built"; exit 1; }; \
 	( status=0; $(MAKE) --no-print-directory lp-handoff || status=1; \
 	  $(MAKE) --no-print-directory -k lp-checks || status=1; exit $$status ) > $(LP_SIDE_LOG) 2>&1 & side=$$!; \
 	$(call signoff_run,mpic_tile_lp) || failed=$$((failed + 1)); \
 	if ! wait $$side; then failed=$$((failed + 1)); fi; \
 	grep -E "^(PASS|FAIL)" $(LP_SIDE_LOG); \
 	$(call signoff_run,mpic_top_lp) || failed=$$((failed + 1)); \
-	if [ $$failed -ne 0 ]; then echo "make signoff: $$failed of 6 steps failed"; exit 1; fi
+	if [ $$failed -ne 0 ]; then echo "make signoff-1.2: $$failed of 5 steps failed"; exit 1; fi
+
+# Release 1.3, the newest: releases 1.0, 1.1 and 1.2 are rebuilt and
+# compared with their recorded sums, release 1.3's tile and top are built,
+# and its hand-off, the project checks and the tile's interface checks run
+# beside the tile's sign-off run. Without release 1.3's layouts nothing is
+# left to sign off, and the target stops.
+LP_BUILD_LOG  = build/lp/build.log
+R13_BUILD_LOG = build/r13/build.log
+R13_SIDE_LOG  = build/r13/side.log
+
+.PHONY: signoff-1.3
+signoff: signoff-1.3
+
+signoff-1.3: gds views
+	@failed=0; \
+	mkdir -p $(dir $(ECO_BUILD_LOG)) $(dir $(LP_BUILD_LOG)) $(dir $(R13_SIDE_LOG)); \
+	$(MAKE) --no-print-directory -k eco-src eco > $(ECO_BUILD_LOG) 2>&1 || { tail -20 $(ECO_BUILD_LOG); failed=$$((failed + 1)); }; \
+	$(MAKE) --no-print-directory lp > $(LP_BUILD_LOG) 2>&1 || { tail -20 $(LP_BUILD_LOG); failed=$$((failed + 1)); }; \
+	$(MAKE) --no-print-directory check-release-sums || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory release-1-3 > $(R13_BUILD_LOG) 2>&1 \
+	  || { tail -20 $(R13_BUILD_LOG); echo "make signoff: release 1.3 was not built"; exit 1; }; \
+	( status=0; $(MAKE) --no-print-directory r13-handoff || status=1; \
+	  $(MAKE) --no-print-directory -k r13-checks || status=1; \
+	  $(MAKE) --no-print-directory tile-1-3-checks || status=1; exit $$status ) > $(R13_SIDE_LOG) 2>&1 & side=$$!; \
+	$(call signoff_run,mpic_tile_1_3) || failed=$$((failed + 1)); \
+	if ! wait $$side; then failed=$$((failed + 1)); fi; \
+	grep -E "^(PASS|FAIL)" $(R13_SIDE_LOG); \
+	$(call signoff_run,mpic_top_1_3) || failed=$$((failed + 1)); \
+	if [ $$failed -ne 0 ]; then echo "make signoff: $$failed of 7 steps failed"; exit 1; fi
 
 # ---------------------------------------------------------------------------
 # Release 1.1 ECO

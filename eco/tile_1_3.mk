@@ -206,8 +206,8 @@ check-tile-1-3-abstract: | $(R13_LP_TILE)/views/mpic_tile_SS.lib $(ECO_TILE)/vie
 
 check-tile-1-3-arcs: | $(R13_LP_TILE)/views/mpic_tile_SS.lib $(ECO_TILE)/views/mpic_tile_SS.lib
 	@failed=0; for corner in SS FF; do \
-	  $(call check_run,$(R13_CHECKS)/arcs/$$corner.log,python3 scripts/check_port_arcs.py \
-	    $(ECO_TILE)/views/mpic_tile_$$corner.lib $(R13_LP_TILE)/views/mpic_tile_$$corner.lib) || failed=1; \
+	  ( $(call check_run,$(R13_CHECKS)/arcs/$$corner.log,python3 scripts/check_port_arcs.py \
+	    $(ECO_TILE)/views/mpic_tile_$$corner.lib $(R13_LP_TILE)/views/mpic_tile_$$corner.lib) ) || failed=1; \
 	done; exit $$failed
 
 check-tile-1-3-clock: | $(R13_LP_TILE)/final/mpic_tile.odb $(ECO_TILE)/final/mpic_tile.odb $(ECO_TILE_ROOT)/.links $(R13_LP_TILE_ROOT)/.links
@@ -215,8 +215,8 @@ check-tile-1-3-clock: | $(R13_LP_TILE)/final/mpic_tile.odb $(ECO_TILE)/final/mpi
 	@failed=0; for corner in SS FF; do \
 	  ( $(call r13_arrivals,$(ECO_TILE_ROOT),$(ECO_TILE),$$corner) ) || failed=1; \
 	  ( $(call r13_arrivals,$(R13_LP_TILE_ROOT),$(R13_LP_TILE),$$corner) ) || failed=1; \
-	  $(call check_run,$(R13_CHECKS)/arrivals/$$corner.log,python3 scripts/check_clock_arrivals.py \
-	    $(R13_CHECKS)/arrivals/mpic_tile_eco_$$corner.txt $(R13_CHECKS)/arrivals/mpic_tile_1_3_lp_$$corner.txt) || failed=1; \
+	  ( $(call check_run,$(R13_CHECKS)/arrivals/$$corner.log,python3 scripts/check_clock_arrivals.py \
+	    $(R13_CHECKS)/arrivals/mpic_tile_eco_$$corner.txt $(R13_CHECKS)/arrivals/mpic_tile_1_3_lp_$$corner.txt) ) || failed=1; \
 	done; exit $$failed
 
 tile-1-3-checks:

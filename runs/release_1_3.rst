@@ -259,3 +259,53 @@ about -20 ps against release 1.1's arcs: their hold at FF is release
 times its delay at SS. Where they stay, the plan lets the top's own cells
 on those paths go back down a threshold step (plan, section 11); the
 record lists each one.
+
+4 The tile after the estimate
+=============================
+
+The first routed trials of the flow of section 3 showed the port paths
+as the tile's binding limit: hundreds of them missed release 1.1's setup
+arc by 20 to 35 ps while their hold held release 1.1's arc, each hold
+cell that FF needs costing two to three times its delay at SS. The flow
+was changed as below, one step a trial, each read from the trial's paths
+(setup and hold on the flow's constraints at SS and FF, and the timing of
+release 1.1's own routed tile under the same constraints):
+
+- Port delays count from a fixed register, the one nearest the mean in
+  release 1.1 (``u_resid.u_prod.g_group[1].bank[68]``), which stands at
+  its place under release 1.1's tree in release 1.3. Counted from the
+  register nearest the mean of each layout, the reference changed between
+  sessions, and release 1.1 itself read -2.9 ps of setup and -2.2 ps of
+  hold under its own arcs; with the fixed register it reads 0.0 ps at
+  both.
+- The scan chains take release 1.1's flops in release 1.1's order
+  (``flow/mpic_tile_1_3/scan_chains.tsv``), so that the chains' first and
+  last flops, whose paths to the scan ports are port arcs, are release
+  1.1's; stitched by location over release 1.1's places, a chain ended on
+  another flop and its scan output missed the budget by 26 ps.
+- The port paths with one end inside the tile take release 1.1's buffers
+  and inverters, with their cells and places (299 of 301 ports; stall and
+  scan_en, which fan out, are left to the flow), and keep them
+  (``flow/mpic_tile_1_3/port_paths.tsv``). The registers and clock gates
+  at their ends already have release 1.1's cells and places, and the tree
+  is release 1.1's; on the routed tile a copied load-bus path then reads
+  within 2 ps of release 1.1's at SS and FF.
+- The clock tree's seven root nets take release 1.1's non-default rule
+  (twice the width and spacing); without it the copied tree read 3.2 ps
+  later at SS on average.
+- The hold repair mends the port paths on the routed tile only, once, and
+  pads only those that miss release 1.1's hold arc by more than 4 ps: a
+  hold cell costs 20 to 30 ps of setup at SS, and trials that padded
+  every miss, or those beyond 1 or 2 ps, added 175, 147 and 55 hold cells
+  to the copied port paths, whose setup then missed by up to 28 ps.
+- The setup repairs close every end within reach, not only the worst
+  (``-close_reachable``), since port paths whose setup cannot hold
+  release 1.1's arc without breaking its hold arc stay behind.
+
+A trial of the synthesis price at 4, with the repairs of this section,
+was read at placement: synthesis left 23,311 of its 29,848 cells in RVT
+(6,402 LVT), but the placement repair moved 6,100 cells to LVT to meet
+the floors, the placed leakage was 264.2 uW (5% below price 1's
+278.8 uW) and the core 69.6% full before the tree, whose stage adds about
+2 points, against the 70% that the utilisation check allows. The price
+stayed at 1.

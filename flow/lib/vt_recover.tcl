@@ -231,6 +231,35 @@ proc check_footprint {old new} {
 # ---------------------------------------------------------------------------
 # Cells that keep their master
 # ---------------------------------------------------------------------------
+# A level may keep the buffer trees of ports that its modes hold by case
+# analysis (keep_port_trees): no mode times their edges, so no rule here
+# could judge a swap on them
+proc port_tree_insts {} {
+  if {[info exists ::port_tree_insts]} { return $::port_tree_insts }
+  set ::port_tree_insts [dict create]
+  if {![info exists ::keep_port_trees]} { return $::port_tree_insts }
+  set block [ord::get_db_block]
+  foreach port $::keep_port_trees {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} { error "keep_port_trees: no port $port" }
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        if {[dict exists $::port_tree_insts [$inst getName]]} continue
+        dict set ::port_tree_insts [$inst getName] 1
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $::port_tree_insts
+}
+
 proc kept_reason {inst} {
   set db_inst [sta::sta_to_db_inst $inst]
   set master  [$db_inst getMaster]
@@ -254,6 +283,7 @@ proc kept_reason {inst} {
       }
     }
   }
+  if {[dict exists [port_tree_insts] [$db_inst getName]]} { return held_port_tree }
   if {![dict exists $::vt_of $name]} { return other }
   return ""
 }

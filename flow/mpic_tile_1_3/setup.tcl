@@ -229,8 +229,19 @@ proc repair_placed {} {
   vt_shares "placement repair"
 }
 
-proc repair_after_tree {} {
+# scan_en and test_mode are held by case analysis in the flow's SDC, and a
+# repair leaves the edges of their trees alone then; the sign-off judges
+# them (the first routed tile had 18 scan enable pins up to 352 ps at SS,
+# against 320 ps). Each repair of the electrical limits frees them.
+proc repair_electrical {} {
+  set held [get_ports {scan_en test_mode}]
+  unset_case_analysis $held
   repair_design
+  set_case_analysis 0 $held
+}
+
+proc repair_after_tree {} {
+  repair_electrical
   repair_setup $::setup_margin
   repair_hold 0
   repair_setup 0
@@ -239,7 +250,7 @@ proc repair_after_tree {} {
 }
 
 proc repair_on_routes {} {
-  repair_design
+  repair_electrical
   repair_setup 0
   repair_hold 0
   repair_setup 0
@@ -250,7 +261,7 @@ proc repair_on_routes {} {
 # After routing: the repair, then the router's power recovery gives the
 # slack above the floor and the margin to leakage, the output drivers kept
 proc repair_routed {} {
-  repair_design
+  repair_electrical
   repair_setup $::eco_setup_margin
   repair_hold 1
   repair_setup 0

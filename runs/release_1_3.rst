@@ -309,3 +309,138 @@ the floors, the placed leakage was 264.2 uW (5% below price 1's
 278.8 uW) and the core 69.6% full before the tree, whose stage adds about
 2 points, against the 70% that the utilisation check allows. The price
 stayed at 1.
+
+5 The tile
+==========
+
+``make release-1-3`` builds the tile (``eco/tile_1_3.mk``): synthesis at
+price 1, the layout stages of sections 3 and 4 to the routed and
+extracted level (``build/mpic_tile_1_3``), the sign-off's extraction of
+it (``signoff/mpic_tile_1_3_pre.toml``, ``--only parasitics``), release
+1.2's swap stage with its rules and exclusions as the last step, then the
+final stage, GDS and views at SS, TT and FF (``build/mpic_tile_1_3_lp``).
+Outline, pins and pin order, grid and taps are release 1.1's; the LEF
+abstract equals release 1.1's from its MACRO statement on
+(``make check-tile-1-3-abstract``: PASS, 2,490 lines).
+
+5.1 Sign-off
+------------
+
+``signoff run signoff/mpic_tile_1_3.toml --record`` on the build of
+commit f2e2233, alone on the machine but for the flow's runs of release
+1.2 and the top (1,165 s of checks):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  frozen       3 of 3 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  equiv        5 of 5 items passed
+   PASS  bench        14 of 14 items passed
+   PASS  power        3 of 3 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  goals        1 of 1 items passed
+   SIGNOFF PASS mpic_tile_1_3: 28 passed; not applicable: macros, antenna,
+                rebuilt, levels, faults, record
+   figures: synth_cells=27514 cell_area_um2=4507.6 power_mw=3.8247
+            setup_slack_ns=0.014266 hold_slack_ns=0.009909
+
+The ``[frozen]`` table holds pins, pin order and outline against release
+1.1's final DEF. Its one goal, ``leakage_power_mw`` at most 0.2011, holds:
+
+.. code-block:: text
+
+   class  kind                 cells         uW   share
+   SLVT   logic                  227      13.69    7.7%
+   LVT    clock network          339      15.88    8.9%
+   LVT    flops                  559      25.31   14.3%
+   LVT    logic                 9479      87.42   49.2%
+   RVT    clock network            2       0.01    0.0%
+   RVT    flops                 2924      11.99    6.8%
+   RVT    logic                16787      23.20   13.1%
+   SLVT   logic cells            227      13.69    7.7%
+   LVT    logic cells          10377     128.61   72.5%
+   RVT    logic cells          19713      35.20   19.8%
+   total                      111083     177.49
+
+(From the run's ``power/instances.tsv`` and the tile's DEF,
+``scripts/leakage_breakdown.py``; filler and tap rows, which leak
+nothing, left out.) Leakage at SS, 100 C is 0.1775 mW, 47.0% below
+release 1.1's 0.3352 mW and 28.7% below release 1.2's 0.2489 mW: the aim
+of 40% is met at the tile. The tile has 30,317 logic cells (the DEF's
+cells less fillers and taps), 0.7% of them SLVT (``make check-vt-share``),
+and fills 66.8% of its core (``make check-utilisation``).
+
+The estimate of section 3.5 (215 to 235 uW) was made with each cell's
+leakage from the Liberty's stateless value, the largest over its input
+states; the sign-off's power check reads each cell in the states that the
+bench leaves it in, and reads the same cells lower. The estimate was
+therefore pessimistic by about a fifth; its basis holds for the
+comparison between trials, not for the figure.
+
+5.2 Swap stage
+--------------
+
+On the routed tile, with the sign-off's and the flow's extraction and, in
+the functional mode, release 1.3's port delays and loads:
+
+.. code-block:: text
+
+   candidates: 29752 logic cells
+   kept by rule: clock_gate 126, clock_tree 215, held_port_tree 156,
+                 port_driver 68, tie 2
+   search rejected: setup_alone 5777, setup 2516, slack_in_release 1882,
+                    endpoint 36
+   taken back at FF: path_neighbour 56, clock_load 21; at SS: setup 1
+   swaps kept: LVT to RVT 3487, SLVT to LVT 22, SLVT to RVT 1; all 3510
+
+The router's power recovery before it (``repair_timing -recover_power
+100``, the output drivers kept) changed 0 to 19 cells in the trials.
+
+5.3 Timing and interface
+------------------------
+
+Setup +14.3 ps at SS and hold +9.9 ps at FF in the sign-off (release 1.1:
++10.9 and +10.0 ps). The clock tree is release 1.1's, buffer for buffer:
+
+.. code-block:: text
+
+   mean latency  SS 182.3 -> 182.2 ps   FF 109.7 -> 109.7 ps   (limit 10)
+   skew          SS  14.9 ->  13.5 ps   FF  11.8 ->  11.0 ps   (limit +5)
+   port registers and port clock gates, 417: SS 4 beyond 2 ps (worst
+   -2.04 ps, u_input.u_shadow.g_group[2].bank[129]), FF none
+
+The port arc check (``make check-tile-1-3-arcs``) compares every table
+point of every port arc at SS and FF with release 1.1's and fails: 15
+groups of ports at SS and 10 at FF are worse than release 1.1's by more
+than 2 ps at some point. The largest losses lie at the tables' far
+corners (data or clock edges of 318 to 320 ps):
+
+.. code-block:: text
+
+   SS  bc_damp setup +12.2  bc_gain hold +13.2  bc_op setup +17.5
+       bc_op hold +6.1  load_data hold +6.1  scan_in hold +11.8
+       res_data early -7.5 (faster), late +3.0  scan_out late +5.3
+   FF  bc_damp setup +8.7 (at 0, 10 ps edges)  bc_op setup +8.6 (at 20,
+       10)  res_data early -3.9 (at 10 ps, 5.76 fF)  scan_out late +9.3
+
+The port paths are release 1.1's cells at release 1.1's places, but the
+router lays their long wires otherwise (the broadcast inputs cross 78 um
+of the tile), and bc_op's paths pass a gate that synthesis builds anew.
+What the top sees of these arcs is judged by the top's sign-off and the
+flat run (section 6).
+
+5.4 Setup floor (L6)
+--------------------
+
+``runs/release_1_3_floor.tsv`` (``scripts/floor_table.py``) lists every
+endpoint under 15 ps in release 1.3, with its release 1.1 and release 1.3
+slack at SS under the flow's constraints: 335 endpoints, 123 of them
+under their floor. 94 of those are port paths (45 load-bus and 38
+broadcast registers, 7 result and 3 scan outputs, the reset register),
+which section 5.3 covers. The other 29 are the solver's: 14 registers of
+the first sub-stage's input, 10 right-hand side and diagonal registers,
+2 lane products, a scale input register and the reciprocal input's clock
+gate, up to 3.7 ps under their floor; and the register that the port
+delays count from (9.5 ps against 15), whose floor the flow's
+constraints leave out (section 2).

@@ -13,6 +13,21 @@ mpic_tile,setup_slack_ns,0.010902
 mpic_tile,synth_cells,25725
 mpic_tile,timed_endpoints,14316
 mpic_tile,wire_length_um,137464
+mpic_tile_1_3,bench_batch_cycles,208
+mpic_tile_1_3,bench_latency_cycles,212
+mpic_tile_1_3,bench_swapped_beats,0
+mpic_tile_1_3,cell_area_um2,4507.63
+mpic_tile_1_3,core_area_um2,6747.24
+mpic_tile_1_3,die_area_um2,7131.81
+mpic_tile_1_3,excepted_endpoints,0
+mpic_tile_1_3,exceptions,4
+mpic_tile_1_3,hold_slack_ns,0.009909
+mpic_tile_1_3,period_ns,0.889
+mpic_tile_1_3,power_mw,3.82472
+mpic_tile_1_3,setup_slack_ns,0.014266
+mpic_tile_1_3,synth_cells,27514
+mpic_tile_1_3,timed_endpoints,14316
+mpic_tile_1_3,wire_length_um,145320
 mpic_tile_eco,bench_batch_cycles,208
 mpic_tile_eco,bench_latency_cycles,212
 mpic_tile_eco,bench_swapped_beats,0

@@ -239,7 +239,50 @@ breaks a rule. ``make test-recover-transition`` runs the search pass on
 release 1.1's tile with the transition bound at 50% of the limit instead
 of 90%, and must see the transition rule reject swaps.
 
-11 Results
+11 Release 1.3 levels
+=====================
+
+Release 1.3 places and routes the tile again and keeps release 1.2's top.
+``make r13-checks`` runs every check above on its folders
+(``build/mpic_tile_1_3_lp`` and ``build/mpic_top_1_3``), with the tile's
+scan shift run reading release 1.3's stitch report (its chains are
+release 1.1's, in release 1.1's order); its logs go under
+``build/checks_r13``. ``make handoff`` hands release 1.3 off into
+``build/handoff_1_3``; ``make handoff-1.2`` hands off release 1.2.
+``check-release-sums`` now compares 21 files, those of releases 1.0, 1.1
+and 1.2.
+
+Three checks hold release 1.3's tile to release 1.1's interface (design
+review, L4); ``make tile-1-3-checks`` runs them, each corner in its own
+run:
+
+=========================  ====================================================
+Check                      What it does
+=========================  ====================================================
+abstract                   the LEF abstract equals release 1.1's from its
+                           MACRO statement on (``scripts/check_same_abstract.sh``)
+port arcs                  every table point of every port arc of the Liberty
+                           views at SS and FF against release 1.1's, read at
+                           release 1.1's index points: output late arcs,
+                           setup and hold requirements and the clock pin's
+                           largest latency may not grow, output early arcs
+                           and its least latency may not shrink, each by more
+                           than 2 ps (``scripts/check_port_arcs.py``)
+clock                      mean register clock latency within 10 ps, the
+                           spread of register arrivals at most 5 ps above
+                           release 1.1's, and the arrival at each of the 417
+                           port registers and port clock gates within 2 ps,
+                           at SS and FF (``scripts/port_clock_arrivals.tcl``,
+                           ``scripts/check_clock_arrivals.py``)
+=========================  ====================================================
+
+``make test-tile-1-3-checks`` gives each a bad input and must see it
+refuse: a view whose res_data[0] is 3 ps later
+(``tests/cases/tile_1_3_checks/slower_output.py``), an abstract with one
+pin moved, and arrivals with one port register 3 ps late
+(``tests/cases/tile_1_3_checks/arrivals_late.txt``).
+
+12 Results
 ==========
 
 The checks of ``make signoff`` in a fresh clone of commit 1e4efeb, on the

@@ -258,7 +258,8 @@ tile-1-3-views:        $(R13_LP_TILE)/views/mpic_tile_SS.lib
 # ---------------------------------------------------------------------------
 # The top is release 1.2's: its netlist, placement, wires and own cells,
 # with release 1.3's tile views and GDS behind its sixteen instances and
-# its GDS merged again. Its views are written again from the new tile's.
+# its GDS merged again, and the threshold steps below. Its views are
+# written again from the new tile's.
 R13_TOP       = build/mpic_top_1_3
 R13_TOP_ROOT  = build/r13/top
 R13_TOP_FILES = mpic_top.odb mpic_top.def mpic_top.v mpic_top.spef mpic_top.sdc
@@ -270,12 +271,24 @@ $(R13_TOP_ROOT)/.links:
 	ln -sfn $(CURDIR)/$(R13_TOP) $(R13_TOP_ROOT)/build/mpic_top
 	@touch $@
 
-$(R13_TOP)/final/inputs.sha: $(LP_TOP)/final/inputs.sha FORCE
+# Where a top path into or out of the new tile misses setup at SS, a top
+# cell on it steps back down a threshold in place (flow/lib/top_downstep.tcl),
+# timed with the sign-off's extraction of the top's wires and the flow's;
+# the steps are listed in downsteps.tsv
+R13_DOWNSTEP_MARGIN = 2
+
+$(R13_TOP)/final/inputs.sha: $(LP_TOP)/final/inputs.sha $(R13_LP_TILE)/views/inputs.sha $(LP_TOP_RC)/parasitics/SS.spef \
+                             flow/lib/top_downstep.tcl flow/lib/common.tcl constraints/mpic_top_func.sdc FORCE
 	$(hash_inputs)
 
-$(R13_TOP)/final/mpic_top.odb: $(R13_TOP)/final/inputs.sha | $(LP_TOP)/final/mpic_top.odb
+$(R13_TOP)/final/mpic_top.odb: $(R13_TOP)/final/inputs.sha | $(LP_TOP)/final/mpic_top.odb $(R13_LP_TILE)/views/mpic_tile_SS.lib \
+                               $(R13_TOP_ROOT)/.links
 	@mkdir -p $(@D)
 	cp $(addprefix $(LP_TOP)/final/,$(R13_TOP_FILES)) $(@D)
+	cd $(R13_TOP_ROOT) && DOWNSTEP_MARGIN=$(R13_DOWNSTEP_MARGIN) DOWNSTEP_SPEF_SIGNOFF=$(CURDIR)/$(LP_TOP_RC)/parasitics/SS.spef \
+	  DOWNSTEP_OUT=$(CURDIR)/$(R13_TOP)/final/downsteps.tsv \
+	  $(call pnr_script,mpic_top,flow/lib/top_downstep.tcl,$(CURDIR)/$(R13_TOP)/final/downstep.log) \
+	  || { tail -5 $(CURDIR)/$(R13_TOP)/final/downstep.log; exit 1; }
 
 $(R13_TOP)/final/mpic_top.gds: $(R13_TOP)/final/inputs.sha flow/lib/gds.py $(R13_LP_TILE)/final/mpic_tile.gds \
                                | $(R13_TOP)/final/mpic_top.odb $(R13_LP_TILE)/views/mpic_tile_SS.lib $(R13_TOP_ROOT)/.links

@@ -25,11 +25,12 @@ max    = 0
 figure = "nets_rerouted"
 max    = 0
 
-# Release 1.2's 3,526 resized top cells, and none added by release 1.3
-# (release 1.3 record: no top cell went back down a threshold step)
+# Release 1.2's 3,526 resized top cells, and the 3 top cells that release
+# 1.3 steps back down a threshold on paths into the new tile (release 1.3
+# record, section 6; build/mpic_top_1_3/final/downsteps.tsv)
 [[goal]]
 figure = "cells_resized"
-max    = 3526
+max    = 3529
 
 # 60% of release 1.1's leakage at SS, 100 C (0.3682 mW, mpic_top_eco_ss)
 [[goal]]

@@ -444,3 +444,40 @@ the first sub-stage's input, 10 right-hand side and diagonal registers,
 gate, up to 3.7 ps under their floor; and the register that the port
 delays count from (9.5 ps against 15), whose floor the flow's
 constraints leave out (section 2).
+
+6 The top
+=========
+
+The top is release 1.2's: its netlist, placement, wires and own cells,
+with release 1.3's tile views and GDS behind its sixteen instances and
+its GDS merged again (``make top-1-3-gds top-1-3-views``). Against the
+new tile's views its worst setup at SS was -6.8 ps (flow's extraction)
+and -6.2 ps (the sign-off's, on the top's wires, which releases 1.1 and
+1.2 share), on paths from the top's broadcast and load registers into
+tile inputs whose setup arcs grew (section 5.3). The plan's remedy was
+taken: ``flow/lib/top_downstep.tcl`` steps the slowest top cell on the
+worst path back down a threshold, in place, until every endpoint has
+2 ps in both extractions. It stepped three cells, each a buffer that
+release 1.2 had left in RVT:
+
+.. code-block:: text
+
+   instance      before               after                endpoint                   slack before
+   rebuffer897   BUFx2_ASAP7_75t_R    BUFx2_ASAP7_75t_L    u_tile_1/bc_damp[7]        -6.77 ps
+   rebuffer1638  BUFx3_ASAP7_75t_R    BUFx3_ASAP7_75t_L    u_tile_14/load_data[134]   -1.53 ps
+   rebuffer2560  BUFx2_ASAP7_75t_R    BUFx2_ASAP7_75t_L    u_tile_15/bc_damp[15]      -0.00 ps
+
+After them the worst setup is +9.5 ps (sign-off's extraction) and +9.5 ps
+(flow's). No other top cell changed; the goal on resized cells is
+release 1.2's 3,526 plus these 3 (``signoff/mpic_top_1_3.toml``). A first
+sign-off run of the top before the steps gave ``slack`` 41 of 42 (setup
+-5.8 ps at ``u_tile_1/bc_damp[7]``, 4 endpoints) and was stopped.
+
+Each tile output's worst edge at the top (L3), over the sixteen
+instances, on the sign-off's extraction of the top's wires
+(``runs/release_1_3_output_edges.txt``, ``make r13-output-edges``): the
+worst is ``res_data[6]`` at 254.5 ps in release 1.2 and 254.1 ps in
+release 1.3, against the 320 ps limit and the flow's 288 ps. No output's
+edge is more than 0.5 ps slower than in release 1.2, and some are up to
+6.4 ps faster: the drivers are release 1.1's cells at release 1.1's
+places.

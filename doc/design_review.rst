@@ -287,7 +287,7 @@ The plan of release 1.3 was read against the requirements, the release
 stage, and the sign-off command's help. It found the four cases below,
 all between the tile and the top, and the plan took the fixes that the
 table gives. The results of the runs that cover them are in the release
-1.3 record.
+1.3 record, and summed up in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +316,10 @@ table gives. The results of the runs that cover them are in the release
        power recovery or swap changes them.
      - The top's electrical check and the flat run on release 1.3, and the
        release record's table of each output's worst edge at the top in
-       releases 1.2 and 1.3.
+       releases 1.2 and 1.3 (release 1.3 record, section 6: worst 254.5 ps
+       and 254.1 ps, ``runs/release_1_3_output_edges.txt``). The top's
+       ``electrical`` passed 13 of 13 in its recording run, and the flat
+       run was clean in both modes at SS and FF.
    * - L4
      - The tile's constraints count port delays from the tile's own
        register clock, while its Liberty arcs count from the clock pin and
@@ -340,7 +343,15 @@ table gives. The results of the runs that cover them are in the release
        ps) and skew (+5 ps) and the arrival at each port register and
        port clock gate (2 ps), its LEF abstract; each check seen to fail
        on a bad input (``make test-tile-1-3-checks``). The top's sign-off
-       and the flat run.
+       and the flat run. Results (release 1.3 record, section 5.3): the
+       abstract and the clock at FF pass; latency and skew pass at SS, but
+       4 of 417 port registers arrive up to 2.04 ps early there; the arc
+       check fails, 15 port groups at SS and 10 at FF being more than 2 ps
+       worse at some table point (up to 17.5 ps, most at the tables' far
+       corners). The top's setup against the new arcs needed three top
+       buffers stepped back down a threshold (section 6); its ``slack``
+       then passed 42 of 42, and the flat run was clean (setup +9.4 ps,
+       hold +6.7 ps).
    * - L5
      - A frozen table started from a netlist cannot measure the moved-cell
        and rerouted-net goals: the frozen check then covers only ports,
@@ -351,7 +362,11 @@ table gives. The results of the runs that cover them are in the release
        1.2's does; release 1.2's 3,526 resized top cells keep it from
        equalling the final layout, so every item and layer is measured.
        The resize goal is 3,526 plus the count listed in the record.
-     - The top's ``frozen`` and ``goals`` items in its sign-off.
+     - The top's ``frozen`` and ``goals`` items in its sign-off. In the
+       top's recording run (release 1.3 record, section 7) ``frozen``
+       passed 26 of 26 and ``goals`` 10 of 10: nothing added, removed or
+       moved, no net rerouted, 3,526 cells resized against at most
+       3,529.
    * - L6
      - A 15 ps floor at every endpoint is more than release 1.1 met: its
        tile closed at +10.9 ps with 65 to 66 endpoints under 15 ps, and
@@ -365,4 +380,7 @@ table gives. The results of the runs that cover them are in the release
        it as each register's setup uncertainty, so that every repair aims
        at it.
      - The release record's list of every endpoint under 15 ps with its
-       release 1.1 and release 1.3 slack.
+       release 1.1 and release 1.3 slack (``runs/release_1_3_floor.tsv``,
+       release 1.3 record, section 5.4): 335 endpoints, 123 under their
+       floor, 94 of them port paths and 29 the solver's, up to 3.7 ps
+       under it, besides the port delays' reference register.

@@ -481,3 +481,85 @@ release 1.3, against the 320 ps limit and the flow's 288 ps. No output's
 edge is more than 0.5 ps slower than in release 1.2, and some are up to
 6.4 ps faster: the drivers are release 1.1's cells at release 1.1's
 places.
+
+7 Sign-off of the levels and the figures
+========================================
+
+7.1 Runs
+--------
+
+On the build of commit 3aae50a (``make release-1-3``, then
+``make top-1-3-gds top-1-3-views``), one run at a time but for the
+flow's own checks and the power-only runs beside them:
+
+- ``signoff run signoff/mpic_tile_1_3.toml --record`` (on the build
+  before ``make top-1-3-gds`` rebuilt the tile, with the same swaps and
+  figures): SIGNOFF PASS, 28 checks, 1,165 s (section 5.1).
+- ``signoff run signoff/mpic_top_1_3.toml --record``: SIGNOFF FAIL, 29
+  passed, failed ``levels`` alone: the tile's GDS had been written again
+  by the rebuild, and no run of the tile had judged that file. Every other
+  check passed: ``slack`` 42 of 42 (setup +9.9 ps at SS, hold +6.6 ps at
+  FF), ``electrical`` 13 of 13, ``frozen`` 26 of 26 against release 1.1's
+  final top DEF with all twenty metal and via layers, ``drc`` 3 of 3, and
+  ``goals`` 10 of 10: 0 cells added, removed or moved, 0 nets rerouted,
+  3,526 cells resized (at most 3,529), leakage 0.0896 mW (at most
+  0.2209).
+- ``signoff run signoff/mpic_tile_1_3.toml`` again on the rebuilt tile:
+  SIGNOFF PASS, 29 checks, ``record`` 17 of 17 (every figure equal to the
+  recording run's), 1,058 s.
+- ``signoff run signoff/mpic_top_1_3.toml --only levels`` with its own
+  ``--out``: ``levels`` 1 of 1 passed, reading the tile's new run.
+
+7.2 Leakage and power
+---------------------
+
+The whole block's figure is the top's own cells plus sixteen times the
+tile's. Releases 1.1 and 1.2 are those of the release 1.2 record
+(sections 2 and 6, power-only runs at SS and TT); release 1.3's come from
+the sign-off runs at SS above and the power-only runs of
+``signoff/mpic_tile_1_3_tt.toml`` and ``mpic_top_1_3_tt.toml`` (each
+with ``--only power`` and its own ``--out``). The top's own figures are
+the sums over its own cells in the run's ``power/instances.tsv``; the
+run's ``power_mw`` of 63.418 mW counts each tile at the 3.825 mW of the
+tile's own run, which is at SS.
+
+=============================  =========  =========  ==========================
+figure                         1.1        1.2        1.3
+=============================  =========  =========  ==========================
+tile leakage, SS               0.3352 mW  0.2489 mW  0.1775 mW (-47.0%)
+top's own leakage, SS          0.3682 mW  0.0895 mW  0.0896 mW (-75.7%)
+block leakage, SS              5.732 mW   4.072 mW   2.930 mW (-48.9%)
+tile leakage, TT               0.0420 mW  0.0302 mW  0.0180 mW (-57.0%)
+top's own leakage, TT          0.0548 mW  0.0100 mW  0.0100 mW (-81.8%)
+block leakage, TT              0.727 mW   0.492 mW   0.298 mW (-59.0%)
+tile total power, TT           4.547 mW   4.486 mW   4.584 mW (+0.8%)
+top's own total power, TT      2.305 mW   2.214 mW   2.222 mW (-3.6%)
+block total power, TT          75.05 mW   73.98 mW   75.57 mW (+0.7%)
+tile total power, SS           4.029 mW   3.862 mW   3.825 mW
+=============================  =========  =========  ==========================
+
+The aim of 40% less leakage at SS, 100 C is met at the tile (47.0%), at
+the top (75.7%) and for the whole block (48.9%). Total power at TT is
+held at the top's own cells but **not** at the tile nor for the block
+(75.57 mW against 75.05 mW): the tile takes 4.584 mW against release
+1.1's 4.547 mW
+(internal 2.528 mW, switching 2.037 mW, leakage 0.018 mW). The tile
+placed and routed again has 6.5% more cell area than release 1.1's
+(4,507.6 against 4,232.5 um2) and 4.9% more wire (145,320 against
+138,552 um), which the leakage-limited repairs bought in place of
+threshold steps (section 3.2); the switching and internal power at TT
+outgrow the 0.024 mW of leakage saved there.
+
+7.3 Tile against the earlier tiles
+----------------------------------
+
+=================================  ==============  ==============  ==============
+figure                             1.1             1.2             1.3
+=================================  ==============  ==============  ==============
+setup at SS, hold at FF (sign-off) +10.9 / +10.0   +12.1 / +10.0   +14.3 / +9.9
+logic cells SLVT / LVT / RVT       2,698 / 17,296  1,701 / 11,339  227 / 10,377
+                                   / 8,178         / 15,132        / 19,713
+leakage SLVT / LVT / RVT (uW)      127.8 / 188.5   85.4 / 135.9    13.7 / 128.6
+                                   / 18.9          / 27.6          / 35.2
+clock latency, mean, SS and FF     182.3, 109.7    as 1.1          182.2, 109.7
+=================================  ==============  ==============  ==============

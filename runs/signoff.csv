@@ -76,6 +76,25 @@ mpic_top,setup_slack_ns,0.035279
 mpic_top,synth_cells,7182
 mpic_top,timed_endpoints,17702
 mpic_top,wire_length_um,425632
+mpic_top_1_3,bench_batch_cycles,208
+mpic_top_1_3,bench_latency_cycles,212
+mpic_top_1_3,bench_swapped_beats,0
+mpic_top_1_3,cell_area_um2,2114.81
+mpic_top_1_3,core_area_um2,153772
+mpic_top_1_3,die_area_um2,155605
+mpic_top_1_3,excepted_endpoints,656
+mpic_top_1_3,exceptions,20
+mpic_top_1_3,hold_slack_ns,0.006648
+mpic_top_1_3,latency_overhead_cycles,4
+mpic_top_1_3,latency_spread_cycles,0
+mpic_top_1_3,max_delays_ns,15.889
+mpic_top_1_3,period_ns,0.889
+mpic_top_1_3,pixel_rate_mpix_s,86.5385
+mpic_top_1_3,power_mw,1.85942
+mpic_top_1_3,setup_slack_ns,0.009854
+mpic_top_1_3,synth_cells,7182
+mpic_top_1_3,timed_endpoints,17702
+mpic_top_1_3,wire_length_um,425632
 mpic_top_eco,bench_batch_cycles,208
 mpic_top_eco,bench_latency_cycles,212
 mpic_top_eco,bench_swapped_beats,0

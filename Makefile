@@ -544,3 +544,9 @@ r13-output-edges: | $(LP_TOP_RC)/parasitics/SS.spef $(LP_TOP_ROOT)/.links $(R13_
 	  grep -v '^#' build/r13/edges/release_1_3.txt | sort -k1,1 > build/r13/edges/release_1_3.sorted; \
 	  join build/r13/edges/release_1_2.sorted build/r13/edges/release_1_3.sorted | sort -k4 -n -r; } > $(R13_EDGES)
 	@test "$$(grep -vc '^#' $(R13_EDGES))" -eq 68 || { echo "FAIL: $(R13_EDGES) does not hold 68 outputs"; exit 1; }
+
+# Release 1.3's routed tile, drawn as the other levels are
+runs/mpic_tile_1_3.png: $(R13_LP_TILE)/final/mpic_tile.odb | $(R13_LP_TILE_ROOT)/.links
+	cd $(R13_LP_TILE_ROOT) && QT_QPA_PLATFORM=offscreen DESIGN=mpic_tile PICTURE_DEF=build/mpic_tile/final/mpic_tile.def \
+	  PICTURE_PNG=$(CURDIR)/$@ openroad -no_splash -exit scripts/layout_picture.tcl > build/mpic_tile/final/picture.log 2>&1
+	convert $@ -colors 64 PNG8:$@

@@ -323,6 +323,11 @@ Outline, pins and pin order, grid and taps are release 1.1's; the LEF
 abstract equals release 1.1's from its MACRO statement on
 (``make check-tile-1-3-abstract``: PASS, 2,490 lines).
 
+The routed tile (``runs/mpic_tile_1_3.png``, ``make
+runs/mpic_tile_1_3.png``):
+
+.. image:: mpic_tile_1_3.png
+
 5.1 Sign-off
 ------------
 

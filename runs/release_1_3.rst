@@ -514,6 +514,15 @@ flow's own checks and the power-only runs beside them:
   recording run's), 1,058 s.
 - ``signoff run signoff/mpic_top_1_3.toml --only levels`` with its own
   ``--out``: ``levels`` 1 of 1 passed, reading the tile's new run.
+- ``signoff run signoff/mpic_top_1_3.toml`` whole: 30 checks passed,
+  ``levels`` and ``goals`` among them, and ``record`` failed 20 of 21:
+  the recording run had written ``power_mw`` as 1.8594 mW, the top's own
+  cells alone, since the tile's run that it reads did not match the tile's
+  GDS then; with the tile's run it is 63.055 mW, the tiles' 3.825 mW each
+  included. A second recording run, started to write the row again, was
+  stopped for want of time at this stop: the top's row in
+  ``runs/signoff.csv`` still holds 1.8594 mW, and has to be written again
+  by a recording run before the release call compares against it.
 
 7.2 Leakage and power
 ---------------------

@@ -65,6 +65,12 @@ budgets, which the sign-off reads, with three generated files beside them
   delays count from keeps 27 ps, since output delays take their capture
   edge there.
 
+On the build of commit f11fd6c, ``make tile-1-3-constraints`` wrote the
+three files above and the flow's tables in ``flow/mpic_tile_1_3``
+(``output_drivers.tsv``, ``port_registers.tsv``, ``scan_chains.tsv``,
+``port_paths.tsv``) again from the rebuilt releases 1.1 and 1.2: each
+equal, byte for byte, to its committed copy.
+
 Release 1.1's output drivers (``flow/mpic_tile_1_3/output_drivers.tsv``,
 from its netlist: 44 INVx1 LVT, 20 INVx1 SLVT, 3 BUFx3 LVT and 1 BUFx2
 LVT) stand on the same outputs and keep their cells through every
@@ -519,10 +525,13 @@ flow's own checks and the power-only runs beside them:
   the recording run had written ``power_mw`` as 1.8594 mW, the top's own
   cells alone, since the tile's run that it reads did not match the tile's
   GDS then; with the tile's run it is 63.055 mW, the tiles' 3.825 mW each
-  included. A second recording run, started to write the row again, was
-  stopped for want of time at this stop: the top's row in
-  ``runs/signoff.csv`` still holds 1.8594 mW, and has to be written again
-  by a recording run before the release call compares against it.
+  included.
+- ``signoff run signoff/mpic_top_1_3.toml --record`` again, on the build
+  of commit f11fd6c, reading the tile's whole run above (whose report
+  names the same tile GDS, by its sum): **SIGNOFF PASS**, 30 checks
+  passed, ``levels`` and ``goals`` among them, 1,270 s, at most 14.9 GB
+  resident. It wrote the top's 19 figures again; only ``power_mw``
+  changed, from 1.8594 to 63.055 mW.
 
 7.2 Leakage and power
 ---------------------
@@ -534,7 +543,7 @@ the sign-off runs at SS above and the power-only runs of
 ``signoff/mpic_tile_1_3_tt.toml`` and ``mpic_top_1_3_tt.toml`` (each
 with ``--only power`` and its own ``--out``). The top's own figures are
 the sums over its own cells in the run's ``power/instances.tsv``; the
-run's ``power_mw`` of 63.418 mW counts each tile at the 3.825 mW of the
+run's ``power_mw`` of 63.055 mW counts each tile at the 3.825 mW of the
 tile's own run, which is at SS.
 
 =============================  =========  =========  ==========================

@@ -90,7 +90,7 @@ mpic_top_1_3,latency_spread_cycles,0
 mpic_top_1_3,max_delays_ns,15.889
 mpic_top_1_3,period_ns,0.889
 mpic_top_1_3,pixel_rate_mpix_s,86.5385
-mpic_top_1_3,power_mw,1.85942
+mpic_top_1_3,power_mw,63.0549
 mpic_top_1_3,setup_slack_ns,0.009854
 mpic_top_1_3,synth_cells,7182
 mpic_top_1_3,timed_endpoints,17702

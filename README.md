@@ -37,7 +37,7 @@ the same build.
 | Scan | every chain shifts | 4 tile chains (release 1.1's), 68 top chains | `make check-scan-shift` |
 | Control outputs after reset | never unknown | known at 3,189 core and 558 APB edges | `make check-four-state` |
 | Throughput, latency | >= 72 Mpixel/s; constant, <= B + 8 | 208 cycles a batch; 212 = B + 4 | bench in the tile sign-off |
-| Sign-off | SIGNOFF PASS | tile PASS (28 checks recording, 29 on the rebuilt tile); top: a whole run passed 30 checks (`levels`, `goals`, `frozen` among them) and failed `record` alone, on the `power_mw` row that the first recording run wrote without the tiles (to be recorded again) | `signoff run` on both levels |
+| Sign-off | SIGNOFF PASS | tile PASS (28 checks recording, 29 on the rebuilt tile), top PASS (30 checks, recording run on the build of f11fd6c) | `signoff run` on both levels |
 
 ## Releases
 
@@ -46,14 +46,10 @@ the same build.
 | 1.0 | 98fdf51 | first release | both levels SIGNOFF PASS, `make signoff` from a clean clone (2,921 s) | `runs/release_1_0.rst` |
 | 1.1 | 59ad800 | nearer return first, ECO on 1.0's routed tile | four levels SIGNOFF PASS, `make signoff` from a clean clone (9,633 s), `--release` PASS | `runs/release_1_1.rst` |
 | 1.2 | c305b18 | threshold swaps on 1.1's routed levels | SIGNOFF OPEN: tile leakage 25.7% below 1.1 against the 40% aim (listed in `signoff/pending`) | `runs/release_1_2.rst` |
-| 1.3 | not yet released (built and signed off level by level at 3aae50a) | tile placed and routed again for leakage, 1.2's top | tile SIGNOFF PASS; top 30 checks pass, its record row to be written again; the release call is still to run | `runs/release_1_3.rst` |
+| 1.3 | not yet released (built and signed off level by level at 3aae50a) | tile placed and routed again for leakage, 1.2's top | both levels SIGNOFF PASS level by level; the release call is still to run | `runs/release_1_3.rst` |
 
 ## Open items
 
-- The top's row in `runs/signoff.csv` holds `power_mw` = 1.8594 mW from
-  a recording run that could not read the tile's run; the whole run since
-  reads 63.055 mW and fails `record` on it alone. A recording run of the
-  top has to write the row again.
 - Release 1.3 is not yet released: the one `make signoff` call in a
   clean clone, `signoff run --release` on both configurations and
   `.ci/run` at the release commit have not been run. The figures above

@@ -545,6 +545,20 @@ r13-output-edges: | $(LP_TOP_RC)/parasitics/SS.spef $(LP_TOP_ROOT)/.links $(R13_
 	  join build/r13/edges/release_1_2.sorted build/r13/edges/release_1_3.sorted | sort -k4 -n -r; } > $(R13_EDGES)
 	@test "$$(grep -vc '^#' $(R13_EDGES))" -eq 68 || { echo "FAIL: $(R13_EDGES) does not hold 68 outputs"; exit 1; }
 
+# Release 1.3: the tile's total power at TT against release 1.1's, by class
+# of cell, from the power-only runs at TT of both tiles (each its own --out)
+R13_POWER_CLASSES = runs/release_1_3_power_by_class.tsv
+
+.PHONY: r13-power-by-class
+r13-power-by-class: | eco lp release-1-3
+	@mkdir -p build/r13
+	signoff run signoff/mpic_tile_eco_tt.toml --only power --out $(SIGNOFF_DIR)/mpic_tile_eco_tt > build/r13/power_1_1_tt.log 2>&1 \
+	  || { tail -5 build/r13/power_1_1_tt.log; exit 1; }
+	signoff run signoff/mpic_tile_1_3_tt.toml --only power --out $(SIGNOFF_DIR)/mpic_tile_1_3_tt > build/r13/power_1_3_tt.log 2>&1 \
+	  || { tail -5 build/r13/power_1_3_tt.log; exit 1; }
+	python3 scripts/power_by_class.py $(SIGNOFF_DIR)/mpic_tile_eco_tt/power/instances.tsv \
+	  $(SIGNOFF_DIR)/mpic_tile_1_3_tt/power/instances.tsv > $(R13_POWER_CLASSES)
+
 # Release 1.3's routed tile, drawn as the other levels are
 runs/mpic_tile_1_3.png: $(R13_LP_TILE)/final/mpic_tile.odb | $(R13_LP_TILE_ROOT)/.links
 	cd $(R13_LP_TILE_ROOT) && QT_QPA_PLATFORM=offscreen DESIGN=mpic_tile PICTURE_DEF=build/mpic_tile/final/mpic_tile.def \

@@ -573,16 +573,99 @@ placed and routed again has 6.5% more cell area than release 1.1's
 threshold steps (section 3.2); the switching and internal power at TT
 outgrow the 0.024 mW of leakage saved there.
 
+By class of cell (``make r13-power-by-class``, from the power-only runs
+at TT of release 1.1's tile and release 1.3's on the level-by-level
+build, whose DEFs and netlists the release build of section 8 equals;
+``runs/release_1_3_power_by_class.tsv``):
+
+==============================  ===============  ====================  ===========
+class                           cells, 1.1, 1.3  power (uW), 1.1, 1.3  change (uW)
+==============================  ===============  ====================  ===========
+registers                       3,483, 3,483     1,324.1, 1,301.7      -22.4
+clock gates                     126, 126         258.9, 261.6          +2.7
+clock tree buffers              215, 215         928.4, 931.0          +2.7
+repair buffers (rebuffer*)      666, 858         120.8, 180.0          +59.2
+hold, port-path, input buffers  907, 861         37.4, 30.2            -7.3
+logic and inverters             22,777, 24,776   1,877.1, 1,879.3      +2.2
+total                           28,174, 30,319   4,546.7, 4,583.8      +37.0
+==============================  ===============  ====================  ===========
+
+The whole excess, and more, is in the setup repair's buffers: 192 more
+of them (858 against 666), each drawing more (0.210 against 0.181 uW),
+take 59.2 uW more. The 1,999 further logic cells and inverters, from the
+leakage-priced synthesis and the repairs that upsize within a threshold,
+draw 24.5 uW more dynamic power and save 22.3 uW of leakage, about even;
+the registers draw 22.4 uW less, their outputs driving the smaller inputs
+of higher-threshold cells. The miss at TT is therefore set by how many
+buffers the repairs inserted to meet the setup floor (section 5.4) with
+RVT and LVT cells, where release 1.1 met its slack with SLVT cells and
+fewer buffers. No build was made to trade those buffers against
+threshold steps; the miss stays open.
+
 7.3 Tile against the earlier tiles
 ----------------------------------
 
 =================================  ==============  ==============  ==============
 figure                             1.1             1.2             1.3
 =================================  ==============  ==============  ==============
-setup at SS, hold at FF (sign-off) +10.9 / +10.0   +12.1 / +10.0   +14.3 / +9.9
+setup at SS, hold at FF (ps)       +10.9 / +10.0   +12.1 / +10.0   +14.3 / +9.9
 logic cells SLVT / LVT / RVT       2,698 / 17,296  1,701 / 11,339  227 / 10,377
                                    / 8,178         / 15,132        / 19,713
 leakage SLVT / LVT / RVT (uW)      127.8 / 188.5   85.4 / 135.9    13.7 / 128.6
                                    / 18.9          / 27.6          / 35.2
 clock latency, mean, SS and FF     182.3, 109.7    as 1.1          182.2, 109.7
 =================================  ==============  ==============  ==============
+
+8 Release
+=========
+
+``make signoff`` was run as one call in a fresh clone of commit 4473528
+beside the locked files, with ``build/`` a link to an empty folder and
+nothing else running. It rebuilt releases 1.0 to 1.3 from the committed
+files and ended after 4,339 s with make's status 2: the recipe counted
+one of its seven steps failed, the side step of the hand-off read-back
+and the tile's interface checks, whose misses are the ones listed in
+sections 5.3 and 7 (port arcs and clock arrivals, L4; the read-back of
+the tile's shift mode at SS). The memory in use, sampled every 20 s,
+peaked at 28,561 MB; no one process held more than 14.4 GB. Its lines:
+
+.. code-block:: text
+
+   PASS: 21 release files equal their recorded sums
+   SIGNOFF PASS mpic_tile_1_3: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   FAIL: mpic_tile shift SS: setup cells differs by 2.5220 ps, outside -1.5000 to 1.5000 ps
+   FAIL: mpic_tile read-back missed in 1 runs
+   (15 other hand-off read-backs, both manifests, SLVT share 0.7% and
+    1.8%, utilisation 66.8%, four-state, 4 and 68 chains, flat timing in
+    func and shift at SS and FF: every line PASS)
+   PASS: build/mpic_tile_1_3_lp/views/mpic_tile.lef equals build/mpic_tile_eco/views/mpic_tile.lef from MACRO on (2490 lines)
+   FAIL: 15 groups worse than 2.0 ps in 1204 arcs
+   FAIL: 10 groups worse than 2.0 ps in 1204 arcs
+   FAIL: 1 of 3 clock figures beyond their limits
+   PASS: latency, skew and port register arrivals within their limits
+   SIGNOFF PASS mpic_top_1_3: 31 passed; not applicable: antenna, rebuilt, faults
+   make signoff: 1 of 7 steps failed
+
+Both levels' ``record`` checks passed (17 of 17 and 21 of 21): every
+recorded figure of section 7 came out equal. The netlists and DEFs of
+both release 1.3 levels, and the flat timing reports, equal those of the
+level-by-level build; the tile's GDS differs only in the date stamps of
+its library and structure headers (229 records).
+
+Both levels passed, so each configuration was then run with
+``--release`` on the same clone and build, one after the other:
+
+.. code-block:: text
+
+   signoff run signoff/mpic_tile_1_3.toml --release --out build/signoff/mpic_tile_1_3   (1,275 s)
+   SIGNOFF PASS mpic_tile_1_3: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   signoff run signoff/mpic_top_1_3.toml --release --out build/signoff/mpic_top_1_3     (1,694 s)
+   SIGNOFF PASS mpic_top_1_3: 31 passed; not applicable: antenna, rebuilt, faults
+
+Figures of the release runs: tile setup +14.3 ps at SS, hold +9.9 ps at
+FF, leakage 0.1775 mW at SS, 30,319 placed cells; top setup +9.9 ps,
+hold +6.6 ps, leakage of its own cells 0.0896 mW, 3,526 cells resized
+and none added, removed or moved, 447,304 cells over all levels.
+
+``.ci/run`` in another fresh clone of commit 4473528, with an empty
+``HOME``, after both release runs had ended: 10 passed, 0 failed, 842 s.

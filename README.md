@@ -17,8 +17,10 @@ Mpixel/s) with a constant latency of 212 advancing edges (B + 4).
 Release 1.3 is the tile placed and routed again for leakage, under
 release 1.2's top (`runs/release_1_3.rst`). Figures come from the
 recording sign-off runs of `mpic_tile_1_3` and `mpic_top_1_3` on the build
-of commit 3aae50a, the power-only runs at TT and `make r13-checks` on
-the same build.
+of commit 3aae50a (the top's recorded again on that build at f11fd6c),
+the power-only runs at TT and `make r13-checks` on the same build; the
+release at commit 4473528 rebuilt both levels from a clean clone with the
+same netlists and DEFs, and its runs matched every recorded figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -37,7 +39,7 @@ the same build.
 | Scan | every chain shifts | 4 tile chains (release 1.1's), 68 top chains | `make check-scan-shift` |
 | Control outputs after reset | never unknown | known at 3,189 core and 558 APB edges | `make check-four-state` |
 | Throughput, latency | >= 72 Mpixel/s; constant, <= B + 8 | 208 cycles a batch; 212 = B + 4 | bench in the tile sign-off |
-| Sign-off | SIGNOFF PASS | tile PASS (28 checks recording, 29 on the rebuilt tile), top PASS (30 checks, recording run on the build of f11fd6c) | `signoff run` on both levels |
+| Sign-off | SIGNOFF PASS | tile PASS (29 checks), top PASS (31 checks), in `make signoff` from a clean clone of 4473528 and with `--release` | `signoff run` on both levels |
 
 ## Releases
 
@@ -46,23 +48,22 @@ the same build.
 | 1.0 | 98fdf51 | first release | both levels SIGNOFF PASS, `make signoff` from a clean clone (2,921 s) | `runs/release_1_0.rst` |
 | 1.1 | 59ad800 | nearer return first, ECO on 1.0's routed tile | four levels SIGNOFF PASS, `make signoff` from a clean clone (9,633 s), `--release` PASS | `runs/release_1_1.rst` |
 | 1.2 | c305b18 | threshold swaps on 1.1's routed levels | SIGNOFF OPEN: tile leakage 25.7% below 1.1 against the 40% aim (listed in `signoff/pending`) | `runs/release_1_2.rst` |
-| 1.3 | not yet released (built and signed off level by level at 3aae50a) | tile placed and routed again for leakage, 1.2's top | both levels SIGNOFF PASS level by level; the release call is still to run | `runs/release_1_3.rst` |
+| 1.3 | 4473528 | tile placed and routed again for leakage, 1.2's top | both levels SIGNOFF PASS, `make signoff` from a clean clone (4,339 s; make ends with status 2 on the listed interface misses below), `--release` PASS on both | `runs/release_1_3.rst` |
 
 ## Open items
 
-- Release 1.3 is not yet released: the one `make signoff` call in a
-  clean clone, `signoff run --release` on both configurations and
-  `.ci/run` at the release commit have not been run. The figures above
-  come from runs level by level on one build.
 - Total power at TT is higher than release 1.1's at the tile (4.584
-  against 4.547 mW) and for the block (75.57 against 75.05 mW): the tile
-  built again has 6.5% more cell area and 4.9% more wire
-  (`runs/release_1_3.rst`, section 7.2).
+  against 4.547 mW) and for the block (75.57 against 75.05 mW). By class
+  of cell, 192 more setup-repair buffers draw 59.2 uW more; the rest
+  about evens out (`runs/release_1_3.rst`, section 7.2,
+  `make r13-power-by-class`).
 - The tile's port arcs are more than 2 ps worse than release 1.1's in 15
   port groups at SS and 10 at FF (up to 17.5 ps, most at the tables' far
   corners), and 4 of 417 port registers are clocked up to 2.04 ps early at
   SS (design review, L4). The top closed against them after three of its
   buffers stepped back down a threshold, and the flat run is clean.
+  These checks and the read-back below make `make signoff` end with a
+  failed step although both levels pass.
 - 123 of the tile's 335 endpoints under 15 ps lie under their setup floor
   (design review, L6): 94 port paths, 29 of the solver's up to 3.7 ps, and
   the register that the port delays count from
@@ -99,6 +100,7 @@ changes.
     make signoff         # release 1.3 signed off and checked; 1.0 to 1.2 rebuilt and compared
     make signoff-1.0     # and signoff-1.1, signoff-1.2: the earlier releases
 
-The test command is `make test`. The project's own checks, each seen to
-refuse a bad input, are described in `doc/checks.rst`; the design review
+The test command is `make test`. `.ci/run` in a fresh clone of commit
+4473528 with an empty `HOME` took 842 s (10 passed, 0 failed). The
+project's own checks, each seen to refuse a bad input, are described in `doc/checks.rst`; the design review
 findings and their cover in `doc/design_review.rst`.

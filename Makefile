@@ -407,7 +407,7 @@ r13-signoff-top: eco-src tile-1-3-views top-1-3-gds top-1-3-views
 # ---------------------------------------------------------------------------
 # Earlier releases rebuilt
 # ---------------------------------------------------------------------------
-# The netlists, DEFs and SPEFs of releases 1.0, 1.1 and 1.2 against the SHA-256
+# The netlists, DEFs and SPEFs of releases 1.0 to 1.3 against the SHA-256
 # sums in runs/release_sums.sha256, which make release-sums writes from a
 # build and which are committed
 RELEASE_SUMS       = runs/release_sums.sha256
@@ -418,13 +418,20 @@ RELEASE_SUMS_FILES = mpic_tile/synth/mpic_tile.v mpic_tile/final/mpic_tile.v mpi
                      mpic_tile_eco/final/mpic_tile.spef mpic_top_eco/final/mpic_top.v mpic_top_eco/final/mpic_top.def \
                      mpic_top_eco/final/mpic_top.spef \
                      mpic_tile_lp/final/mpic_tile.v mpic_tile_lp/final/mpic_tile.def mpic_tile_lp/final/mpic_tile.spef \
-                     mpic_top_lp/final/mpic_top.v mpic_top_lp/final/mpic_top.def mpic_top_lp/final/mpic_top.spef
+                     mpic_top_lp/final/mpic_top.v mpic_top_lp/final/mpic_top.def mpic_top_lp/final/mpic_top.spef \
+                     mpic_tile_1_3/synth/mpic_tile.v mpic_tile_1_3_lp/final/mpic_tile.v \
+                     mpic_tile_1_3_lp/final/mpic_tile.def mpic_tile_1_3_lp/final/mpic_tile.spef \
+                     mpic_top_1_3/final/mpic_top.v mpic_top_1_3/final/mpic_top.def mpic_top_1_3/final/mpic_top.spef
+RELEASE_SUMS_COUNT = $(words $(RELEASE_SUMS_FILES))
+
+# The build whose files make release-sums records (a clean build's)
+RELEASE_SUMS_BUILD ?= build
 
 .PHONY: release-sums check-release-sums test-check-release-sums
 release-sums:
-	{ echo "# SHA-256 of the netlists, DEFs and SPEFs of releases 1.0, 1.1 and 1.2, under build/."; \
-	  echo "# Written by 'make release-sums' (Makefile) from a build of the three releases."; \
-	  cd build && sha256sum $(RELEASE_SUMS_FILES); } > $(RELEASE_SUMS)
+	{ echo "# SHA-256 of the netlists, DEFs and SPEFs of releases 1.0 to 1.3, under build/."; \
+	  echo "# Written by 'make release-sums' (Makefile) from a clean build of the four releases."; \
+	  cd $(RELEASE_SUMS_BUILD) && sha256sum $(RELEASE_SUMS_FILES); } > $(RELEASE_SUMS)
 
 check-release-sums:
 	@$(call check_run,build/checks/release_sums/check.log,sh scripts/check_release_sums.sh $(RELEASE_SUMS) build)
@@ -437,7 +444,7 @@ test-check-release-sums:
 	  ln -s $(CURDIR)/build/$$file $(RELEASE_SUMS_BAD)/$$file; done
 	@rm $(RELEASE_SUMS_BAD)/mpic_tile_eco/final/mpic_tile.def
 	@sed '1s/./#/' build/mpic_tile_eco/final/mpic_tile.def > $(RELEASE_SUMS_BAD)/mpic_tile_eco/final/mpic_tile.def
-	@$(call check_refuses,build/checks/release_sums/bad.log,sh scripts/check_release_sums.sh $(RELEASE_SUMS) $(RELEASE_SUMS_BAD),1 of 21 release files differ)
+	@$(call check_refuses,build/checks/release_sums/bad.log,sh scripts/check_release_sums.sh $(RELEASE_SUMS) $(RELEASE_SUMS_BAD),1 of $(RELEASE_SUMS_COUNT) release files differ)
 
 # ---------------------------------------------------------------------------
 # Sign-off of each release
@@ -487,9 +494,9 @@ signoff-1.2: gds views
 	$(call signoff_run,mpic_top_lp) || failed=$$((failed + 1)); \
 	if [ $$failed -ne 0 ]; then echo "make signoff-1.2: $$failed of 5 steps failed"; exit 1; fi
 
-# Release 1.3, the newest: releases 1.0, 1.1 and 1.2 are rebuilt and
-# compared with their recorded sums, release 1.3's tile and top are built,
-# and its hand-off, the project checks and the tile's interface checks run
+# Release 1.3: releases 1.0, 1.1 and 1.2 are rebuilt, release 1.3's tile
+# and top are built, the four releases are compared with their recorded
+# sums, and its hand-off, the project checks and the tile's interface checks run
 # beside the tile's sign-off run. Without release 1.3's layouts nothing is
 # left to sign off, and the target stops.
 LP_BUILD_LOG  = build/lp/build.log
@@ -504,9 +511,9 @@ signoff-1.3: gds views
 	mkdir -p $(dir $(ECO_BUILD_LOG)) $(dir $(LP_BUILD_LOG)) $(dir $(R13_SIDE_LOG)); \
 	$(MAKE) --no-print-directory -k eco-src eco > $(ECO_BUILD_LOG) 2>&1 || { tail -20 $(ECO_BUILD_LOG); failed=$$((failed + 1)); }; \
 	$(MAKE) --no-print-directory lp > $(LP_BUILD_LOG) 2>&1 || { tail -20 $(LP_BUILD_LOG); failed=$$((failed + 1)); }; \
-	$(MAKE) --no-print-directory check-release-sums || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory release-1-3 > $(R13_BUILD_LOG) 2>&1 \
 	  || { tail -20 $(R13_BUILD_LOG); echo "make signoff: release 1.3 was not built"; exit 1; }; \
+	$(MAKE) --no-print-directory check-release-sums || failed=$$((failed + 1)); \
 	( status=0; $(MAKE) --no-print-directory r13-handoff || status=1; \
 	  $(MAKE) --no-print-directory -k r13-checks || status=1; \
 	  $(MAKE) --no-print-directory tile-1-3-checks || status=1; exit $$status ) > $(R13_SIDE_LOG) 2>&1 & side=$$!; \

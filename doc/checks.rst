@@ -249,8 +249,10 @@ scan shift run reading release 1.3's stitch report (its chains are
 release 1.1's, in release 1.1's order); its logs go under
 ``build/checks_r13``. ``make handoff`` hands release 1.3 off into
 ``build/handoff_1_3``; ``make handoff-1.2`` hands off release 1.2.
-``check-release-sums`` now compares 21 files, those of releases 1.0, 1.1
-and 1.2.
+``check-release-sums`` now compares 28 files, those of releases 1.0 to
+1.3 (release 1.3's tile netlist after synthesis, its routed tile's and
+top's netlists, DEFs and SPEFs, recorded from a clean build of release
+1.3's commit), and prints the count it compared.
 
 Three checks hold release 1.3's tile to release 1.1's interface (design
 review, L4); ``make tile-1-3-checks`` runs them, each corner in its own

@@ -384,3 +384,65 @@ table gives. The results of the runs that cover them are in the release
        release 1.3 record, section 5.4): 335 endpoints, 123 under their
        floor, 94 of them port paths and 29 the solver's, up to 3.7 ps
        under it, besides the port delays' reference register.
+
+6 Release 2.0 review
+====================
+
+The plan of release 2.0, the six-lane derivative, was read against the
+requirements, the release 1.0 to 1.3 settings and records and the
+verification document. It found the three cases below. The last column
+says which run covers each finding and what it gave; a run not yet made
+is named as such.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The tile's settings fix the core at 1,047 sites by 442 rows (6,747
+       um2) since release 1.0's RTL freeze, and release 1.3's settings
+       carry it. A six-lane tile synthesised at release 1.3's leakage
+       price has about 4,265 um2 after the scan swap, about 63% of that
+       core: the floorplan check (58% within one point) fails, the tile
+       ends near the 70% bound after routing, and the outline never
+       grows. Removing the setting from the shared settings would change
+       release 1.0's DEF and break its recorded sums.
+     - high
+     - Release 2.0 has its own tile settings without the fixed core, and
+       fixes its own sites and rows at its floorplan freeze; the settings
+       of releases 1.0 to 1.3 stay. The estimate is a tile of about 61 by
+       127 um and a die of about 604 by 277 um (about 167,000 um2).
+     - The floorplan check on the derivative's tile (58% at the scan
+       swap) and the derivation table in the release 2.0 record; the sum
+       check of releases 1.0 to 1.3. Not yet run on the derivative.
+   * - D2
+     - The recorded sums hold the 21 netlists, DEFs and SPEFs of releases
+       1.0 to 1.2 only, so a check that releases 1.0 to 1.3 rebuild
+       compares nothing of release 1.3, and a change for release 2.0 that
+       moved release 1.3's tile would pass unseen.
+     - medium
+     - Release 1.3's tile netlist after synthesis and its routed tile's
+       and top's netlists, DEFs and SPEFs are recorded from a clean build
+       of release 1.3's commit before any file of release 2.0 lands.
+     - ``make check-release-sums``, which prints the count it compared:
+       28 files of releases 1.0 to 1.3, equal on the main build; ``make
+       test-check-release-sums`` refuses a copy with one byte changed
+       (1 of 28 differ).
+   * - D3
+     - The verdicts on the five-lane mutant survivors rest on the four
+       diagonals of the normal equations being held in slot registers. At
+       six lanes three of them end in the lanes' accumulators at the last
+       MAC step and reach solve step 1 with no edge to spare, so a mutant
+       that writes the scale register one step early may change an
+       output, and the locked bench has no run for it.
+     - medium
+     - The derivative's mutant check gets its own verdicts; a survivor
+       that can change an output gets a run that kills it, and the bench
+       files changed for it are listed against the lock with that reason.
+     - The mutant check of both release 2.0 levels and the verdict table
+       in the verification document. Not yet run.

@@ -529,6 +529,7 @@ signoff-1.3: gds views
 include eco/eco.mk
 include eco/leakage.mk
 include eco/tile_1_3.mk
+include eco/release_2_0.mk
 
 # ---------------------------------------------------------------------------
 # Release 1.3: each tile output's worst edge at the top (design review, L3)

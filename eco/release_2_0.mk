@@ -1,0 +1,302 @@
+# ===========================================================================
+# release_2_0.mk         release 2.0: the six-lane derivative
+# ===========================================================================
+# Release 2.0 is release 1.1's RTL (release 1.0's with the nearer-return
+# patch) elaborated with six MAC lanes (plan, section 12). Its sources are
+# a copy of rtl/ and tb/ with both patches applied; rtl/, tb/ and the
+# releases 1.0 to 1.3 stay as they are. Its levels have settings of their
+# own (flow/mpic_tile_2_0, flow/mpic_top_2_0) and run the shared stage
+# scripts from folders whose build/mpic_tile and build/mpic_top lead to
+# release 2.0's outputs.
+
+R20_PATCH = eco/six_lanes.patch
+R20_SRC   = build/r20/src
+
+R20_TILE_RTL = $(patsubst rtl/%,$(R20_SRC)/rtl/%,$(TILE_RTL))
+R20_TOP_RTL  = $(patsubst rtl/%,$(R20_SRC)/rtl/%,$(TOP_RTL))
+
+# ---------------------------------------------------------------------------
+# Sources
+# ---------------------------------------------------------------------------
+$(R20_SRC)/inputs.sha: $(ECO_PATCH) $(R20_PATCH) $(wildcard rtl/*.sv tb/*.sv tb/cells/*.sv) FORCE
+	$(hash_inputs)
+
+$(R20_SRC)/.patched: $(R20_SRC)/inputs.sha
+	rm -rf $(R20_SRC)/rtl $(R20_SRC)/tb
+	cp -r rtl tb $(R20_SRC)
+	patch -p1 -s -d $(R20_SRC) < $(ECO_PATCH)
+	patch -p1 -s -d $(R20_SRC) < $(R20_PATCH)
+	@touch $@
+
+.PHONY: r20-src
+r20-src: $(R20_SRC)/.patched
+
+# ---------------------------------------------------------------------------
+# The locked bench in the four-state simulator
+# ---------------------------------------------------------------------------
+# Every run of the bench (the plusargs of the design description) on the
+# derivative's RTL, four at a time. A run passes only with status 0 and
+# the bench's own verdict BENCH PASS, alone, in its log: the watchdog
+# ends a run with BENCH FAIL and status 0.
+R20_BENCH_DIR = build/r20/bench_four_state
+R20_BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("designs/mpic_top_2_0.json"))["bench"]["plusargs"]))')
+
+.PHONY: r20-bench-four-state
+r20-bench-four-state: $(R20_SRC)/.patched
+	@mkdir -p $(R20_BENCH_DIR)
+	@printf '%s\n' $(call rtl_files,mpic_top_2_0) $(R20_SRC)/tb/cells/ICGx1_ASAP7_75t_L.sv \
+	  $(R20_SRC)/tb/mpic_model_pkg.sv $(R20_SRC)/tb/mpic_tb.sv > $(R20_BENCH_DIR)/files.f
+	@start=$$(date +%s); \
+	printf '%s\n' $(R20_BENCH_RUNS) | xargs -P 4 -I RUN sh -c \
+	  'args=$$(echo RUN | tr , " "); log=$(R20_BENCH_DIR)/$$(echo RUN | tr ,= __).log; \
+	   s=$$(date +%s); if $(CHECK_SIM) -f $(R20_BENCH_DIR)/files.f --top mpic_tb $$args > $$log 2>&1 \
+	      && [ "$$(grep -E "^BENCH (PASS|FAIL)" $$log)" = "BENCH PASS" ]; \
+	   then echo "pass $$args ($$(( $$(date +%s) - s )) s): $$(grep -h "^FIGURE" $$log | cut -d" " -f2- | tr "\n" " ")"; else echo "FAIL $$args ($$log)"; fi' \
+	  | sort > $(R20_BENCH_DIR)/summary.txt; \
+	cat $(R20_BENCH_DIR)/summary.txt; \
+	runs=$$(wc -l < $(R20_BENCH_DIR)/summary.txt); bad=$$(grep -c '^FAIL' $(R20_BENCH_DIR)/summary.txt); \
+	if [ "$$runs" -ne $(words $(R20_BENCH_RUNS)) ] || [ "$$bad" -ne 0 ]; then \
+	  echo "FAIL: $$bad of $(words $(R20_BENCH_RUNS)) four-state bench runs failed or did not end ($$runs ended)"; exit 1; fi; \
+	echo "PASS: $(words $(R20_BENCH_RUNS)) four-state bench runs on release 2.0's RTL, $$(( $$(date +%s) - start )) s"
+
+# A run cut short by a 500 ns time-out must fail the check
+R20_BENCH_BAD = R20_BENCH_DIR=build/r20/bench_four_state_bad R20_BENCH_RUNS=+test=workload$(comma)+seed=1$(comma)+timeout_ns=500
+comma := ,
+
+.PHONY: test-r20-bench-four-state
+test-r20-bench-four-state:
+	@$(call check_refuses,build/r20/bench_four_state_bad.log,$(MAKE) --no-print-directory r20-bench-four-state $(R20_BENCH_BAD),1 of 1 four-state bench runs failed)
+
+# ---------------------------------------------------------------------------
+# Output loads from release 1.3's top (design review, L3)
+# ---------------------------------------------------------------------------
+# constraints/mpic_tile_2_0/loads.sdc is generated and committed: each
+# tile output's largest extracted load over the sixteen instances of
+# release 1.3's routed top, by the flow's extraction and the sign-off's
+# (release 1.3's top keeps release 1.1's wires, which the sign-off
+# extracted for release 1.2), and the 288 ps limit on the outputs' edge.
+# It stands until the derivative's own routed top gives its loads.
+R20_REF = build/r20/ref
+
+.PHONY: tile-2-0-loads
+tile-2-0-loads: | $(R13_TOP)/final/mpic_top.odb $(R13_LP_TILE)/views/mpic_tile_SS.lib $(LP_TOP_RC)/parasitics/SS.spef \
+                  $(R13_TOP_ROOT)/.links
+	@mkdir -p $(R20_REF)
+	cd $(R13_TOP_ROOT) && LOADS_SPEF=build/mpic_top/final/mpic_top.spef LOADS_OUT=$(CURDIR)/$(R20_REF)/loads_1_3_flow.txt \
+	  $(call pnr_script,mpic_top,scripts/tile_output_loads.tcl,$(CURDIR)/$(R20_REF)/loads_1_3_flow.log)
+	cd $(R13_TOP_ROOT) && LOADS_SPEF=$(CURDIR)/$(LP_TOP_RC)/parasitics/SS.spef LOADS_OUT=$(CURDIR)/$(R20_REF)/loads_1_3_signoff.txt \
+	  $(call pnr_script,mpic_top,scripts/tile_output_loads.tcl,$(CURDIR)/$(R20_REF)/loads_1_3_signoff.log)
+	@mkdir -p constraints/mpic_tile_2_0
+	LOADS_TITLE="loads.sdc   release 1.3's top loads on the outputs of release 2.0's tile" GENERATED_BY="make tile-2-0-loads" \
+	  python3 scripts/tile_1_3_constraints.py loads $(R20_REF)/loads_1_3_flow.txt $(R20_REF)/loads_1_3_signoff.txt \
+	  constraints/mpic_tile_2_0/loads.sdc
+
+# ---------------------------------------------------------------------------
+# Run folders
+# ---------------------------------------------------------------------------
+# In each, flow/mpic_tile and flow/mpic_top hold release 2.0's settings,
+# flow/mpic_tile_1_1 and flow/mpic_top_1_0 release 1.0's (which release
+# 1.1 kept) and flow/mpic_tile_1_3 release 1.3's; build/mpic_tile and
+# build/mpic_top lead to release 2.0's outputs.
+R20_TILE         = build/mpic_tile_2_0
+R20_LP_TILE      = build/mpic_tile_2_0_lp
+R20_TOP          = build/mpic_top_2_0
+R20_LP_TOP       = build/mpic_top_2_0_lp
+R20_TILE_ROOT    = build/r20/tile
+R20_LP_TILE_ROOT = build/r20/tile_lp
+R20_TOP_ROOT     = build/r20/top
+R20_LP_TOP_ROOT  = build/r20/top_lp
+
+# $(call r20_links,ROOT,TILE_BUILD,TOP_BUILD)
+define r20_links
+mkdir -p $(1)/build $(1)/flow $(2) $(3)
+for folder in constraints scripts tools; do ln -sfn $(CURDIR)/$$folder $(1)/$$folder; done
+ln -sfn $(CURDIR)/flow/lib $(1)/flow/lib
+ln -sfn $(CURDIR)/flow/mpic_tile_2_0 $(1)/flow/mpic_tile
+ln -sfn $(CURDIR)/flow/mpic_top_2_0 $(1)/flow/mpic_top
+ln -sfn $(CURDIR)/flow/mpic_tile $(1)/flow/mpic_tile_1_1
+ln -sfn $(CURDIR)/flow/mpic_top $(1)/flow/mpic_top_1_0
+ln -sfn $(CURDIR)/flow/mpic_tile_1_3 $(1)/flow/mpic_tile_1_3
+ln -sfn $(CURDIR)/$(2) $(1)/build/mpic_tile
+ln -sfn $(CURDIR)/$(3) $(1)/build/mpic_top
+touch $(1)/.links
+endef
+
+$(R20_TILE_ROOT)/.links:
+	$(call r20_links,$(R20_TILE_ROOT),$(R20_TILE),$(R20_TOP))
+
+$(R20_LP_TILE_ROOT)/.links:
+	$(call r20_links,$(R20_LP_TILE_ROOT),$(R20_LP_TILE),$(R20_LP_TOP))
+
+$(R20_TOP_ROOT)/.links:
+	$(call r20_links,$(R20_TOP_ROOT),$(R20_LP_TILE),$(R20_TOP))
+
+$(R20_LP_TOP_ROOT)/.links:
+	$(call r20_links,$(R20_LP_TOP_ROOT),$(R20_LP_TILE),$(R20_LP_TOP))
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+# Both levels at SS with their functional constraints and release 1.3's
+# leakage price (plan, section 12; release 1.3 record, section 3)
+R20_LEAK_PRICE = $(R13_LEAK_PRICE)
+R20_TILE_SDC   = constraints/mpic_tile_2_0_func.sdc constraints/mpic_tile_func.sdc constraints/mpic_tile_2_0/loads.sdc
+
+$(R20_TILE)/synth/inputs.sha: $(R20_SRC)/inputs.sha $(R20_TILE_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(hash_inputs)
+
+$(R20_TILE)/synth/mpic_tile.v: $(R20_TILE)/synth/inputs.sha | $(R20_SRC)/.patched
+	@mkdir -p $(@D)
+	SYNTH_LEAK_PRICE=$(R20_LEAK_PRICE) $(call synthesize,mpic_tile,$(@D),constraints/mpic_tile_2_0_func.sdc,-,$(R20_TILE_RTL))
+
+# ---------------------------------------------------------------------------
+# Tile layout stages
+# ---------------------------------------------------------------------------
+R20_TILE_SETTINGS = flow/mpic_tile_2_0/setup.tcl flow/mpic_tile_2_0/floorplan.tcl flow/mpic_tile_2_0/clock.tcl \
+                    flow/mpic_tile_1_3/setup.tcl flow/mpic_tile/setup.tcl flow/mpic_tile/floorplan.tcl \
+                    flow/mpic_tile/clock.tcl
+
+# $(call r20_stage,DESIGN,BUILD,ROOT,SETTINGS,SDC,STAGE,STAGE_BEFORE,ITS_DATABASE)
+define r20_stage
+$(2)/$(6)/inputs.sha: $(2)/$(7)/inputs.sha flow/lib/common.tcl flow/lib/$(6).tcl $(wildcard flow/lib/$(6)_*.tcl) \
+                      $(4) $(5) tools/tools.mk $(wildcard tools/hooks/*.tcl) FORCE
+	$$(hash_inputs)
+
+$(2)/$(6)/$(1).odb: $(2)/$(6)/inputs.sha | $(8) $(3)/.links
+	@mkdir -p $$(@D)
+	cd $(3) && $$(call pnr_stage,$(1),$(6))
+endef
+
+# $(call r20_level,DESIGN,BUILD,ROOT,SETTINGS,SDC)
+define r20_level
+$(call r20_stage,$(1),$(2),$(3),$(4),$(5),floorplan,synth,$(2)/synth/$(1).v)
+$(call r20_stage,$(1),$(2),$(3),$(4),$(5),scan_swap,floorplan,$(2)/floorplan/$(1).odb)
+$(call r20_stage,$(1),$(2),$(3),$(4),$(5),power,scan_swap,$(2)/scan_swap/$(1).odb)
+$(call r20_stage,$(1),$(2),$(3),$(4),$(5),global_place,power,$(2)/power/$(1).odb)
+$(call r20_stage,$(1),$(2),$(3),$(4),$(5),scan_stitch,global_place,$(2)/global_place/$(1).odb)
+$(call r20_stage,$(1),$(2),$(3),$(4),$(5),detail_place,scan_stitch,$(2)/scan_stitch/$(1).odb)
+$(call r20_stage,$(1),$(2),$(3),$(4),$(5),cts,detail_place,$(2)/detail_place/$(1).odb)
+$(call r20_stage,$(1),$(2),$(3),$(4),$(5),global_route,cts,$(2)/cts/$(1).odb)
+$(call r20_stage,$(1),$(2),$(3),$(4),$(5),detail_route,global_route,$(2)/global_route/$(1).odb)
+$(call r20_stage,$(1),$(2),$(3),$(4),$(5),eco,detail_route,$(2)/detail_route/$(1).odb)
+$(call r20_stage,$(1),$(2),$(3),$(4),$(5),final,eco,$(2)/eco/$(1).odb)
+endef
+
+$(eval $(call r20_level,mpic_tile,$(R20_TILE),$(R20_TILE_ROOT),$(R20_TILE_SETTINGS),$(R20_TILE_SDC)))
+
+$(R20_TILE)/final/mpic_tile.gds: $(R20_TILE)/final/inputs.sha flow/lib/gds.py | $(R20_TILE)/final/mpic_tile.odb
+	cd $(R20_TILE_ROOT) && $(PYTHON_EXE) flow/lib/gds.py mpic_tile build/mpic_tile/final/mpic_tile.def \
+	  build/mpic_tile/final/mpic_tile.gds > build/mpic_tile/final/gds.log 2>&1
+
+.PHONY: tile-2-0-synth tile-2-0-place tile-2-0-route
+tile-2-0-synth: $(R20_TILE)/synth/mpic_tile.v
+tile-2-0-place: $(R20_TILE)/detail_place/mpic_tile.odb
+tile-2-0-route: $(R20_TILE)/final/mpic_tile.gds
+
+# ---------------------------------------------------------------------------
+# Tile swap stage, final, GDS and views
+# ---------------------------------------------------------------------------
+# Release 1.2's swap stage with its rules and exclusions (recover.tcl) on
+# the routed tile and its parasitics as the sign-off extracts them; in the
+# functional mode it also reads the output loads of the flow SDC
+R20_PRE_RC = $(SIGNOFF_DIR)/mpic_tile_2_0_pre_rc
+
+$(R20_PRE_RC)/parasitics/SS.spef: $(R20_TILE)/final/inputs.sha | $(R20_TILE)/final/mpic_tile.gds $(R20_SRC)/.patched
+	@mkdir -p build/r20
+	signoff run signoff/mpic_tile_2_0_pre.toml --only parasitics --out $(R20_PRE_RC) > build/r20/tile_pre_rc.log 2>&1 \
+	  || { tail -20 build/r20/tile_pre_rc.log; exit 1; }
+	@test -s $(R20_PRE_RC)/parasitics/FF.spef
+
+$(R20_LP_TILE)/eco/inputs.sha: $(R20_TILE)/final/inputs.sha $(R20_PRE_RC)/parasitics/SS.spef $(RECOVER_SCRIPTS) \
+                               $(R20_TILE_SETTINGS) flow/mpic_tile_2_0/recover.tcl flow/mpic_tile_1_3/recover.tcl \
+                               flow/mpic_tile/recover.tcl $(R20_TILE_SDC) constraints/mpic_tile_shift.sdc FORCE
+	$(hash_inputs)
+
+$(R20_LP_TILE)/eco/mpic_tile.odb: $(R20_LP_TILE)/eco/inputs.sha | $(R20_TILE)/final/mpic_tile.odb $(LP_TABLE) $(R20_LP_TILE_ROOT)/.links
+	@rm -rf $(R20_LP_TILE)/recover && mkdir -p $(R20_LP_TILE)/recover
+	export RECOVER_SDC_EXTRA="constraints/mpic_tile_2_0/loads.sdc"; \
+	$(call recover_stage,mpic_tile,$(R20_LP_TILE),$(R20_LP_TILE_ROOT),$(R20_TILE),$(R20_PRE_RC))
+
+# $(call r20_after_swap,DESIGN,BUILD,ROOT,SETTINGS,MORE_GDS,VIEW_INPUTS)
+define r20_after_swap
+$(2)/final/inputs.sha: $(2)/eco/inputs.sha flow/lib/final.tcl flow/lib/common.tcl $(4) \
+                       tools/tools.mk $(wildcard tools/hooks/*.tcl) FORCE
+	$$(hash_inputs)
+
+$(2)/final/$(1).odb: $(2)/final/inputs.sha | $(2)/eco/$(1).odb
+	cd $(3) && $$(call pnr_stage,$(1),final)
+
+$(2)/final/$(1).gds: $(2)/final/inputs.sha flow/lib/gds.py $(5) | $(2)/final/$(1).odb
+	cd $(3) && $(PYTHON_EXE) flow/lib/gds.py $(1) build/$(1)/final/$(1).def \
+	  build/$(1)/final/$(1).gds $(if $(5),build/mpic_tile/final/mpic_tile.gds) > build/$(1)/final/gds.log 2>&1
+
+$(2)/views/inputs.sha: $(2)/final/inputs.sha $(6) flow/lib/views.tcl FORCE
+	$$(hash_inputs)
+
+$(2)/views/$(1)_SS.lib: $(2)/views/inputs.sha | $(2)/final/$(1).odb
+	@mkdir -p $$(@D)
+	cd $(3) && for corner in FF TT SS; do \
+	  CORNER=$$$$corner VIEW_STAGE=final $$(call pnr_script,$(1),flow/lib/views.tcl,build/$(1)/views/views_$$$$corner.log) || exit 1; \
+	done
+endef
+
+$(eval $(call r20_after_swap,mpic_tile,$(R20_LP_TILE),$(R20_LP_TILE_ROOT),$(R20_TILE_SETTINGS),,))
+
+# ---------------------------------------------------------------------------
+# Top synthesis and layout stages
+# ---------------------------------------------------------------------------
+# The top's own RTL at six lanes (its sequencer's program follows the lane
+# count), against the new tile's slow view
+R20_TOP_SETTINGS = flow/mpic_top_2_0/setup.tcl flow/mpic_top_2_0/floorplan.tcl flow/mpic_top_2_0/clock.tcl \
+                   flow/mpic_top/setup.tcl flow/mpic_top/floorplan.tcl flow/mpic_top/clock.tcl
+R20_TOP_SDC      = constraints/mpic_top_func.sdc
+
+$(R20_TOP)/synth/inputs.sha: $(R20_SRC)/inputs.sha $(R20_TOP_SDC) tools/synth.tcl tools/tools.mk $(R20_LP_TILE)/views/inputs.sha FORCE
+	$(hash_inputs)
+
+$(R20_TOP)/synth/mpic_top.v: $(R20_TOP)/synth/inputs.sha | $(R20_SRC)/.patched $(R20_LP_TILE)/views/mpic_tile_SS.lib
+	@mkdir -p $(@D)
+	SYNTH_LEAK_PRICE=$(R20_LEAK_PRICE) \
+	  $(call synthesize,mpic_top,$(@D),constraints/mpic_top_func.sdc,$(R20_LP_TILE)/views/mpic_tile_SS.lib,$(R20_TOP_RTL))
+
+# Every top stage reads the tile's views
+$(R20_TOP)/floorplan/inputs.sha: $(R20_LP_TILE)/views/inputs.sha
+
+$(eval $(call r20_level,mpic_top,$(R20_TOP),$(R20_TOP_ROOT),$(R20_TOP_SETTINGS),$(R20_TOP_SDC)))
+
+$(R20_TOP)/final/mpic_top.gds: $(R20_TOP)/final/inputs.sha flow/lib/gds.py $(R20_LP_TILE)/final/mpic_tile.gds \
+                               | $(R20_TOP)/final/mpic_top.odb
+	cd $(R20_TOP_ROOT) && $(PYTHON_EXE) flow/lib/gds.py mpic_top build/mpic_top/final/mpic_top.def \
+	  build/mpic_top/final/mpic_top.gds build/mpic_tile/final/mpic_tile.gds > build/mpic_top/final/gds.log 2>&1
+
+# ---------------------------------------------------------------------------
+# Top swap stage, final, GDS and views
+# ---------------------------------------------------------------------------
+R20_TOP_PRE_RC = $(SIGNOFF_DIR)/mpic_top_2_0_pre_rc
+
+$(R20_TOP_PRE_RC)/parasitics/SS.spef: $(R20_TOP)/final/inputs.sha | $(R20_TOP)/final/mpic_top.gds $(R20_SRC)/.patched
+	@mkdir -p build/r20
+	signoff run signoff/mpic_top_2_0_pre.toml --only parasitics --out $(R20_TOP_PRE_RC) > build/r20/top_pre_rc.log 2>&1 \
+	  || { tail -20 build/r20/top_pre_rc.log; exit 1; }
+	@test -s $(R20_TOP_PRE_RC)/parasitics/FF.spef
+
+$(R20_LP_TOP)/eco/inputs.sha: $(R20_TOP)/final/inputs.sha $(R20_TOP_PRE_RC)/parasitics/SS.spef $(R20_LP_TILE)/views/inputs.sha \
+                              $(RECOVER_SCRIPTS) $(R20_TOP_SETTINGS) flow/mpic_top_2_0/recover.tcl flow/mpic_top/recover.tcl \
+                              $(R20_TOP_SDC) constraints/mpic_top_shift.sdc FORCE
+	$(hash_inputs)
+
+$(R20_LP_TOP)/eco/mpic_top.odb: $(R20_LP_TOP)/eco/inputs.sha | $(R20_TOP)/final/mpic_top.odb $(R20_LP_TILE)/views/mpic_tile_SS.lib \
+                                $(LP_TABLE) $(R20_LP_TOP_ROOT)/.links
+	@rm -rf $(R20_LP_TOP)/recover && mkdir -p $(R20_LP_TOP)/recover
+	$(call recover_stage,mpic_top,$(R20_LP_TOP),$(R20_LP_TOP_ROOT),$(R20_TOP),$(R20_TOP_PRE_RC))
+
+$(eval $(call r20_after_swap,mpic_top,$(R20_LP_TOP),$(R20_LP_TOP_ROOT),$(R20_TOP_SETTINGS),$(R20_LP_TILE)/final/mpic_tile.gds,$(R20_LP_TILE)/views/inputs.sha))
+
+.PHONY: tile-2-0-gds tile-2-0-views top-2-0-synth top-2-0-place top-2-0-gds top-2-0-views release-2-0
+tile-2-0-gds:   $(R20_LP_TILE)/final/mpic_tile.gds
+tile-2-0-views: $(R20_LP_TILE)/views/mpic_tile_SS.lib
+top-2-0-synth:  $(R20_TOP)/synth/mpic_top.v
+top-2-0-place:  $(R20_TOP)/detail_place/mpic_top.odb
+top-2-0-gds:    $(R20_LP_TOP)/final/mpic_top.gds
+top-2-0-views:  $(R20_LP_TOP)/views/mpic_top_SS.lib
+release-2-0:    tile-2-0-gds tile-2-0-views top-2-0-gds top-2-0-views

@@ -504,7 +504,6 @@ R13_BUILD_LOG = build/r13/build.log
 R13_SIDE_LOG  = build/r13/side.log
 
 .PHONY: signoff-1.3
-signoff: signoff-1.3
 
 signoff-1.3: gds views
 	@failed=0; \
@@ -522,6 +521,35 @@ signoff-1.3: gds views
 	grep -E "^(PASS|FAIL)" $(R13_SIDE_LOG); \
 	$(call signoff_run,mpic_top_1_3) || failed=$$((failed + 1)); \
 	if [ $$failed -ne 0 ]; then echo "make signoff: $$failed of 7 steps failed"; exit 1; fi
+
+# Release 2.0, the newest: releases 1.0 to 1.3 are rebuilt and compared
+# with their recorded sums, release 2.0's tile and top are built, and its
+# four-state bench runs and the project checks run beside the tile's
+# sign-off run. The target ends with status 0 when both levels and the
+# side steps pass. Without release 2.0's layouts nothing is left to sign
+# off, and the target stops.
+R20_BUILD_LOG = build/r20/build.log
+R20_SIDE_LOG  = build/r20/side.log
+
+.PHONY: signoff-2.0
+signoff: signoff-2.0
+
+signoff-2.0: gds views
+	@failed=0; \
+	mkdir -p $(dir $(ECO_BUILD_LOG)) $(dir $(LP_BUILD_LOG)) $(dir $(R13_BUILD_LOG)) $(dir $(R20_SIDE_LOG)); \
+	$(MAKE) --no-print-directory -k eco-src eco > $(ECO_BUILD_LOG) 2>&1 || { tail -20 $(ECO_BUILD_LOG); failed=$$((failed + 1)); }; \
+	$(MAKE) --no-print-directory lp > $(LP_BUILD_LOG) 2>&1 || { tail -20 $(LP_BUILD_LOG); failed=$$((failed + 1)); }; \
+	$(MAKE) --no-print-directory release-1-3 > $(R13_BUILD_LOG) 2>&1 || { tail -20 $(R13_BUILD_LOG); failed=$$((failed + 1)); }; \
+	$(MAKE) --no-print-directory check-release-sums || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory release-2-0 > $(R20_BUILD_LOG) 2>&1 \
+	  || { tail -20 $(R20_BUILD_LOG); echo "make signoff: release 2.0 was not built"; exit 1; }; \
+	( status=0; $(MAKE) --no-print-directory r20-bench-four-state || status=1; \
+	  $(MAKE) --no-print-directory -k r20-checks || status=1; exit $$status ) > $(R20_SIDE_LOG) 2>&1 & side=$$!; \
+	$(call signoff_run,mpic_tile_2_0) || failed=$$((failed + 1)); \
+	if ! wait $$side; then failed=$$((failed + 1)); fi; \
+	grep -E "^(PASS|FAIL)" $(R20_SIDE_LOG); \
+	$(call signoff_run,mpic_top_2_0) || failed=$$((failed + 1)); \
+	if [ $$failed -ne 0 ]; then echo "make signoff: $$failed of 8 steps failed"; exit 1; fi
 
 # ---------------------------------------------------------------------------
 # Release 1.1 ECO

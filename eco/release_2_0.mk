@@ -300,3 +300,52 @@ top-2-0-place:  $(R20_TOP)/detail_place/mpic_top.odb
 top-2-0-gds:    $(R20_LP_TOP)/final/mpic_top.gds
 top-2-0-views:  $(R20_LP_TOP)/views/mpic_top_SS.lib
 release-2-0:    tile-2-0-gds tile-2-0-views top-2-0-gds top-2-0-views
+
+# ---------------------------------------------------------------------------
+# Floorplan check (design review, D1)
+# ---------------------------------------------------------------------------
+# The tile at 58% within one point after the scan swap, its ratio of height
+# to width, pins, channels and aspect of the top, each in its run folder
+.PHONY: check-floorplan-2-0
+check-floorplan-2-0: | $(R20_TILE)/detail_place/mpic_tile.odb $(R20_TOP)/detail_place/mpic_top.odb
+	cd $(R20_TILE_ROOT) && $(call check_floorplan,mpic_tile,scan_swap)
+	cd $(R20_TILE_ROOT) && $(call check_floorplan,mpic_tile,detail_place)
+	cd $(R20_TOP_ROOT) && $(call check_floorplan,mpic_top,detail_place)
+	@grep -h "^floorplan check\|^FAIL" $(R20_TILE)/scan_swap/check_floorplan.log $(R20_TILE)/detail_place/check_floorplan.log \
+	  $(R20_TOP)/detail_place/check_floorplan.log
+
+# ---------------------------------------------------------------------------
+# Bump sites of the derivative's top
+# ---------------------------------------------------------------------------
+# signoff/mpic_top_2_0.bumps.toml is generated from the routed top's M9
+# straps and committed, as release 1.0's is
+.PHONY: bump-sources-2-0
+bump-sources-2-0: | $(R20_LP_TOP)/final/mpic_top.odb
+	python3 scripts/bump_sources.py $(R20_LP_TOP)/final/mpic_top.def signoff/mpic_top_2_0.bumps.toml
+
+# ---------------------------------------------------------------------------
+# Project checks, hand-off and sign-off of release 2.0
+# ---------------------------------------------------------------------------
+# The checks of every release on release 2.0's folders, with the chains of
+# its own stitch reports; logs under build/checks_2_0
+R20_LEVELS = TILE_BUILD=$(R20_LP_TILE) TOP_BUILD=$(R20_LP_TOP) TOP_DESIGN=mpic_top_2_0 \
+             TILE_CHAINS=$(R20_TILE)/scan_stitch/chains.rpt TOP_CHAINS=$(R20_TOP)/scan_stitch/chains.rpt \
+             CHECKS_DIR=build/checks_2_0 HANDOFF_ROOT=build/handoff_2_0 \
+             HANDOFF_RELEASE=2.0 HANDOFF_BASE=1.1 HANDOFF_PATCH=$(R20_PATCH) HANDOFF_TARGET=handoff-2.0
+
+.PHONY: r20-checks r20-handoff r20-signoff-tile r20-signoff-top
+r20-checks: r20-src
+	$(MAKE) --no-print-directory -k checks $(R20_LEVELS) $(call routed_checks,$(R20_LP_TILE),$(R20_LP_TOP))
+
+r20-handoff: r20-src
+	$(MAKE) --no-print-directory handoff-levels $(R20_LEVELS)
+
+# The top's check of levels reads the report of the tile's own run
+r20-signoff-tile: r20-src tile-2-0-gds
+	$(call signoff_run,mpic_tile_2_0)
+
+r20-signoff-top: r20-src tile-2-0-views top-2-0-gds top-2-0-views
+	$(call signoff_run,mpic_top_2_0)
+
+.PHONY: handoff-2.0
+handoff-2.0: r20-handoff

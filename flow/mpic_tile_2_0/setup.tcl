@@ -1,0 +1,57 @@
+# ===========================================================================
+# setup.tcl              mpic_tile flow settings, release 2.0 (six lanes)
+# ===========================================================================
+# Release 2.0's tile takes release 1.0's settings (outline rules, pins and
+# their order, power grid, taps, scan, clock tree) and release 1.3's
+# leakage methods (plan, section 12), read from their own files; what
+# follows takes out what belonged to release 1.3's interface and to
+# release 1.0's fixed outline. The run folder's flow/mpic_tile_1_1 holds
+# release 1.0's settings (release 1.1 kept them) and flow/mpic_tile_1_3
+# release 1.3's.
+
+source flow/mpic_tile_1_3/setup.tcl
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+# Release 1.0's fixed core does not hold (design review, D1): the
+# floorplan script derives the core from the scan-inserted cell area at
+# 58%, with release 1.0's ratio of height to width, even rows, whole sites
+# and the 1.08 um margin, and spreads the north pins in their groups and
+# order over the new width.
+# The derivation on release 2.0's first synthesis gave 4,244.8 um2 of cells
+# after the scan swap, a core of 1,087 sites by 462 rows (58.698 x 124.740
+# um, 58.0%) and a die of 60.858 x 126.900 um (release 2.0 record,
+# section 4). That core is the derivative's floorplan freeze, fixed here
+# as release 1.0 fixed its own.
+set core_sites_rows {1087 462}
+
+# The flow's SDC: the budgets and release 1.3's top loads on the outputs
+# with their 288 ps edge limit (design review, L3)
+set func_constraints constraints/mpic_tile_2_0_func.sdc
+
+# ---------------------------------------------------------------------------
+# Release 1.3's interface overlays do not apply
+# ---------------------------------------------------------------------------
+# The derivative has no earlier interface to keep: the registers are
+# placed freely, the chains are stitched by location, the port paths and
+# the output drivers are the flow's own and the clock tree is built anew
+# (clock.tcl). The stage scripts' own lines run where these are gone.
+foreach step {place_globally scan_chain_order after_port_buffers} {
+  rename $step {}
+}
+
+# Global placement keeps each cell's threshold and sizes within it, as
+# release 1.3's does. Without it the first placed trial of release 2.0
+# moved 7,063 cells from RVT to LVT (18,203 LVT of 29,426 placed cells)
+# and leaked 339.4 uW at SS, 4,907 of those LVT logic cells with more than
+# 60 ps of setup slack (release 2.0 record, section 3).
+proc place_globally {} {
+  set_opt_config -keep_sizing_vt 1
+  global_placement -density $::place_density -timing_driven -routability_driven
+  set_opt_config -keep_sizing_vt 0
+}
+
+# The routed repair mends the port paths' hold with LVT cells to the
+# tile's own margin, as every other path
+set port_hold_margin $hold_margin

@@ -53,5 +53,28 @@ proc place_globally {} {
 }
 
 # The routed repair mends the port paths' hold with LVT cells to the
-# tile's own margin, as every other path
+# tile's own margin, as every other path, and the hold cells stay free for
+# the later repairs and the swap stage, which judges each swap by its
+# rules: release 1.3 kept them for release 1.1's arcs, and the swap stage
+# cannot change a kept cell (the first routed tile of release 2.0 had 517
+# of them, and the stage stopped at the first).
 set port_hold_margin $hold_margin
+rename repair_hold repair_hold_1_3
+proc repair_hold {ports} {
+  repair_hold_1_3 $ports
+  set freed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]] && [$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      incr freed
+    }
+  }
+  if {$freed} { puts "port path hold cells left free: $freed" }
+}
+
+# The routed repair and the power recovery keep 10 ps of setup at SS on
+# the flow's extraction: on the first routed tile the sign-off's
+# extraction read the worst endpoint 5.7 ps below the flow's (-0.9 ps
+# against +4.8 ps at a 5 ps margin)
+set eco_setup_margin 10
+set recover_margin   10

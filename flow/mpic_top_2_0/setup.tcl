@@ -10,16 +10,29 @@
 source flow/mpic_top_1_0/setup.tcl
 
 # ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+# The M6 straps move up by half their pitch. With the taller tile the
+# south edge of the north row, where its mirrored pins lie (143.100 to
+# 143.184 um), fell under the VDD strap of 142.836 to 143.124 um, and the
+# first routed top had 95 shorts on M6 there. At an offset of 6.9 um every
+# M6 strap clears both rows' pins by 4 um or more.
+set power_straps [lmap strap $power_straps {
+  expr {[lindex $strap 0] eq "M6" ? [lreplace $strap 4 4 6.9] : $strap}
+}]
+
+# ---------------------------------------------------------------------------
 # Thresholds
 # ---------------------------------------------------------------------------
 # Repairs may take RVT and LVT cells, SLVT only for a last setup repair on
 # paths that miss with every other choice. Clock buffers stay LVT
-# (clock_dont_use), and so do the late clock buffers of release 1.0.
+# (clock_dont_use), but for release 1.0's late clock of the loader's
+# pix_ready register: the path to it from res_ready crosses the die, which
+# is 17 um wider, and was the one miss of the placed trial (-29.5 ps).
 set repair_dont_use $dont_use_cells
 set eco_dont_use    $dont_use_cells
 set slvt_cells      {*_ASAP7_75t_SL}
 set lvt_cells       {*_ASAP7_75t_L}
-set late_clock_buffers {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 
 # Setup is aimed 5 ps beyond each endpoint before the power recovery gives
 # the rest to leakage
@@ -44,16 +57,19 @@ proc repair_setup {margin} {
   repair_timing -setup -setup_margin $margin -few_cells
 }
 
-# SLVT only on paths that miss with every other choice
+# SLVT only where setup misses with every other choice. The top's misses
+# are the die-wide port paths, which a repair limited to few cells left
+# untouched on the first pass (res_ready to the loader's pix_ready
+# register, -89.8 ps after the tree): the repair here is the plain one.
 proc repair_with_slvt {margin} {
   set worst [worst_slack -max]
   if {$worst >= 0} {
     puts [format "no setup miss (%.1f ps): no SLVT repair" $worst]
     return
   }
-  puts [format "setup misses by %.1f ps with RVT and LVT: SLVT allowed on the failing paths" $worst]
+  puts [format "setup misses by %.1f ps with RVT and LVT: SLVT allowed" $worst]
   unset_dont_use $::slvt_cells
-  repair_timing -setup -setup_margin $margin -few_cells
+  repair_timing -setup -setup_margin $margin
   set_dont_use $::repair_dont_use
 }
 

@@ -261,7 +261,8 @@ proc clock_root {net} {
   return ""
 }
 
-# Scan inputs reached from a net through buffers and inverters, and whether
+# Scan inputs reached from a net through buffers and inverters (clock
+# inverters too, which the setup repair also takes for data), and whether
 # the chain's scan output is reached.
 proc chain_loads {net output} {
   set found {}
@@ -279,7 +280,7 @@ proc chain_loads {net output} {
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found $inst
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend todo [$out getNet] }
         }

@@ -5,36 +5,36 @@
 CI_DIR   = build/ci
 CI_CORES ?= 4
 
-# Release 1.0's sources, testbench and flow files are frozen, so CI runs
-# only its lock, design and bench checks, as a regression. Its coverage
-# and mutant results change only with those files, and every make signoff
-# judges them again in release 1.0's two sign-off runs. The ECO's groups
-# run whole. On commit 59ad800, with both releases' groups whole, CI took
-# 2,000 s, of which the two tops' mutants took 1,310 and 1,407 s side by
-# side on 6 and 5 cores.
+# The sources, testbench and flow files of releases 1.0 and 1.1 are frozen,
+# so CI runs only their lock, design and bench checks, as a regression.
+# Their coverage and mutant results change only with those files, and
+# make signoff-1.0 and signoff-1.1 judge them again; releases 1.2 and 1.3
+# keep release 1.1's sources, design description and bench. Release 2.0's
+# groups run whole (lock, design, bench, coverage, mutants). On commit
+# 59ad800, with two releases' groups whole, CI took 2,000 s, of which the
+# two tops' mutants took 1,310 and 1,407 s side by side on 6 and 5 cores.
 #
-# Lane one takes the ECO top's groups on 9 cores and then release 1.0's
-# top bench. Lane two takes the flow targets on 6 threads, the ECO tile's
-# groups and release 1.0's tile bench.
+# Lane one takes release 2.0's top groups on 9 cores and then the earlier
+# tops' benches. Lane two takes the flow targets on 6 threads, release
+# 2.0's tile groups and the earlier tiles' benches.
 CI_GROUPS_RELEASE = lock,design,bench
-CI_GROUPS_ECO     = lock,design,bench,coverage,mutants
-CI_TOP_ECO_CORES ?= 9
+CI_GROUPS_WHOLE   = lock,design,bench,coverage,mutants
+CI_TOP_CORES     ?= 9
 CI_LANE_CORES    ?= 6
 CI_FLOW_THREADS  ?= 6
-ci-function-mpic_top:      CI_CORES = $(CI_TOP_ECO_CORES)
-ci-function-mpic_top_eco:  CI_CORES = $(CI_TOP_ECO_CORES)
-ci-function-mpic_tile:     CI_CORES = $(CI_LANE_CORES)
-ci-function-mpic_tile_eco: CI_CORES = $(CI_LANE_CORES)
+ci-function-mpic_top ci-function-mpic_top_eco ci-function-mpic_top_2_0:    CI_CORES = $(CI_TOP_CORES)
+ci-function-mpic_tile ci-function-mpic_tile_eco ci-function-mpic_tile_2_0: CI_CORES = $(CI_LANE_CORES)
 ci-early-tile ci-early-top: CI_CORES = $(CI_LANE_CORES)
-ci-function-mpic_top ci-function-mpic_tile:         CI_GROUPS = $(CI_GROUPS_RELEASE)
-ci-function-mpic_top_eco ci-function-mpic_tile_eco: CI_GROUPS = $(CI_GROUPS_ECO)
+ci-function-mpic_top ci-function-mpic_tile ci-function-mpic_top_eco ci-function-mpic_tile_eco: CI_GROUPS = $(CI_GROUPS_RELEASE)
+ci-function-mpic_top_2_0 ci-function-mpic_tile_2_0: CI_GROUPS = $(CI_GROUPS_WHOLE)
 
 # ---------------------------------------------------------------------------
 # Sign-off groups on the sources
 # ---------------------------------------------------------------------------
 # Each level gets its own output folder, since a run empties its folder.
-# The ECO's levels read the patched copy of the sources.
+# The ECO's levels and release 2.0's read their patched copies of the sources.
 ci-function-mpic_tile_eco ci-function-mpic_top_eco: eco-src
+ci-function-mpic_tile_2_0 ci-function-mpic_top_2_0: r20-src
 
 ci-function-%: FORCE
 	@mkdir -p $(CI_DIR)
@@ -63,34 +63,37 @@ ci-early-top: build/mpic_top/synth/mpic_top.v
 # The tops' groups run one after the other, and the tiles' beside them
 ci-function-tops: FORCE
 	@status=0; \
+	$(MAKE) --no-print-directory ci-function-mpic_top_2_0 || status=1; \
 	$(MAKE) --no-print-directory ci-function-mpic_top_eco || status=1; \
 	$(MAKE) --no-print-directory ci-function-mpic_top || status=1; \
 	exit $$status
 
 ci-function-tiles: FORCE
 	@status=0; \
+	$(MAKE) --no-print-directory ci-function-mpic_tile_2_0 || status=1; \
 	$(MAKE) --no-print-directory ci-function-mpic_tile_eco || status=1; \
 	$(MAKE) --no-print-directory ci-function-mpic_tile || status=1; \
 	exit $$status
 
-ci-function: eco-src
+ci-function: eco-src r20-src
 	$(MAKE) --no-print-directory -k -j 2 ci-function-tops ci-function-tiles
 
 CI_FLOW_TARGETS = ci-flow test-check-floorplan ci-early-tile ci-early-top \
-                  check-four-state test-check-four-state
+                  check-four-state test-check-four-state \
+                  r20-bench-four-state test-r20-bench-four-state check-floorplan-tile-2-0
 
-# The patched sources are made first, once. The tops' groups then run in
+# The patched sources of both releases are made first, once. The tops' groups then run in
 # the background while the flow targets and after them the tiles' groups
 # run one after another, and every target counts even after a failure.
 .PHONY: test ci-function ci-function-tops ci-function-tiles ci-early-tile ci-early-top
 test:
 	@mkdir -p $(CI_DIR); \
 	passed=0; failed=0; \
-	echo "=== eco-src"; \
-	if $(MAKE) --no-print-directory eco-src; then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); echo "FAILED: eco-src"; fi; \
+	echo "=== eco-src r20-src"; \
+	if $(MAKE) --no-print-directory eco-src r20-src; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "FAILED: eco-src r20-src"; fi; \
 	( $(MAKE) --no-print-directory ci-function-tops > $(CI_DIR)/ci-function-tops.log 2>&1 ) & tops=$$!; \
-	for target in $(CI_FLOW_TARGETS) ci-function-mpic_tile_eco ci-function-mpic_tile; do \
+	for target in $(CI_FLOW_TARGETS) ci-function-mpic_tile_2_0 ci-function-mpic_tile_eco ci-function-mpic_tile; do \
 	  echo "=== $$target"; \
 	  if $(MAKE) --no-print-directory THREADS=$(CI_FLOW_THREADS) $$target; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "FAILED: $$target"; fi; \

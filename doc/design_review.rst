@@ -419,7 +419,10 @@ is named as such.
        127 um and a die of about 604 by 277 um (about 167,000 um2).
      - The floorplan check on the derivative's tile (58% at the scan
        swap) and the derivation table in the release 2.0 record; the sum
-       check of releases 1.0 to 1.3. Not yet run on the derivative.
+       check of releases 1.0 to 1.3. ``make check-floorplan-2-0`` passed
+       with 58.0% after the scan swap in a core of 1,087 sites by 462
+       rows (a tile of 60.858 by 126.900 um, a die of 601.776 by 277.020
+       um, 166,704.0 um2), and the sum check compared 28 files equal.
    * - D2
      - The recorded sums hold the 21 netlists, DEFs and SPEFs of releases
        1.0 to 1.2 only, so a check that releases 1.0 to 1.3 rebuild
@@ -445,4 +448,9 @@ is named as such.
        that can change an output gets a run that kills it, and the bench
        files changed for it are listed against the lock with that reason.
      - The mutant check of both release 2.0 levels and the verdict table
-       in the verification document. Not yet run.
+       in the verification document (section 9.1). The tile's check
+       passed with survivors 6 and 95, both unobservable as at five
+       lanes. The scale register written at solve step 0, not drawn,
+       changes results at six lanes and is caught by ``workload``, so no
+       bench file was changed. The top's check is listed in the release
+       2.0 record.

@@ -344,9 +344,9 @@ Mutant 31 inverts bit 3 of the running bit length at the stage for bit 18
 of N_11 in tile 9. The inverted value reaches the scale only when bits 18
 to 33 of N_11 are all 0. N_11 is the sum of c_1^2 and s_1^2 over the four
 frequencies. Sine and cosine come from the table of specification section
-5.1 with linear interpolation, so c_1^2 + s_1^2 is at least 16382^2 at
-every phase and N_11 is above 2^29. A higher stage therefore always sets
-the bit length.
+5.1 with linear interpolation, so c_1^2 + s_1^2 is at least 268,365,578
+(about 16381.9^2) at every phase and N_11 is above 2^29. A higher stage
+therefore always sets the bit length.
 
 7.5 Scale register
 ------------------
@@ -538,3 +538,67 @@ runs pass with the mutant on the check's own mutated design in the
 simulator of the sign-off. A copy of the RTL with all five slot selects
 stuck at 0 fails ``workload``, ``prior_lead``, ``rows_extremes`` and
 ``nearer_return``, so the runs do see a stale window.
+
+9 Release 2.0
+=============
+
+9.1 Mutant survivors at six lanes
+---------------------------------
+
+Release 2.0 is release 1.1's RTL with six MAC lanes. The sign-off mutant
+check on its tile runs the eleven runs with its mutants in ``u_tile_0``
+and left survivors 6 and 95. Its draw did not include the change of the
+scale register of section 7.5, whose five-lane verdict rests on the
+timing of the MAC lanes, so that change is given a verdict here as well
+(MPIC Design Review Findings, section 6). The verdicts are listed below.
+
+=========  ===============================================  ==============================
+Mutant     Change                                           Verdict
+=========  ===============================================  ==============================
+6          Bit 5 of the interpolation product of sq(u)      Unobservable, section 7.7
+           stuck at 1
+95         Write enable of l_32 stuck at 1                  Unobservable, section 7.8
+Not drawn  Scale register written at solve step 0           Caught by ``workload``
+           instead of step 1
+=========  ===============================================  ==============================
+
+Mutants 6 and 95 make the changes of mutants 6 and 94 of section 7.6.
+Neither the phasor generator nor the solve depends on the lane count, and
+the solve steps still follow each other on consecutive advancing edges, so
+the arguments of sections 7.7 and 7.8 hold unchanged.
+
+The scale register change is unobservable only while every diagonal is
+final at the last write at step 0. At six lanes a MAC pass has 19 steps,
+and solve step 1 is launched two steps after the last of them, as at five
+lanes. Lanes 2, 3 and 4 now end N_11, N_22 and N_33 in their accumulators,
+each with the product of row 7 (the Q row of frequency 3) at MAC step 18.
+Counted from the advancing edge at which a tile captures MAC step 18, the
+operand register takes row 7 at the next edge, the product register at
+the second, and the accumulator at the third. The step register of the
+solve also reaches 1 at the third edge, so the last write at step 0 is
+made at the edge that adds the last product and sees these three
+diagonals without it. N_00 is held in a slot of lane 0 and is final eight
+edges earlier. N_01 and N_02 also end at MAC step 18, but they are read
+only from step 1 on and set no scale. A scale differs wherever the last
+product takes its diagonal across a power of 4 from 2^16 up, which the
+range column of return 2 often does. Steps 2 to 18 and every update then
+use the wrong scale, and the result changes.
+
+The eleven runs were made in the four-state simulator on copies of
+release 2.0's RTL. With mutant 6 or mutant 95, in all sixteen tiles or in
+tile 0 alone, all eleven pass. Both verdicts were also checked with a
+shadow of the mutated value beside the real one, compared at every read in
+all sixteen tiles and all eleven runs. The shadows never differed, in
+138,112 reads of the interpolated value and 17,232 reads of l_32. Shadows
+altered to set bit 7 instead of bit 5, or to write l_32 in step 10 instead
+of step 11, differed at 75,141 and 17,232 of those reads. The 512 by 256
+pairs of table step and fraction were checked again for mutant 6.
+
+With the scale register change in tile 0 alone, every run except
+``apb_reset`` fails on result values, and ``workload`` is the first of them
+in the table of section 4. With the change in tile 3 alone or in all
+sixteen tiles, all eleven fail. The same change with five lanes passes all
+eleven runs, as section 7.5 states. A copy that compared the sums seen at
+the last write at step 0 with those of step 1 found N_01, N_02, N_11, N_22
+and N_33 changed and every other sum unchanged, in all sixteen tiles and
+all eleven runs. No run or bench change is needed for this change.

@@ -12,6 +12,25 @@ Mpixel/s) with a constant latency of 212 advancing edges (B + 4).
 
 ![Routed top level: sixteen tiles in two mirrored rows](runs/mpic_top.png)
 
+## Release 2.0, in progress
+
+Release 2.0 is the six-lane derivative: release 1.1's RTL with six MAC
+lanes, 192 cycles a batch (93.75 Mpixel/s) and a latency of 196 edges.
+Its first pass is routed at both levels with GDS and views, and neither
+level is signed off yet. Figures come from the build of commit 0b6dc6c
+(`runs/release_2_0.rst`, `runs/release_2_0_signoff.txt`).
+
+| Item | State |
+|---|---|
+| Outline (to be locked) | tile 60.858 x 126.900 um (58.0% after the scan swap), die 601.776 x 277.020 um, 166,704.0 um2, 2.17 : 1 |
+| Cells | tile 28,204 after synthesis, 31,048 routed; top's own 7,277 and 13,906 |
+| Bench | 192 cycles, latency 196, spread 0, in Verilator and the four-state simulator |
+| Tile sign-off | SIGNOFF FAIL, 26 passed: setup +9.3 ps, hold +10.2 ps; leakage 0.2013 mW against 0.2011 (**open**); no recorded row |
+| Top sign-off | SIGNOFF FAIL, 26 passed: `pix_valid` to a loader clock gate -20.5 ps at SS (**open**), IR drop 2.23% against 2% (**open**), leakage 0.0684 mW; no recorded row |
+| Flat run | -19.2 ps on the same path at SS, clean at FF and in shift mode; skew 49.9 ps, insertion 507.2 ps |
+| Project checks, hand-off | SLVT share, utilisation, floorplan, scan shift, four-state and the hand-off read-back pass |
+| Block leakage at SS | 3.289 mW against 3.439 mW |
+
 ## Release 1.3, measured
 
 Release 1.3 is the tile placed and routed again for leakage, under
@@ -49,6 +68,7 @@ same netlists and DEFs, and its runs matched every recorded figure.
 | 1.1 | 59ad800 | nearer return first, ECO on 1.0's routed tile | four levels SIGNOFF PASS, `make signoff` from a clean clone (9,633 s), `--release` PASS | `runs/release_1_1.rst` |
 | 1.2 | c305b18 | threshold swaps on 1.1's routed levels | SIGNOFF OPEN: tile leakage 25.7% below 1.1 against the 40% aim (listed in `signoff/pending`) | `runs/release_1_2.rst` |
 | 1.3 | 4473528 | tile placed and routed again for leakage, 1.2's top | both levels SIGNOFF PASS, `make signoff` from a clean clone (4,339 s; make ends with status 2 on the listed interface misses below), `--release` PASS on both | `runs/release_1_3.rst` |
+| 2.0 | in progress | six MAC lanes, new outline | first pass routed, not signed off | `runs/release_2_0.rst` |
 
 ## Open items
 
@@ -62,8 +82,8 @@ same netlists and DEFs, and its runs matched every recorded figure.
   corners), and 4 of 417 port registers are clocked up to 2.04 ps early at
   SS (design review, L4). The top closed against them after three of its
   buffers stepped back down a threshold, and the flat run is clean.
-  These checks and the read-back below make `make signoff` end with a
-  failed step although both levels pass.
+  These checks and the read-back below make `make signoff-1.3` end with
+  a failed step although both levels pass.
 - 123 of the tile's 335 endpoints under 15 ps lie under their setup floor
   (design review, L6): 94 port paths, 29 of the solver's up to 3.7 ps, and
   the register that the port delays count from
@@ -77,9 +97,9 @@ same netlists and DEFs, and its runs matched every recorded figure.
 - Release 1.2 stays SIGNOFF OPEN: its tile's leakage goal is listed in
   `signoff/pending`.
 - DRC is judged on draws of windows, and the kit has no LVS deck, so LVS
-  traces metal to pins only. The sign-off's mutant runs note survivors in
-  the phasor, solver, prior interpolation and decode logic, which the
-  locked testbench does not kill; the check passes.
+  traces metal to pins only.
+- The sign-off's mutant check passes at every level. Each survivor has a
+  verdict in the verification document (sections 7 to 9).
 
 ## Building and testing
 
@@ -94,11 +114,15 @@ changes.
     make gds views       # release 1.0's levels, routed, with GDS and views
     make eco lp          # releases 1.1 and 1.2
     make release-1-3     # release 1.3's tile and top, GDS and views
-    make handoff         # the newest release's views, SDC and manifest, read back
-    make r13-checks      # the project's checks on release 1.3's levels
-    make tile-1-3-checks # release 1.3's tile against release 1.1's interface
-    make signoff         # release 1.3 signed off and checked; 1.0 to 1.2 rebuilt and compared
+    make release-2-0     # release 2.0's tile and top, GDS and views
+    make handoff-2.0     # release 2.0's views, SDC and manifest, read back
+    make r20-checks      # the project's checks on release 2.0's levels
+    make signoff         # release 2.0 signed off and checked; 1.0 to 1.3 rebuilt and compared
+    make signoff-1.3     # release 1.3 with its interface checks against release 1.1
     make signoff-1.0     # and signoff-1.1, signoff-1.2: the earlier releases
+
+`make signoff` ends with status 0 only when release 2.0's levels and its
+side checks pass, which its first pass does not.
 
 The test command is `make test`. `.ci/run` in a fresh clone of commit
 4473528 with an empty `HOME` took 842 s (10 passed, 0 failed). The

@@ -452,5 +452,7 @@ is named as such.
        passed with survivors 6 and 95, both unobservable as at five
        lanes. The scale register written at solve step 0, not drawn,
        changes results at six lanes and is caught by ``workload``, so no
-       bench file was changed. The top's check is listed in the release
-       2.0 record.
+       bench file was changed. The top's check passed with survivors 6,
+       12, 30 and 102, all unobservable as at five lanes (section 9.2),
+       and catches the scale register change in tile 3 with
+       ``nearer_return``.

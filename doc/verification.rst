@@ -602,3 +602,76 @@ eleven runs, as section 7.5 states. A copy that compared the sums seen at
 the last write at step 0 with those of step 1 found N_01, N_02, N_11, N_22
 and N_33 changed and every other sum unchanged, in all sixteen tiles and
 all eleven runs. No run or bench change is needed for this change.
+
+9.2 Survivors of the top at six lanes
+-------------------------------------
+
+The sign-off mutant check on release 2.0's top left the four survivors
+below, each the same change as a survivor of the ECO top (section 8.4).
+
+======  ===============================================  ==============================
+Mutant  Change                                           Verdict
+======  ===============================================  ==============================
+6       ``fill == 4`` stuck at 0 in the select of one    Unobservable, section 8.4
+        window slot of the prior interpolator
+12      Tile 13: tile reset held inactive                Unobservable, section 7.3
+30      Tile 9: bit 3 inverted in one stage of the bit   Unobservable, section 7.4
+        length of N_11
+102     Tile 12: reset pipeline register stuck at its    Unobservable, section 7.3
+        released value
+======  ===============================================  ==============================
+
+Mutants 6, 12 and 102 keep their numbers, and mutant 30 is mutant 31 of
+section 7.1. Compared with the ECO top's draw, this one lacks the clock
+gate of slot 1 in lane 3 of tile 2, which lane 3 no longer has at six
+lanes, so its first part is numbered differently from mutant 2 on. Mutant
+92, the scale register change of section 9.1 in tile 3, is caught by
+``nearer_return``.
+
+In the check's mutated netlist the comparator of mutant 6 drives only the
+select of window slot 2, as in section 8.4. The prior interpolator does not
+depend on the lane count, and the loader still consumes only while the
+window is valid. The lane count changes only the edges at which the loader
+consumes, which the argument of section 8.4 does not use, so it holds
+unchanged.
+
+Mutants 12 and 102 hold the reset of tile 13 and tile 12 inactive. The
+check names mutant 12 by the reset pin of a slot register in lane 0, but
+the changed gate drives every use of the tile reset, as at five lanes. Of
+the registers with a reset value, the sixth lane adds only its operand and
+product control stages. Like every other one except the result register,
+they are pipeline stages of the broadcast op, loaded at every advancing
+edge. Every batch still writes the rows, sums, solve registers and
+parameters before it reads them, whether a sum ends in a slot or in an
+accumulator, so the argument of section 7.3 holds unchanged.
+
+Mutant 30 makes the change of mutant 31 in tile 9. It changes the scale
+only where N_11 lies from 2^15 to below 2^18, which was checked for every
+value below 2^19. At six lanes N_11 ends in the accumulator of lane 2
+instead of a slot. The accumulator takes its last product at the edge at
+which the step register of the solve reaches 1 (section 9.1), and only step
+1 forms the scale from the sum, so it sees the complete sum. Where N_11 is
+held does not change its value, which stays above 2^29, so the argument of
+section 7.4 holds unchanged.
+
+The eleven runs were made in the four-state simulator on copies of release
+2.0's RTL. All eleven pass with mutant 6, with mutant 12 or 102 in its own
+tile or in all sixteen tiles, and with mutant 30 in tile 9 or in all
+sixteen. A copy with all five slot selects stuck at 0 fails all eleven on
+result values, so the runs see a stale window at six lanes as well. Each
+verdict was also checked in all eleven runs with a shadow beside the real
+logic. The scale of mutant 30 never differed from the real one in 17,232
+reads at solve step 1 in all sixteen tiles, where N_11 was never below
+1,073,495,684. A second interpolator with the select of slot 2 stuck at 0
+matched the real one in all 4,359 loads and in the 2,181 reads of pair sums
+while the window was valid, and its slots differed only at the second and
+third refill shifts of each of the 91 row starts. Beside each of the
+sixteen tiles, a tile with its reset held inactive matched the real one
+from every release on, in all 29,913,782 register writes, in every register
+with a reset value and at all 4,298 collector reads. In the two resets of
+``core_reset`` in mid-traffic, its registers with a reset value matched
+from the third edge of the tile reset on. Shadows altered to invert bit 3
+at the stage for bit 30, to stick the select of slot 3 instead of slot 2,
+or to keep the op in flight through the reset differed at 16,593 reads of
+the scale, at 90 loads, and after 13 of the 15 releases of each of tiles 12
+and 13.

@@ -299,9 +299,12 @@ setup and hold within 0.1 ps and under OpenSTA.
 
 The tile's mutant check passed with survivors 6 and 95, the top's with
 survivors 6, 12, 30 and 102. Their verdicts at six lanes are in the
-verification document, section 9. The change of finding D3, the scale
-register written at solve step 0, was not drawn, and changes results at
-six lanes. The ``workload`` run kills it, so no bench file was changed.
+verification document, sections 9.1 and 9.2, all unobservable as at five
+lanes. The change of finding D3, the scale register written at solve
+step 0, was not drawn in the tile's check and changes results at six
+lanes. The ``workload`` run kills it in tile 0, and the top's check draws
+it in tile 3, where ``nearer_return`` kills it, so no bench file was
+changed.
 
 6 Open
 ======
@@ -316,3 +319,7 @@ six lanes. The ``workload`` run kills it, so no bench file was changed.
   yet made. The tile still carries release 1.3's top loads.
 - The outline goal on ``die_area_um2`` is not in the top's locked limits
   yet.
+- The verification document, section 7.3, says a tile without its reset
+  matches from the second edge of the reset on. The shadow runs at six
+  lanes (section 9.2) measured the third edge in the mid-traffic resets.
+  The verdict does not depend on it, and section 7.3 is unchanged.

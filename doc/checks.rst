@@ -336,3 +336,31 @@ ECO top layout               DEF, netlist, SPEF and SDC equal to release 1.0's  
 hand-off read-back           16 read-backs of both ECO levels, two timers                 PASS
 ===========================  ===========================================================  ======
 
+
+13 Release 2.0 levels
+=====================
+
+``make r20-checks`` runs every check of section 12 on release 2.0's
+folders (``build/mpic_tile_2_0_lp`` and ``build/mpic_top_2_0_lp``), with
+the chains of their own stitch reports, and ``make r20-handoff`` hands
+the levels off into ``build/handoff_2_0`` and reads them back. Two
+checks are the release's own.
+
+=============================  ==============================================================
+Check                          What it does
+=============================  ==============================================================
+``r20-bench-four-state``       The eleven runs of the locked bench on the derivative's RTL in
+                               the four-state simulator. A run passes only with status 0 and
+                               the bench's ``BENCH PASS``, since the watchdog ends a run with
+                               ``BENCH FAIL`` and status 0.
+``check-floorplan-2-0``        The floorplan check on the derivative's tile after the scan swap
+                               and after placement, and on its top after placement.
+=============================  ==============================================================
+
+``make test-r20-bench-four-state`` gives the bench check a run cut short
+by a 500 ns watchdog and sees it refuse (1 of 1 runs failed). The
+floorplan check keeps its refusal test of section 12. Its scan chain
+trace follows clock inverters as well as buffers and inverters, since
+the setup repair of release 2.0's top took a clock inverter on a scan
+path. The results on the first pass of release 2.0 are in the release
+2.0 record, section 5.3.

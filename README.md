@@ -125,6 +125,6 @@ changes.
 side checks pass, which its first pass does not.
 
 The test command is `make test`. `.ci/run` in a fresh clone of commit
-4473528 with an empty `HOME` took 842 s (10 passed, 0 failed). The
+5777f0e with an empty `HOME` took 997 s (14 passed, 0 failed). The
 project's own checks, each seen to refuse a bad input, are described in `doc/checks.rst`; the design review
 findings and their cover in `doc/design_review.rst`.

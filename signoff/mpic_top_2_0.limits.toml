@@ -97,4 +97,9 @@ figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
 
-# The outline is added here at the derivative's floorplan freeze.
+# Outline, fixed at the derivative's floorplan freeze: 601.776 x 277.020 um
+# (2.17:1), from the six-lane tile at 58% utilisation after the scan swap,
+# channels of at most 10 um and a rectangle of about 2.2:1
+[[goal]]
+figure = "die_area_um2"
+max = 166704

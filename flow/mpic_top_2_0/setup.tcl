@@ -21,6 +21,29 @@ set power_straps [lmap strap $power_straps {
   expr {[lindex $strap 0] eq "M6" ? [lreplace $strap 4 4 6.9] : $strap}
 }]
 
+# Static drop (release 2.0 record, closure). The first routed top dropped
+# 2.23% on VDD at tile 11 and 1.97% on VSS at tile 12, against the top's
+# share of 2.0%: each tile now draws 4.44 mW at SS against release 1.3's
+# 3.82. Read by layer at the worst point (scripts/ir_by_layer.py on the
+# check's current file, whose model gave 14.8 mV against the check's
+# 14.0), 4.4 mV lay in M9 between the bump and the tile, 2.6 mV in the M6
+# strap and its V6 cuts, and 7.1 mV in the last step from the nearest M6
+# strap through the V5 cuts and 3.8 um of the tile's 0.12 um M5 strap to
+# the tile's centre line, where its current is drawn.
+#
+# - M8 and M9 straps widen from 1.6 to 2.0 um, the grid generator's
+#   largest width on those layers (pitch and spacing kept): they carry no
+#   signal, and their V7 and V8 arrays grow with the crossings (model:
+#   14.8 to 14.2 mV).
+# - One pair of M6 straps on each tile row's centre line, VSS 0.192 um
+#   below it and VDD 0.192 um above, 136.62 um apart (the rows' pitch):
+#   the tiles' M5 straps are then fed where their current is drawn. They
+#   lie 63 um from both rows' pins, which are on the tiles' channel edges.
+set power_straps [lmap strap $power_straps {
+  expr {[lindex $strap 0] in {M8 M9} ? [lreplace $strap 1 1 2.0] : $strap}
+}]
+lappend power_straps {M6 0.288 0.096 136.62 68.658}
+
 # ---------------------------------------------------------------------------
 # Thresholds
 # ---------------------------------------------------------------------------

@@ -68,30 +68,6 @@ test-r20-bench-four-state:
 	@$(call check_refuses,build/r20/bench_four_state_bad.log,$(MAKE) --no-print-directory r20-bench-four-state $(R20_BENCH_BAD),1 of 1 four-state bench runs failed)
 
 # ---------------------------------------------------------------------------
-# Output loads from release 1.3's top (design review, L3)
-# ---------------------------------------------------------------------------
-# constraints/mpic_tile_2_0/loads.sdc is generated and committed: each
-# tile output's largest extracted load over the sixteen instances of
-# release 1.3's routed top, by the flow's extraction and the sign-off's
-# (release 1.3's top keeps release 1.1's wires, which the sign-off
-# extracted for release 1.2), and the 288 ps limit on the outputs' edge.
-# It stands until the derivative's own routed top gives its loads.
-R20_REF = build/r20/ref
-
-.PHONY: tile-2-0-loads
-tile-2-0-loads: | $(R13_TOP)/final/mpic_top.odb $(R13_LP_TILE)/views/mpic_tile_SS.lib $(LP_TOP_RC)/parasitics/SS.spef \
-                  $(R13_TOP_ROOT)/.links
-	@mkdir -p $(R20_REF)
-	cd $(R13_TOP_ROOT) && LOADS_SPEF=build/mpic_top/final/mpic_top.spef LOADS_OUT=$(CURDIR)/$(R20_REF)/loads_1_3_flow.txt \
-	  $(call pnr_script,mpic_top,scripts/tile_output_loads.tcl,$(CURDIR)/$(R20_REF)/loads_1_3_flow.log)
-	cd $(R13_TOP_ROOT) && LOADS_SPEF=$(CURDIR)/$(LP_TOP_RC)/parasitics/SS.spef LOADS_OUT=$(CURDIR)/$(R20_REF)/loads_1_3_signoff.txt \
-	  $(call pnr_script,mpic_top,scripts/tile_output_loads.tcl,$(CURDIR)/$(R20_REF)/loads_1_3_signoff.log)
-	@mkdir -p constraints/mpic_tile_2_0
-	LOADS_TITLE="loads.sdc   release 1.3's top loads on the outputs of release 2.0's tile" GENERATED_BY="make tile-2-0-loads" \
-	  python3 scripts/tile_1_3_constraints.py loads $(R20_REF)/loads_1_3_flow.txt $(R20_REF)/loads_1_3_signoff.txt \
-	  constraints/mpic_tile_2_0/loads.sdc
-
-# ---------------------------------------------------------------------------
 # Run folders
 # ---------------------------------------------------------------------------
 # In each, flow/mpic_tile and flow/mpic_top hold release 2.0's settings,
@@ -383,3 +359,50 @@ runs/mpic_top_2_0.png: | $(R20_LP_TOP)/final/mpic_top.odb $(R20_LP_TOP_ROOT)/.li
 
 .PHONY: r20-pictures
 r20-pictures: runs/mpic_tile_2_0.png runs/mpic_top_2_0.png
+
+# ---------------------------------------------------------------------------
+# Output loads from the derivative's own top (design review, D4)
+# ---------------------------------------------------------------------------
+# constraints/mpic_tile_2_0/loads.sdc is generated and committed: each
+# tile output's largest extracted load over the sixteen instances of
+# release 2.0's routed top (before the top's swap stage, which changes no
+# wire), by the flow's extraction and the sign-off's, raised by 10% for
+# the top's next routing, and the 288 ps limit on the outputs' edge. The
+# first pass took release 1.3's top; closure takes the top that has its
+# final grid and clock tree.
+R20_REF = build/r20/ref
+R20_LOADS_MARGIN = 0.10
+
+.PHONY: tile-2-0-loads
+tile-2-0-loads: | $(R20_TOP)/final/mpic_top.odb $(R20_TOP_PRE_RC)/parasitics/SS.spef $(R20_TOP_ROOT)/.links
+	@mkdir -p $(R20_REF)
+	cd $(R20_TOP_ROOT) && LOADS_SPEF=build/mpic_top/final/mpic_top.spef LOADS_OUT=$(CURDIR)/$(R20_REF)/loads_2_0_flow.txt \
+	  $(call pnr_script,mpic_top,scripts/tile_output_loads.tcl,$(CURDIR)/$(R20_REF)/loads_2_0_flow.log)
+	cd $(R20_TOP_ROOT) && LOADS_SPEF=$(CURDIR)/$(R20_TOP_PRE_RC)/parasitics/SS.spef LOADS_OUT=$(CURDIR)/$(R20_REF)/loads_2_0_signoff.txt \
+	  $(call pnr_script,mpic_top,scripts/tile_output_loads.tcl,$(CURDIR)/$(R20_REF)/loads_2_0_signoff.log)
+	@mkdir -p constraints/mpic_tile_2_0
+	LOADS_TITLE="loads.sdc   release 2.0's top loads on the outputs of release 2.0's tile" GENERATED_BY="make tile-2-0-loads" \
+	  LOADS_MARGIN=$(R20_LOADS_MARGIN) \
+	  python3 scripts/tile_1_3_constraints.py loads $(R20_REF)/loads_2_0_flow.txt $(R20_REF)/loads_2_0_signoff.txt \
+	  constraints/mpic_tile_2_0/loads.sdc
+
+# Each final load at the top at most the tile's constraint load: the
+# routed top after its swap stage, by the flow's extraction and by the
+# recording sign-off run's (design review, D4)
+R20_LOADS_FINAL = build/r20/loads_final
+
+.PHONY: r20-loads-table test-r20-loads-table
+r20-loads-table: | $(R20_LP_TOP)/final/mpic_top.odb $(SIGNOFF_DIR)/mpic_top_2_0/parasitics/SS.spef $(R20_LP_TOP_ROOT)/.links
+	@mkdir -p $(R20_LOADS_FINAL)
+	cd $(R20_LP_TOP_ROOT) && LOADS_SPEF=build/mpic_top/final/mpic_top.spef LOADS_OUT=$(CURDIR)/$(R20_LOADS_FINAL)/flow.txt \
+	  $(call pnr_script,mpic_top,scripts/tile_output_loads.tcl,$(CURDIR)/$(R20_LOADS_FINAL)/flow.log)
+	cd $(R20_LP_TOP_ROOT) && LOADS_SPEF=$(CURDIR)/$(SIGNOFF_DIR)/mpic_top_2_0/parasitics/SS.spef \
+	  LOADS_OUT=$(CURDIR)/$(R20_LOADS_FINAL)/signoff.txt \
+	  $(call pnr_script,mpic_top,scripts/tile_output_loads.tcl,$(CURDIR)/$(R20_LOADS_FINAL)/signoff.log)
+	@python3 scripts/loads_table.py constraints/mpic_tile_2_0/loads.sdc $(R20_LOADS_FINAL)/flow.txt \
+	  $(R20_LOADS_FINAL)/signoff.txt > $(R20_LOADS_FINAL)/table.txt; status=$$?; cat $(R20_LOADS_FINAL)/table.txt; exit $$status
+
+# An output whose extracted load is above its constraint must fail
+test-r20-loads-table:
+	@$(call check_refuses,build/r20/loads_table_bad.log,python3 scripts/loads_table.py tests/cases/loads_table/loads.sdc \
+	  tests/cases/loads_table/extracted.txt,1 of 2 outputs carry more)

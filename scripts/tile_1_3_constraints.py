@@ -16,7 +16,8 @@ loads: each LOADS is scripts/tile_output_loads.tcl's table of release
 1.2's top under one extraction; each output port gets the largest load of
 all, rounded up to 0.01 fF. LOADS_TITLE, if set, replaces the title line
 and GENERATED_BY the make target named in the header (release 2.0 takes
-release 1.3's top loads).
+its own top's loads). LOADS_MARGIN, if set, raises every load by that
+fraction before rounding (0 when unset).
 
 floor: SLACKS is scripts/endpoint_slack.tcl's table of release 1.1's
 routed tile under its constraints and the ports file. Each register's
@@ -136,14 +137,19 @@ def loads(paths, out_path):
         for port, load, instance in rows:
             if port not in largest or float(load) > largest[port]:
                 largest[port] = float(load)
+    margin = float(os.environ.get("LOADS_MARGIN", "0"))
+    if margin < 0:
+        fail(f"a negative load margin: {margin}")
     with open(out_path, "w") as out:
         header(out, os.environ.get("LOADS_TITLE", "loads.sdc   release 1.2's top loads on the outputs of release 1.3's tile"), paths)
         out.write("# Each output carries the largest extracted load of its net over the\n"
-                  "# sixteen tile instances, by the flow's extraction and the sign-off's,\n"
-                  "# and every output's edge is held to 288 ps, 90% of the 320 ps limit\n"
+                  "# sixteen tile instances, by the flow's extraction and the sign-off's,\n")
+        if margin:
+            out.write(f"# raised by {100 * margin:g}% for the top's next routing,\n")
+        out.write("# and every output's edge is held to 288 ps, 90% of the 320 ps limit\n"
                   "# at the top.\n")
         for port in sorted(largest, key=lambda p: (re.sub(r"\[\d+\]", "", p), int((re.findall(r"\[(\d+)\]", p) or ["0"])[0]))):
-            value = math.ceil(largest[port] * 100.0) / 100.0
+            value = math.ceil(largest[port] * (1.0 + margin) * 100.0) / 100.0
             out.write(f"set_load {value:.2f} {port_object(port)}\n")
         out.write("set_max_transition 288 [all_outputs]\n")
     print(f"{out_path}: loads for {len(largest)} outputs")

@@ -17,6 +17,13 @@ Tables are compared at OLD's index points; NEW is read there by bilinear
 interpolation on its own indexes (linear outside them). Prints one line a
 kind and port group with the worst difference, then PASS or FAIL; exits 1
 on a failure and 2 on a file it cannot read or an arc that is missing.
+
+With --at CLOCK_SLEW DATA_SLEW (ps), each arc is compared at one point,
+where a level above uses it, and a difference either way counts: output
+arcs at the clock slew and the output's load from --loads (a table of
+'port load_fF instance' lines, such as scripts/tile_output_loads.tcl
+writes), constraints at the clock and data slews, the clock tree paths at
+the clock slew. An output without a load in the table fails.
 """
 import argparse
 import re
@@ -169,9 +176,36 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tolerance", type=float, default=2.0)
     parser.add_argument("--report")
+    parser.add_argument("--at", nargs=2, type=float, metavar=("CLOCK_SLEW", "DATA_SLEW"))
+    parser.add_argument("--loads")
     parser.add_argument("old")
     parser.add_argument("new")
     args = parser.parse_args()
+    loads = {}
+    if args.loads:
+        try:
+            for line in open(args.loads):
+                fields = line.split()
+                if fields and not line.startswith("#"):
+                    if len(fields) != 3:
+                        fail_read(f"{args.loads}: can't read '{line.strip()}'")
+                    loads[fields[0]] = float(fields[1])
+        except (OSError, ValueError) as error:
+            fail_read(f"{args.loads}: {error}")
+
+    def operating_points(pin, kind, indexes):
+        if not args.at:
+            return points(indexes)
+        clock, data = args.at
+        if not indexes:
+            return [()]
+        if kind == "rising_edge":
+            if pin not in loads:
+                fail_read(f"no load for {pin} in {args.loads}")
+            return [(clock, loads[pin])][:1] if len(indexes) == 2 else [(clock,)]
+        if len(indexes) == 2:
+            return [(clock, data)]
+        return [(clock,)]
     old = read_library(args.old)
     new = read_library(args.new)
     worst = {}
@@ -186,16 +220,21 @@ def main():
             missing.append(key)
             continue
         new_indexes, new_values = new[key]
-        for point in points(indexes):
+        for point in operating_points(pin, kind, indexes):
             before = lookup(indexes, values, point)
             after = lookup(new_indexes, new_values, point)
-            loss = sign * (after - before)
+            loss = abs(after - before) if args.at else sign * (after - before)
             group = (re.sub(r"\[\d+\]", "[*]", pin), kind, timing)
             if group not in worst or loss > worst[group][0]:
                 worst[group] = (loss, pin, table, point, before, after)
         judged += 1
-    lines = [f"port arcs of {args.new} against {args.old}, tolerance {args.tolerance:.1f} ps "
-             f"(loss: ps worse, the worst table point of each group)"]
+    if args.at:
+        lines = [f"port arcs of {args.new} against {args.old}, tolerance {args.tolerance:.1f} ps either way, "
+                 f"at a clock slew of {args.at[0]:g} ps, a data slew of {args.at[1]:g} ps"
+                 + (f" and the loads of {args.loads}" if args.loads else "")]
+    else:
+        lines = [f"port arcs of {args.new} against {args.old}, tolerance {args.tolerance:.1f} ps "
+                 f"(loss: ps worse, the worst table point of each group)"]
     bad = 0
     for group in sorted(worst):
         loss, pin, table, point, before, after = worst[group]

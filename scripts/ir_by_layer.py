@@ -14,8 +14,9 @@
 #   level's resistance a cut over the cuts of the level's via array (the
 #   grid settings' widths and cut counts, given as options);
 # - the feed points of the bumps TOML hold the rail's ideal voltage;
-# - each tile draws its power (--tile-mw) evenly from the nodes of its M5
-#   straps on its centre line, where the check connects it. The top's own
+# - each tile draws its power (--tile-mw) evenly from its M5 straps, at
+#   each strap's node nearest the tile's centre line, where the check
+#   connects it. The top's own
 #   cells are left out (their share of the power is given with --own-mw
 #   and printed);
 # - the nodes are solved by conjugate gradients, and the voltage on each
@@ -199,10 +200,18 @@ def main():
     amps = args.tile_mw / 1000.0 / args.supply
     for name, (tx, ty) in sorted(read_tiles(args.def_file).items()):
         centre = ty + TILE_H / 2
-        on = (layer_of == "M5") & (np.abs(xy[:, 1] - centre) < 0.002) & (xy[:, 0] > tx) & (xy[:, 0] < tx + TILE_W)
-        if not on.any():
-            sys.exit(f"FAIL: {name} has no M5 node on its centre line ({centre:.3f})")
-        load[on] += amps / on.sum()
+        # on each of the tile's M5 straps, the node nearest its centre line
+        inside = np.where((layer_of == "M5") & (xy[:, 0] > tx) & (xy[:, 0] < tx + TILE_W)
+                          & (np.abs(xy[:, 1] - centre) < 1.0))[0]
+        nearest = {}
+        for k in inside:
+            x = round(xy[k, 0], 3)
+            if x not in nearest or abs(xy[k, 1] - centre) < abs(xy[nearest[x], 1] - centre):
+                nearest[x] = k
+        if not nearest:
+            sys.exit(f"FAIL: {name} has no M5 node within 1 um of its centre line ({centre:.3f})")
+        on = np.array(list(nearest.values()))
+        load[on] += amps / len(on)
 
     # ---- solve: drop d, d = 0 at the feed points, L d = load elsewhere -------
     free = ~fixed

@@ -55,7 +55,7 @@ LP_PASSES = search:func:SS check:shift:SS check:func:FF check:shift:FF check:fun
 # $(call recover_stage,DESIGN,BUILD,ROOT,RELEASE_BUILD,RELEASE_PARASITICS_RUN)
 define recover_stage
 cd $(3) && previous=; number=0; \
-for step in $(LP_PASSES); do \
+for step in $(or $(RECOVER_PASSES),$(LP_PASSES)); do \
   number=$$((number + 1)); \
   pass=$${step%%:*}; rest=$${step#*:}; mode=$${rest%%:*}; rest=$${rest#*:}; corner=$${rest%%:*}; \
   write=0; case $$step in *:write) write=1;; esac; \

@@ -185,28 +185,16 @@ $(R20_PRE_RC)/parasitics/SS.spef: $(R20_TILE)/final/inputs.sha | $(R20_TILE)/fin
 
 $(R20_LP_TILE)/eco/inputs.sha: $(R20_TILE)/final/inputs.sha $(R20_PRE_RC)/parasitics/SS.spef $(RECOVER_SCRIPTS) \
                                $(R20_TILE_SETTINGS) flow/mpic_tile_2_0/recover.tcl flow/mpic_tile_1_3/recover.tcl \
-                               flow/mpic_tile/recover.tcl flow/mpic_tile_2_0/recover_passes \
+                               flow/mpic_tile/recover.tcl flow/mpic_tile_2_0/recover_rounds.mk \
                                $(R20_TILE_SDC) constraints/mpic_tile_shift.sdc FORCE
 	$(hash_inputs)
 
-# The passes of release 1.2's stage, with a second search and a second
-# round of checks before the writing and verifying passes. On the tile
-# built with the derivative's own loads, the check at FF took back 118
-# swaps next to hold paths, and the check at SS after it found endpoints
-# that had lost 0.01 to 0.03 ps through those changes; with no swapped
-# cause on their paths, the fan-in rule took back all 860 swaps in their
-# fan-in (3,820 swaps fell to 2,780). The second search tries the
-# candidates again one at a time under the same rules, on the list the
-# checks left, and every later check and the verifying passes judge the
-# whole list as before.
-# The list is kept in flow/mpic_tile_2_0/recover_passes, which the stage's
-# inputs hash.
-R20_RECOVER_PASSES = $(strip $(file < flow/mpic_tile_2_0/recover_passes))
-$(R20_LP_TILE)/eco/mpic_tile.odb: RECOVER_PASSES = $(R20_RECOVER_PASSES)
+include flow/mpic_tile_2_0/recover_rounds.mk
+
 $(R20_LP_TILE)/eco/mpic_tile.odb: $(R20_LP_TILE)/eco/inputs.sha | $(R20_TILE)/final/mpic_tile.odb $(LP_TABLE) $(R20_LP_TILE_ROOT)/.links
 	@rm -rf $(R20_LP_TILE)/recover && mkdir -p $(R20_LP_TILE)/recover
 	export RECOVER_SDC_EXTRA="constraints/mpic_tile_2_0/loads.sdc"; \
-	$(call recover_stage,mpic_tile,$(R20_LP_TILE),$(R20_LP_TILE_ROOT),$(R20_TILE),$(R20_PRE_RC))
+	$(call r20_recover_rounds,mpic_tile,$(R20_LP_TILE),$(R20_LP_TILE_ROOT),$(R20_TILE),$(R20_PRE_RC))
 
 # $(call r20_after_swap,DESIGN,BUILD,ROOT,SETTINGS,MORE_GDS,VIEW_INPUTS)
 define r20_after_swap

@@ -720,12 +720,28 @@ if {$swaps_in ne ""} {
 set tried_counts {}
 proc tried {reason} { dict incr ::tried_counts $reason }
 
+# Cells held out of a search: those that an earlier round's checks took
+# back (RECOVER_HOLD, one instance name a line)
+set held {}
+if {[info exists ::env(RECOVER_HOLD)] && $::env(RECOVER_HOLD) ne ""} {
+  set in [open $::env(RECOVER_HOLD)]
+  foreach line [split [read $in] \n] {
+    if {[string trim $line] ne ""} { dict set held [string trim $line] 1 }
+  }
+  close $in
+  note [format "held out of the search: %d cells" [dict size $held]]
+}
+
 if {$pass eq "search"} {
   # Slack used by each step of each candidate, one swap at a time
   set start [clock seconds]
   set entries {}
   foreach inst $candidates {
     set name [get_full_name $inst]
+    if {[dict exists $held $name]} {
+      tried held
+      continue
+    }
     set ref  [dict get $release_ref $name]
     lassign [dict get $vt_of $ref] base flavour leak
     set steps_up [dict get $steps $flavour]

@@ -548,6 +548,39 @@ chip that holds release 1.0 therefore takes release 1.1 by replacing the
 top's GDS and Liberty views, and its own timing must be run again with
 the new views.
 
+11.4 Release 2.0
+----------------
+
+Release 2.0 is the six-lane derivative of release 1.1: each tile has six
+MAC lanes, so a batch takes B = 192 cycles (93.75 Mpixel/s at 1.125 GHz)
+and the latency is B + 4 = 196 advancing edges, the same for every batch.
+The ports, their names, widths, edges and layers, the clocks, the resets,
+the register map and the stream rules are those of release 1.3, so the
+interface description applies unchanged with B = 192. The block and the
+tile are larger and are placed and routed anew, so a chip must take the
+new abstract and views and redo its floorplan around the block. Both
+releases are compared below.
+
+========================  =========================  =========================
+Figure                    Release 1.3                Release 2.0
+========================  =========================  =========================
+MAC lanes per tile        5                          6
+Batch time B              208 cycles                 192 cycles
+Pixel rate                86.5 Mpixel/s              93.75 Mpixel/s
+Latency                   212 edges (B + 4)          196 edges (B + 4)
+Die                       584.50 x 266.22 um         601.776 x 277.020 um
+Die area                  155,605.6 um2              166,704.0 um2
+Tile                      58.70 x 121.50 um          60.858 x 126.900 um
+Pin edges and layers      section 2.1                section 2.1, unchanged
+Supply mesh (M8, M9)      1.6 um straps, 25 um       2.0 um straps, 25 um
+Supply bumps              50 um pitch per rail       50 um pitch per rail
+========================  =========================  =========================
+
+``make handoff-2.0`` builds the views of both levels into
+``build/handoff_2_0`` with the same files, corners and read-back as
+release 1.3, and its manifest names the release as release 1.1 with the
+six-lane patch.
+
 12 Limits of the sign-off
 =========================
 

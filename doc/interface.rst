@@ -237,6 +237,16 @@ batch's first beat is accepted from the second edge after the previous
 batch's start, which lets its first fifteen beats load long before its
 sixteenth beat is due.
 
+The batch time and latency of each release are listed below. Both follow
+from the lane count, and the port behaviour is the same.
+
+===========  =====  ============  ==============  =========
+Release      Lanes  Batch time B  Pixel rate      Latency
+===========  =====  ============  ==============  =========
+1.0 to 1.3   5      208 cycles    86.5 Mpixel/s   212 edges
+2.0          6      192 cycles    93.75 Mpixel/s  196 edges
+===========  =====  ============  ==============  =========
+
 7 Configuration registers
 =========================
 

@@ -324,8 +324,33 @@ Mutants 12 and 102 leave the reset of one tile inactive for good. Every
 register of a tile that has a reset value is a pipeline stage loaded from
 the broadcast op at every advancing edge, except the result register.
 While ``rst_n`` is low, ``stall_q`` is held low and the sequencer sends the
-no-operation op, so these stages hold the same values from the second edge
-of the reset on, with or without the tile reset.
+no-operation op, so these stages take the same values with or without the
+tile reset once the work in flight has left them. The op register takes
+the no-operation op first, and the other stages lie up to four edges
+behind it (the phasor tags, the lanes' control registers and the step
+valid flags). The edge from which they match therefore depends on what is
+in flight when the reset asserts.
+
+Shadow runs measured it (``tests/cases/reset_shadow``): beside each of the
+sixteen tiles, a copy with its reset held inactive took the same inputs,
+and every register with a reset value was compared at every edge (19 at
+five lanes, 21 at six). Edges are counted from the first edge that sees
+the tile's ``rst_n`` low. The results were the same at five and at six
+lanes and in all sixteen tiles.
+
+* At the start of a run the copy starts unknown and matched from the
+  sixth edge, in every bench run.
+* In the two mid-traffic resets of ``core_reset`` (seed 5) it matched from
+  the fourth edge (the second and third edges of the tile's own reset,
+  which follows ``rst_n`` one advancing edge later). Over seeds 1 to 9 the
+  first of them matched from the first to the sixth edge.
+* The later resets of ``apb_reset`` and ``calibration`` come with the
+  pipeline empty and matched from the first edge.
+* After every release all these registers but the result register
+  matched at every edge to the end of the run. The result register
+  differed until the first result step of a new batch (264 to 410 edges
+  after a release), and none of the collector's 378 reads in
+  ``core_reset`` saw a difference.
 
 An operation that is in flight when the reset asserts can still finish in
 the mutant. It only writes the rows, sums, solve registers and parameters,
@@ -670,7 +695,7 @@ sixteen tiles, a tile with its reset held inactive matched the real one
 from every release on, in all 29,913,782 register writes, in every register
 with a reset value and at all 4,298 collector reads. In the two resets of
 ``core_reset`` in mid-traffic, its registers with a reset value matched
-from the third edge of the tile reset on. Shadows altered to invert bit 3
+from the fourth edge of ``rst_n`` low, as at five lanes (section 7.3). Shadows altered to invert bit 3
 at the stage for bit 30, to stick the select of slot 3 instead of slot 2,
 or to keep the op in flight through the reset differed at 16,593 reads of
 the scale, at 90 loads, and after 13 of the 15 releases of each of tiles 12

@@ -43,6 +43,11 @@ set barred {
 if {$design eq "mpic_tile"} {
   lappend barred DFFASRHQN*
 }
+# SYNTH_DONT_USE bars more cells, for a level that leaves a threshold to
+# its layout repairs
+if {[info exists ::env(SYNTH_DONT_USE)]} {
+  lappend barred {*}$::env(SYNTH_DONT_USE)
+}
 set_dont_use $barred
 
 # SLVT leaks most: price it up to hold its share of cells under 32%.

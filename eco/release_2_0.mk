@@ -116,6 +116,13 @@ $(R20_LP_TOP_ROOT)/.links:
 # Both levels at SS with their functional constraints and release 1.3's
 # leakage price (plan, section 12; release 1.3 record, section 3)
 R20_LEAK_PRICE = $(R13_LEAK_PRICE)
+
+# The tile's synthesis takes no SLVT cell. Read by class on the tile built
+# with its top's loads (sign-off power at SS), its 435 SLVT cells, 1.4% of
+# the cells, leaked 28.9 uW of 207.5 uW, 66 nW each against 13 nW for an
+# LVT cell, and most came from synthesis (484 after placement). The layout
+# repairs may still take SLVT where a path misses with LVT.
+R20_TILE_SYNTH_DONT_USE = *_ASAP7_75t_SL
 R20_TILE_SDC   = constraints/mpic_tile_2_0_func.sdc constraints/mpic_tile_func.sdc constraints/mpic_tile_2_0/loads.sdc
 
 $(R20_TILE)/synth/inputs.sha: $(R20_SRC)/inputs.sha $(R20_TILE_SDC) tools/synth.tcl tools/tools.mk FORCE
@@ -123,7 +130,8 @@ $(R20_TILE)/synth/inputs.sha: $(R20_SRC)/inputs.sha $(R20_TILE_SDC) tools/synth.
 
 $(R20_TILE)/synth/mpic_tile.v: $(R20_TILE)/synth/inputs.sha | $(R20_SRC)/.patched
 	@mkdir -p $(@D)
-	SYNTH_LEAK_PRICE=$(R20_LEAK_PRICE) $(call synthesize,mpic_tile,$(@D),constraints/mpic_tile_2_0_func.sdc,-,$(R20_TILE_RTL))
+	SYNTH_LEAK_PRICE=$(R20_LEAK_PRICE) SYNTH_DONT_USE="$(R20_TILE_SYNTH_DONT_USE)" \
+	  $(call synthesize,mpic_tile,$(@D),constraints/mpic_tile_2_0_func.sdc,-,$(R20_TILE_RTL))
 
 # ---------------------------------------------------------------------------
 # Tile layout stages
@@ -369,10 +377,14 @@ r20-pictures: runs/mpic_tile_2_0.png runs/mpic_top_2_0.png
 # constraints/mpic_tile_2_0/loads.sdc is generated and committed: each
 # tile output's largest extracted load over the sixteen instances of
 # release 2.0's routed top (before the top's swap stage, which changes no
-# wire), by the flow's extraction and the sign-off's, raised by 10% for
-# the top's next routing, and the 288 ps limit on the outputs' edge. The
-# first pass took release 1.3's top; closure takes the top that has its
-# final grid and clock tree.
+# wire), by the flow's extraction and the sign-off's, the largest of each
+# bus for all its bits, raised by 10% for the top's next routing, and the
+# 288 ps limit on the outputs' edge. The first pass took release 1.3's
+# top; closure takes the top that has its final grid and clock tree. The
+# collector's selection logic is placed freely, so a bit's wire changes
+# from one routed top to the next: between two of them single bits of
+# res_data moved by up to 14 fF, while the bus's largest load moved by
+# 2 fF.
 R20_REF = build/r20/ref
 R20_LOADS_MARGIN = 0.10
 
@@ -385,7 +397,7 @@ tile-2-0-loads: | $(R20_TOP)/final/mpic_top.odb $(R20_TOP_PRE_RC)/parasitics/SS.
 	  $(call pnr_script,mpic_top,scripts/tile_output_loads.tcl,$(CURDIR)/$(R20_REF)/loads_2_0_signoff.log)
 	@mkdir -p constraints/mpic_tile_2_0
 	LOADS_TITLE="loads.sdc   release 2.0's top loads on the outputs of release 2.0's tile" GENERATED_BY="make tile-2-0-loads" \
-	  LOADS_MARGIN=$(R20_LOADS_MARGIN) \
+	  LOADS_MARGIN=$(R20_LOADS_MARGIN) LOADS_BUS_MAX=1 \
 	  python3 scripts/tile_1_3_constraints.py loads $(R20_REF)/loads_2_0_flow.txt $(R20_REF)/loads_2_0_signoff.txt \
 	  constraints/mpic_tile_2_0/loads.sdc
 

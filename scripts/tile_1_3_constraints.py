@@ -17,7 +17,8 @@ loads: each LOADS is scripts/tile_output_loads.tcl's table of release
 all, rounded up to 0.01 fF. LOADS_TITLE, if set, replaces the title line
 and GENERATED_BY the make target named in the header (release 2.0 takes
 its own top's loads). LOADS_MARGIN, if set, raises every load by that
-fraction before rounding (0 when unset).
+fraction before rounding (0 when unset). LOADS_BUS_MAX=1 gives every bit
+of a bus the largest load of the bus.
 
 floor: SLACKS is scripts/endpoint_slack.tcl's table of release 1.1's
 routed tile under its constraints and the ports file. Each register's
@@ -137,6 +138,12 @@ def loads(paths, out_path):
         for port, load, instance in rows:
             if port not in largest or float(load) > largest[port]:
                 largest[port] = float(load)
+    if os.environ.get("LOADS_BUS_MAX") == "1":
+        bus_max = {}
+        for port, load in largest.items():
+            bus = re.sub(r"\[\d+\]$", "", port)
+            bus_max[bus] = max(bus_max.get(bus, 0.0), load)
+        largest = {port: bus_max[re.sub(r"\[\d+\]$", "", port)] for port in largest}
     margin = float(os.environ.get("LOADS_MARGIN", "0"))
     if margin < 0:
         fail(f"a negative load margin: {margin}")
@@ -144,6 +151,8 @@ def loads(paths, out_path):
         header(out, os.environ.get("LOADS_TITLE", "loads.sdc   release 1.2's top loads on the outputs of release 1.3's tile"), paths)
         out.write("# Each output carries the largest extracted load of its net over the\n"
                   "# sixteen tile instances, by the flow's extraction and the sign-off's,\n")
+        if os.environ.get("LOADS_BUS_MAX") == "1":
+            out.write("# every bit of a bus taking the largest load of the bus,\n")
         if margin:
             out.write(f"# raised by {100 * margin:g}% for the top's next routing,\n")
         out.write("# and every output's edge is held to 288 ps, 90% of the 320 ps limit\n"

@@ -117,15 +117,19 @@ $(R20_LP_TOP_ROOT)/.links:
 # leakage price (plan, section 12; release 1.3 record, section 3)
 R20_LEAK_PRICE = $(R13_LEAK_PRICE)
 
-# The tile's synthesis takes no SLVT cell. Read by class on the tile built
-# with its top's loads (sign-off power at SS), its 435 SLVT cells, 1.4% of
-# the cells, leaked 28.9 uW of 207.5 uW, 66 nW each against 13 nW for an
-# LVT cell, and most came from synthesis (484 after placement). The layout
-# repairs may still take SLVT where a path misses with LVT.
-R20_TILE_SYNTH_DONT_USE = *_ASAP7_75t_SL
+# The tile's synthesis maps every flop to RVT, and its layout repairs
+# keep them there (flow/mpic_tile_2_0/setup.tcl). Read by class on the
+# tile built with its top's loads (sign-off power at SS), 754 LVT flops
+# leaked 40.3 uW of 207.5 uW, 53 nW each against 4 nW for an RVT flop;
+# 361 came from synthesis and the rest from the setup repairs. A trial
+# that barred SLVT from synthesis instead grew the netlist by 16% (4,619
+# um2), past the floorplan's 58% and the 70% utilisation bound.
+# The list is kept in flow/mpic_tile_2_0/synth_dont_use, which synthesis's
+# inputs hash.
+R20_TILE_SYNTH_DONT_USE = $(strip $(file < flow/mpic_tile_2_0/synth_dont_use))
 R20_TILE_SDC   = constraints/mpic_tile_2_0_func.sdc constraints/mpic_tile_func.sdc constraints/mpic_tile_2_0/loads.sdc
 
-$(R20_TILE)/synth/inputs.sha: $(R20_SRC)/inputs.sha $(R20_TILE_SDC) tools/synth.tcl tools/tools.mk FORCE
+$(R20_TILE)/synth/inputs.sha: $(R20_SRC)/inputs.sha $(R20_TILE_SDC) flow/mpic_tile_2_0/synth_dont_use tools/synth.tcl tools/tools.mk FORCE
 	$(hash_inputs)
 
 $(R20_TILE)/synth/mpic_tile.v: $(R20_TILE)/synth/inputs.sha | $(R20_SRC)/.patched
@@ -377,14 +381,13 @@ r20-pictures: runs/mpic_tile_2_0.png runs/mpic_top_2_0.png
 # constraints/mpic_tile_2_0/loads.sdc is generated and committed: each
 # tile output's largest extracted load over the sixteen instances of
 # release 2.0's routed top (before the top's swap stage, which changes no
-# wire), by the flow's extraction and the sign-off's, the largest of each
-# bus for all its bits, raised by 10% for the top's next routing, and the
-# 288 ps limit on the outputs' edge. The first pass took release 1.3's
-# top; closure takes the top that has its final grid and clock tree. The
-# collector's selection logic is placed freely, so a bit's wire changes
-# from one routed top to the next: between two of them single bits of
-# res_data moved by up to 14 fF, while the bus's largest load moved by
-# 2 fF.
+# wire), by the flow's extraction and the sign-off's, raised by 10% for
+# the top's next routing, and the 288 ps limit on the outputs' edge. The
+# first pass took release 1.3's top; closure takes the top that has its
+# final grid and clock tree. The collector's selection logic is placed
+# freely, so a bit's wire changes from one routed top to the next (up to
+# 14 fF between two of them): the top's repairs hold each tile output to
+# this load (flow/mpic_top_2_0/setup.tcl).
 R20_REF = build/r20/ref
 R20_LOADS_MARGIN = 0.10
 
@@ -397,7 +400,7 @@ tile-2-0-loads: | $(R20_TOP)/final/mpic_top.odb $(R20_TOP_PRE_RC)/parasitics/SS.
 	  $(call pnr_script,mpic_top,scripts/tile_output_loads.tcl,$(CURDIR)/$(R20_REF)/loads_2_0_signoff.log)
 	@mkdir -p constraints/mpic_tile_2_0
 	LOADS_TITLE="loads.sdc   release 2.0's top loads on the outputs of release 2.0's tile" GENERATED_BY="make tile-2-0-loads" \
-	  LOADS_MARGIN=$(R20_LOADS_MARGIN) LOADS_BUS_MAX=1 \
+	  LOADS_MARGIN=$(R20_LOADS_MARGIN) \
 	  python3 scripts/tile_1_3_constraints.py loads $(R20_REF)/loads_2_0_flow.txt $(R20_REF)/loads_2_0_signoff.txt \
 	  constraints/mpic_tile_2_0/loads.sdc
 
@@ -421,3 +424,34 @@ r20-loads-table: | $(R20_LP_TOP)/final/mpic_top.odb $(SIGNOFF_DIR)/mpic_top_2_0/
 test-r20-loads-table:
 	@$(call check_refuses,build/r20/loads_table_bad.log,python3 scripts/loads_table.py tests/cases/loads_table/loads.sdc \
 	  tests/cases/loads_table/extracted.txt,1 of 2 outputs carry more)
+
+# ---------------------------------------------------------------------------
+# Tile port groups at the top and flat (design review, D6)
+# ---------------------------------------------------------------------------
+# Worst slack through each tile port group at the routed top (tiles as
+# timing views, the recording run's parasitics) in both modes, setup at SS
+# and hold at FF, beside the flat run's (make r20-checks) and the tile's
+# shares; build/r20/port_table/table.txt
+R20_PORT_TABLE = build/r20/port_table
+
+.PHONY: r20-port-table
+r20-port-table: | $(R20_LP_TOP)/final/mpic_top.odb $(SIGNOFF_DIR)/mpic_top_2_0/parasitics/SS.spef $(R20_LP_TOP_ROOT)/.links
+	@mkdir -p $(R20_PORT_TABLE)
+	@for run in func:SS func:FF shift:SS shift:FF; do mode=$${run%%:*}; corner=$${run#*:}; \
+	  ( cd $(R20_LP_TOP_ROOT) && MODE=$$mode CORNER=$$corner TABLE_SPEF=$(CURDIR)/$(SIGNOFF_DIR)/mpic_top_2_0/parasitics/$$corner.spef \
+	    $(call pnr_script,mpic_top,scripts/tile_port_table.tcl,$(CURDIR)/$(R20_PORT_TABLE)/top_$${mode}_$${corner}.log) ) \
+	    || { tail -3 $(R20_PORT_TABLE)/top_$${mode}_$${corner}.log; exit 1; }; \
+	done
+	python3 scripts/port_table.py $(R20_PORT_TABLE) build/checks_2_0/flat_timing signoff/mpic_tile.budgets.toml \
+	  > $(R20_PORT_TABLE)/table.txt; status=$$?; cat $(R20_PORT_TABLE)/table.txt; exit $$status
+
+# Clock gates of the top whose enable an input port reaches: clock pin
+# arrival, register arrival and slack at the enable (section 3 of the
+# closure record); build/r20/port_gates.txt
+.PHONY: r20-port-gates
+r20-port-gates: | $(R20_LP_TOP)/final/mpic_top.odb $(SIGNOFF_DIR)/mpic_top_2_0/parasitics/SS.spef $(R20_LP_TOP_ROOT)/.links
+	cd $(R20_LP_TOP_ROOT) && PORT_GATES_STAGE=final \
+	  PORT_GATES_SPEF="SS=$(CURDIR)/$(SIGNOFF_DIR)/mpic_top_2_0/parasitics/SS.spef FF=$(CURDIR)/$(SIGNOFF_DIR)/mpic_top_2_0/parasitics/FF.spef" \
+	  PORT_GATES_OUT=$(CURDIR)/build/r20/port_gates.txt \
+	  $(call pnr_script,mpic_top,scripts/port_gates.tcl,$(CURDIR)/build/r20/port_gates.log)
+	@cat build/r20/port_gates.txt

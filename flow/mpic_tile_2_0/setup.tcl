@@ -78,3 +78,30 @@ proc repair_hold {ports} {
 # against +4.8 ps at a 5 ps margin)
 set eco_setup_margin 10
 set recover_margin   10
+
+# ---------------------------------------------------------------------------
+# Flops
+# ---------------------------------------------------------------------------
+# Flops stay RVT in every repair. On the tile built with its top's loads,
+# 754 LVT flops leaked 40.3 uW of the tile's 207.5 uW at SS, 53 nW each
+# against 4 nW for an RVT flop, and the repairs had stepped 400 of them
+# down to LVT for a few ps of clock-to-output. A path that needs the time
+# takes it from LVT logic, at about 13 nW a cell.
+set fast_flops      {SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL}
+set dont_use_cells  [concat $dont_use_cells $fast_flops]
+set repair_dont_use [concat $repair_dont_use $fast_flops]
+set eco_dont_use    [concat $eco_dont_use $fast_flops]
+
+# The last setup round may take SLVT logic, never SLVT flops
+proc repair_with_slvt {margin} {
+  set worst [worst_slack -max]
+  if {$worst >= 0} {
+    puts [format "no setup miss (%.1f ps): no SLVT repair" $worst]
+    return
+  }
+  puts [format "setup misses by %.1f ps with RVT and LVT: SLVT allowed on the failing paths" $worst]
+  unset_dont_use $::slvt_cells
+  set_dont_use $::fast_flops
+  repair_timing -setup -setup_margin $margin -few_cells
+  set_dont_use $::repair_dont_use
+}

@@ -107,12 +107,41 @@ proc repair_hold {} {
   set_dont_use $::repair_dont_use
 }
 
+# Each tile output is held to the load in the tile's constraints
+# (constraints/mpic_tile_2_0/loads.sdc), so that the top's wires never
+# load a tile more than the tile was built for (design review, D4). The
+# collector's selection logic is placed freely, and between two routed
+# tops single bits of res_data moved by up to 14 fF; the repairs buffer a
+# net that would exceed its limit.
+proc tile_output_limits {} {
+  set limits {}
+  set in [open constraints/mpic_tile_2_0/loads.sdc]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^set_load ([0-9.]+) \[get_ports \{?([^\}]+?)\}?\]$} $line -> load port]} {
+      dict set limits $port $load
+    }
+  }
+  close $in
+  set count 0
+  foreach tile [get_cells u_tile_*] {
+    foreach pin [get_pins -of_objects $tile -filter "direction==output"] {
+      set port [get_property $pin lib_pin_name]
+      if {![dict exists $limits $port]} { error "no load for the tile's output $port" }
+      set_max_capacitance [dict get $limits $port] $pin
+      incr count
+    }
+  }
+  puts "tile outputs held to their constraint loads: $count"
+}
+
 proc repair_placed {} {
+  tile_output_limits
   repair_setup $::setup_margin
   vt_shares "placement repair"
 }
 
 proc repair_after_tree {} {
+  tile_output_limits
   repair_design
   repair_setup $::setup_margin
   repair_hold
@@ -122,6 +151,7 @@ proc repair_after_tree {} {
 }
 
 proc repair_on_routes {} {
+  tile_output_limits
   repair_design
   repair_setup 0
   repair_hold
@@ -133,6 +163,7 @@ proc repair_on_routes {} {
 # After routing: the repair, then the router's power recovery gives the
 # slack above the margin to leakage
 proc repair_routed {} {
+  tile_output_limits
   repair_design
   repair_setup $::eco_setup_margin
   repair_hold

@@ -92,6 +92,32 @@ set dont_use_cells  [concat $dont_use_cells $fast_flops]
 set repair_dont_use [concat $repair_dont_use $fast_flops]
 set eco_dont_use    [concat $eco_dont_use $fast_flops]
 
+# The flops that drive an output port keep the time of the output's
+# budget: on the first tile with RVT flops, the ends of the scan chains
+# missed their scan_out budget by up to 4.8 ps at SS with no logic between
+# flop and port to take the time from, and by 5.1 ps when stepped to LVT.
+# They step to SLVT before the first setup repair, 67 flops of 3,590, and
+# the swap stage takes back what their slack allows.
+proc port_flops_to_slvt {} {
+  set count 0
+  foreach port [get_ports -filter "direction==output"] {
+    foreach start [get_fanin -to $port -startpoints_only] {
+      if {[get_property $start is_port]} continue
+      set inst [get_cells -of_objects $start]
+      set cell [get_property $inst ref_name]
+      if {![regexp {^(SDF\S+)_ASAP7_75t_R$} $cell -> base]} continue
+      if {[replace_cell $inst ${base}_ASAP7_75t_SL]} { incr count }
+    }
+  }
+  puts "flops at output ports stepped to SLVT: $count"
+}
+
+proc repair_placed {} {
+  port_flops_to_slvt
+  repair_setup $::setup_margin
+  vt_shares "placement repair"
+}
+
 # The last setup round may take SLVT logic, never SLVT flops
 proc repair_with_slvt {margin} {
   set worst [worst_slack -max]

@@ -549,7 +549,8 @@ signoff-2.0: gds views
 	if ! wait $$side; then failed=$$((failed + 1)); fi; \
 	grep -E "^(PASS|FAIL)" $(R20_SIDE_LOG); \
 	$(call signoff_run,mpic_top_2_0) || failed=$$((failed + 1)); \
-	if [ $$failed -ne 0 ]; then echo "make signoff: $$failed of 8 steps failed"; exit 1; fi
+	$(MAKE) --no-print-directory r20-loads-table || failed=$$((failed + 1)); \
+	if [ $$failed -ne 0 ]; then echo "make signoff: $$failed of 9 steps failed"; exit 1; fi
 
 # ---------------------------------------------------------------------------
 # Release 1.1 ECO

@@ -80,7 +80,8 @@ ci-function: eco-src r20-src
 
 CI_FLOW_TARGETS = ci-flow test-check-floorplan ci-early-tile ci-early-top \
                   check-four-state test-check-four-state \
-                  r20-bench-four-state test-r20-bench-four-state check-floorplan-tile-2-0
+                  r20-bench-four-state test-r20-bench-four-state check-floorplan-tile-2-0 \
+                  test-r20-loads-table
 
 # The patched sources of both releases are made first, once. The tops' groups then run in
 # the background while the flow targets and after them the tiles' groups

@@ -1,0 +1,86 @@
+# ===========================================================================
+# mpic_top_2_0_tt.toml   release 2.0's top at the TT corner, power only
+# ===========================================================================
+# The recording configuration with the power measured at TT, for the
+# record's total power at TT against release 1.3's:
+#   signoff run signoff/mpic_top_2_0_tt.toml --only power --out build/signoff/mpic_top_2_0_tt
+
+include = ["signoff/mpic_top_2_0.limits.toml", "signoff/mpic_top_2_0.bumps.toml"]
+design  = "designs/mpic_top_2_0.json"
+patience = 4
+
+# The RTL is release 1.1's with six MAC lanes (build/r20/src)
+[files]
+synth = "build/mpic_top_2_0/synth/mpic_top.v"
+def   = "build/mpic_top_2_0_lp/final/mpic_top.def"
+gds   = "build/mpic_top_2_0_lp/final/mpic_top.gds"
+
+[power]
+corner = "TT"
+
+
+# ---- modes ----------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/mpic_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mpic_top_shift.sdc"]
+
+# ---- hardened tile --------------------------------------------------------
+# Release 2.0's tile; the check of levels reads its own run
+[[macro]]
+name   = "mpic_tile"
+lef    = "build/mpic_tile_2_0_lp/views/mpic_tile.lef"
+gds    = "build/mpic_tile_2_0_lp/final/mpic_tile.gds"
+lib    = { slow = "build/mpic_tile_2_0_lp/views/mpic_tile_SS.lib", typical = "build/mpic_tile_2_0_lp/views/mpic_tile_TT.lib", fast = "build/mpic_tile_2_0_lp/views/mpic_tile_FF.lib" }
+report = "build/signoff/mpic_tile_2_0/report.json"
+
+# ---- scan ports in the functional mode -----------------------------------
+# The scan ports keep budgets in the functional mode, where scan_en holds
+# them off the registers: those of the core's pixel ports. Chain 67 is
+# clocked by apb_clk, and its 2.5 ns APB delays give the outside more than
+# these least budgets ask.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.355]
+
+# ---- scan -----------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+# ---- clock domain crossings -----------------------------------------------
+# The configuration crosses from apb_clk to clk by a four-phase handshake
+# (Interface, configuration apply and copy rules).
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_cdc.u_handshake.g_group[*].bank", "u_cfg_cdc.u_transfer.g_group[*].bank"]
+reason = "handshake bits: request and busy into clk, acknowledge and need into apb_clk, each through a cell_sync2 synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_cdc.u_applied.g_group[*].bank"]
+to     = ["u_cfg_cdc.u_pending.g_group[*].bank"]
+reason = "the applied set holds while a transfer is open, and the pending copy's clock gate opens only on take, from the synchronised request"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_rst_core.stage1", "u_rst_core.stage2"]
+reason = "core reset, asserted asynchronously and released through the two stages of its rst_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_rst_n"]
+to     = ["u_rst_apb.stage1", "u_rst_apb.stage2"]
+reason = "APB reset, asserted asynchronously and released through the two stages of its rst_sync"

@@ -343,7 +343,7 @@ hand-off read-back           16 read-backs of both ECO levels, two timers       
 ``make r20-checks`` runs every check of section 12 on release 2.0's
 folders (``build/mpic_tile_2_0_lp`` and ``build/mpic_top_2_0_lp``), with
 the chains of their own stitch reports, and ``make r20-handoff`` hands
-the levels off into ``build/handoff_2_0`` and reads them back. Two
+the levels off into ``build/handoff_2_0`` and reads them back. Three
 checks are the release's own.
 
 =============================  ==============================================================
@@ -355,6 +355,11 @@ Check                          What it does
                                ``BENCH FAIL`` and status 0.
 ``check-floorplan-2-0``        The floorplan check on the derivative's tile after the scan swap
                                and after placement, and on its top after placement.
+``r20-loads-table``            Each tile output's largest extracted load over the sixteen tiles
+                               of the routed top, by the flow's extraction and the recording
+                               run's, against the load in the tile's constraints. It fails on
+                               any load above its constraint, or on an output missing from
+                               either side.
 =============================  ==============================================================
 
 ``make test-r20-bench-four-state`` gives the bench check a run cut short
@@ -364,3 +369,8 @@ trace follows clock inverters as well as buffers and inverters, since
 the setup repair of release 2.0's top took a clock inverter on a scan
 path. The results on the first pass of release 2.0 are in the release
 2.0 record, section 5.3.
+
+``make test-r20-loads-table`` gives the loads check a table whose one
+output is 0.25 fF above its constraint and sees it refuse (1 of 2
+outputs). The results of closure are in the release 2.0 closure record,
+section 9.

@@ -390,7 +390,9 @@ table gives. The results of the runs that cover them are in the release
 
 The plan of release 2.0, the six-lane derivative, was read against the
 requirements, the release 1.0 to 1.3 settings and records and the
-verification document. It found the three cases below. The last column
+verification document. It found the three cases D1 to D3 below. Its
+closure plan was read against the first pass's record and found D4 to
+D8. The last column
 says which run covers each finding and what it gave; a run not yet made
 is named as such.
 
@@ -456,3 +458,85 @@ is named as such.
        12, 30 and 102, all unobservable as at five lanes (section 9.2),
        and catches the scale register change in tile 3 with
        ``nearer_return``.
+   * - D4
+     - Closure takes the tile's output loads from the first-pass top and
+       then changes that top, and the tile's tree is rebuilt with no limit
+       on its latency, to which the top balances again. Nothing checks
+       the final loads or latency against what the other level assumed.
+     - high
+     - The top's grid and tree change first; the loads are taken from
+       that top, the tile rebuilt and the top rebuilt on its views. The
+       tile's mean latency stays within 10 ps and each port arc within
+       5 ps of the first pass, each final load at the top at most the
+       tile's constraint load, and the loop repeats until both hold.
+     - The table of loads, latency and arcs in the release 2.0 closure
+       record, section 5, and ``make r20-loads-table``. The latency held
+       (206.6 ps against 213.4 ps at SS, a buffer at the tree's root). The
+       loads moved by up to 14 fF from one routed top to the next, so the
+       top's repairs now hold each tile output to its constraint load:
+       67 of 68 outputs are within
+       their loads on the final top, and ``scan_out[0]`` is 1.18 fF
+       above its 4.88 fF (listed as open). The port arcs did not hold: the tile is synthesised again
+       for its new loads, and 21 of 24 port groups moved by more than
+       5 ps at SS (up to 48 ps). The top was rebuilt on the final views,
+       whose arcs its sign-off and the flat run use (listed as open).
+   * - D5
+     - The swap stage already ran in full on the first pass; running the
+       same rules on the same tile gives the same leakage, and closure's
+       later steps can only add to it.
+     - high
+     - The record names the lever and its estimated gain before each
+       run; recovery runs last, after the loads and shares are final.
+     - The tile's ``goals`` item in its recording run, and the closure
+       record, section 6, with each change's estimate, its leakage and the
+       refused candidates by reason. The routed repair's 10 ps margin
+       changed no cell; the stage in rounds kept 3,741 swaps against 2,780;
+       synthesis without SLVT grew the tile past its floorplan; RVT flops
+       saved 24 uW on the flops and the repairs took it back in SLVT logic.
+       The goal stays open at 0.2075 mW against 0.2011 mW, listed in
+       ``signoff/pending``.
+   * - D6
+     - The tile's shares were set by hold at FF and in shift mode too, and
+       the budget and constraint files are included by releases 1.0 to
+       1.3: a share moved on setup at SS alone can leave hold padding
+       outside it, and an edit of the shared files breaks the earlier
+       releases' sums and sign-off.
+     - medium
+     - The port table gives setup at SS and hold at FF in both modes;
+       re-derived shares go into files of release 2.0 alone.
+     - The port table in the closure record, section 7 (``make
+       r20-port-table``). No group comes within 10 ps of
+       failing (the least is ``load_data`` setup at the top, +15.3 ps at
+       SS; the least hold +39.7 ps flat at FF), so no share was derived
+       again and the files of releases 1.0 to 1.3 are unchanged.
+   * - D7
+     - Halving the M6 pitch puts straps over the tile rows' pins again,
+       and a congestion map shows neither pin-access shorts nor delay
+       added to the buses in the M6 bands.
+     - medium
+     - Wider M8 and M9 straps and more cuts first; an added M6 or M7
+       strap keeps clear of a band around both rows' pins and is accepted
+       only after a clean detailed route and the port table.
+     - The top's ``routing`` and ``ir`` items and the port table. M8 and
+       M9 went to 2.0 um, the grid generator's largest width there; the
+       V5 arrays can take no more cuts on the tiles' 0.12 um straps. One
+       M6 pair lies on each tile row's centre line, 63 um from both rows'
+       pins. The top's ``routing`` item passed on
+       the final top, and the drop fell from 2.23% and 1.97% to 1.29% on
+       VDD and 1.20% on VSS (closure record, section 4).
+   * - D8
+     - If the loader's active configuration loads from a registered
+       accept, the prior credit's reservation reads the new row width one
+       batch early, and the bench has no run that changes the width
+       during traffic.
+     - medium
+     - Taken only if the tree cannot give the time, with the reservation
+       on the same copy and a run that changes the width at a batch
+       boundary during traffic.
+     - Not taken: the tree gave the time, so the RTL, the bench and the
+       lock are unchanged. The gates whose enable an input port reaches
+       are listed in the closure record, section 3: the gate of the loader's active
+       configuration, group 0, is split by cluster in the top's clock
+       script, and its clock pin is reached 51 ps before its registers
+       instead of 183 ps. Every listed gate meets setup at SS (the least
+       +18.6 ps) and hold at FF (the least +49.2 ps).

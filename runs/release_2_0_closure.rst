@@ -1,0 +1,378 @@
+..
+   ===========================================================================
+   release_2_0_closure.rst  release 2.0, closure of the six-lane derivative
+   ===========================================================================
+
+###########################################
+Release 2.0, closure
+###########################################
+
+1 Scope
+=======
+
+The first pass (``runs/release_2_0.rst``, build of commit 0b6dc6c) left
+four classes of failure: the top's ``pix_valid`` path into a loader clock
+gate, the top's IR drop, the tile's leakage goal and the recorded rows.
+Closure keeps the outline, the core of 1,087 sites by 462 rows, the
+channels and the pin edges, which the top's locked limits now hold as a
+goal on ``die_area_um2`` (at most 166,704 um2). It changed, in this order:
+the top's grid and clock tree on the first-pass tile; the tile's output
+loads from that top; the tile, built again on them; the top's hold on
+each tile output's load; the tile's leakage; and the top on the final
+tile's views. Each figure below names the run that made it.
+
+2 Order of closure
+==================
+
+The builds of closure are listed below in the order they were made. Each
+later row is built on the one above it, and the build of commit a8d77f0
+is the final one.
+
+=========  ==========================================  ===================
+Commit     Change                                      Result
+=========  ==========================================  ===================
+36085bb    top: gates split by cluster, M8 and M9      sign-off slack
+           2.0 um, M6 pairs on the tile rows' centre   +8.4 ps, hold
+           lines (first-pass tile)                     +10.1 ps
+5df355f    tile output loads from that top (+10%)      66 of 68 outputs
+                                                       had seen more than
+                                                       the first pass's
+                                                       loads
+8ccf0ea    tile clock latency held to the first pass   194.7 ps built,
+                                                       219.2 ps routed
+1427b45    tile swap stage in rounds                   tile leakage
+                                                       207.5 uW at SS
+                                                       (SIGNOFF FAIL on
+                                                       goals alone)
+f91d847    synthesis without SLVT (trial)              4,619 um2, 66.7%
+                                                       at the scan swap:
+                                                       refused
+d508eb3    top holds each tile output to its load;     tile setup -5.1 ps
+           tile flops in RVT (trial)                   at SS (flow):
+                                                       refused
+a8d77f0    flops at output ports in SLVT, latency      final
+           pad by its own step
+=========  ==========================================  ===================
+
+3 Top: input ports into clock gates
+===================================
+
+In the first routed top the enable of the loader's active configuration,
+group 0, missed by 20.5 ps at SS. The port's delay counts from the mean
+register clock arrival, and that gate's clock pin was reached 183 ps
+before its registers (``scripts/port_gates.tcl`` on the first pass with
+the sign-off's parasitics). Its 64 registers lay in two clusters 343 um
+apart: bits 0 to 11 (the batch count) beside the loader in the west
+strip, bits 12 to 63 in the centre column channel beside the tiles that
+read them. The tree below the gate spanned both, six buffer levels, and
+the distribution across the die was taken from the enable path.
+
+The top's clock script now splits every clock gate whose enable an input
+port reaches and whose registers form clusters more than 100 um apart
+(``flow/mpic_top_2_0/clock.tcl``). A second gate of the same cell, on the
+same clock, enable and test enable nets, drives the far cluster, and each
+gate is placed at its cluster's centre before the tree is built. The
+distribution then lies ahead of the gates, and each keeps one level or
+none below it. Only that gate was split. No RTL changed, so the bench and
+the lock are untouched.
+
+The gates are listed below with their clock pin arrival, the mean arrival
+of their registers and the slack at the enable, before (first pass) and
+after (final top), both with the sign-off's parasitics.
+
+4 Top: IR drop
+==============
+
+The first top dropped 2.23% on VDD at tile 11 and 1.97% on VSS at tile
+12, against the top's 2.0% share. The check's voltage files give cell and
+block terminals only, so ``scripts/ir_by_layer.py`` rebuilds the grid from
+M5 to M9 out of the check's current file, gives each segment its layer's
+resistance and each via level its cut count, feeds it at the bump sites,
+draws each tile's power at its M5 straps on the tile's centre line (where
+the check connects a block) and solves it. On the first top the model
+read 14.8 mV at the VDD point against the check's 14.0 mV, and 13.2 mV at
+the VSS point against 12.4 mV. The drop on each layer above the two
+points is listed below (model, mV, first pass).
+
+=======================  ============  ============
+Part                     VDD, tile 11  VSS, tile 12
+=======================  ============  ============
+M9 from the bump         4.35          2.85
+V8 and M8                0.74          0.02
+V7 and M7                0.00          2.46
+V6 and M6                2.60          1.82
+V5 and M5 to the centre  7.11          6.03
+total (model)            14.80         13.18
+check                    14.04         12.39
+=======================  ============  ============
+
+Half of the drop lay in the last step: from the nearest M6 strap through
+two V5 cuts and 3.8 um of the tile's 0.12 um M5 strap to its centre line.
+The V5 arrays can take no more cuts on a 0.12 um strap, and the M8 and M9
+straps were widened to 2.0 um, the grid generator's largest width there
+(the model gave 0.6 mV for it). One pair of M6 straps now lies on each
+tile row's centre line, VSS 0.192 um below it and VDD above, so that the
+tiles' straps are fed where their current is drawn. The pairs lie 63 um
+from both rows' pins, which sit on the tiles' channel edges, and the
+top's routing check and port table below were read after them (design
+review, D7). The bump sites keep their 50 um pitch, and their file was
+generated again from the wider M9 straps.
+
+5 Loads, latency and arcs between the levels
+============================================
+
+The first-pass tile carried release 1.3's top loads (16.3 fF on average),
+while the derivative's top loaded 66 of the 68 outputs more. The loads
+were taken from the top with its final grid and tree, by both
+extractions, and raised by 10% (27.6 fF on average, ``make
+tile-2-0-loads``). The next top loaded 50 of 68 outputs more again:
+the collector's selection logic is placed freely, and single bits of
+``res_data`` moved by up to 14 fF between two routed tops. Taking every
+bit to its bus's largest load (55 fF) cost the tile's output paths
+8.7 ps of setup, so the tile keeps the per-bit loads and the top's
+repairs hold each tile output to the load in the tile's constraints
+(``tile_output_limits`` in ``flow/mpic_top_2_0/setup.tcl``). The
+final loads are checked against them in section 9.
+
+A tile rebuilt on a new netlist came out a buffer level shorter in its
+clock tree (194.7 ps against 213.4 ps at SS), so its clock script adds
+buffers at the tree's root until the estimate is within half a buffer's
+step of the first pass's latency.
+
+The port arcs were compared at the slews and loads at which the top uses
+them: a clock slew of 13 ps and a data slew of 25 ps at SS (9 and 15 ps
+at FF), and each output at its extracted load (``check_port_arcs.py --at
+--loads``). The tile is synthesised again for its new loads and flop
+thresholds, so its port paths are new cells in new places, and 21 of the
+24 port groups at SS moved by more than 5 ps, by up to 48 ps
+(``load_data`` setup). The top was built again on the final tile's views,
+so its timing and the flat run use the arcs as they are. The figures are
+listed below.
+
+======================================  ===============  ===============
+Figure                                  first pass       final
+======================================  ===============  ===============
+tile mean clock latency, SS             213.4 ps         206.6 ps
+tile mean clock latency, FF             126.1 ps         123.8 ps
+port groups within 5 ps, SS             (reference)      3 of 24
+port groups within 5 ps, FF             (reference)      5 of 24
+largest arc change, SS                  (reference)      47.9 ps
+outputs above their constraint load     66 of 68         see below
+======================================  ===============  ===============
+
+6 Tile leakage
+==============
+
+The goal is 0.2011 mW at SS, 100 C. The swap stage had already run in
+full on the first pass, so each change below names its lever and its
+estimate before the run. The routed repair's and power recovery's 10 ps
+margin was read first: on the tile with its own top's loads they changed
+no cell at that margin (the routed repair resized none, the recovery
+added none), so lowering it to 5 ps gains nothing, and the flow's
+extraction of the first pass's routed tile read the worst endpoint within 0.4 ps
+of the sign-off's. The leakage after each change of closure is listed
+below, from the tile's sign-off power at SS where a run was made.
+
+============================================  ===========  ===============
+Change (commit of the build)                  estimate     leakage at SS
+============================================  ===========  ===============
+first pass, release 1.3's loads (0b6dc6c)     -            0.2013 mW
+own loads, stage in release 1.2's passes      -            verify failed
+                                                           at FF
+own loads, stage in rounds (1427b45)          -13 uW       0.2075 mW
+                                              stateless
+synthesis without SLVT (f91d847)              -15 uW       not run: 4,619
+                                                           um2, 66.7% at
+                                                           the scan swap
+flops in RVT, port flops in LVT (d508eb3)     -20 uW       not run: setup
+                                                           -5.1 ps (flow)
+flops in RVT, port flops in SLVT (a8d77f0)    -20 uW       0.2075 mW
+============================================  ===========  ===============
+
+The swap stage in release 1.2's passes took back 118 swaps at FF next to
+hold paths, and the check at SS after it then found endpoints that had
+lost 0.01 to 0.03 ps through those changes, so its fan-in rule took back
+all 860 swaps in their fan-in, and the verifying check at FF still found
+one. The stage now runs in rounds (``flow/mpic_tile_2_0/recover_rounds.mk``):
+each round searches again from the routed tile with the cells that the
+checks at FF took back held out, until a round's checks take nothing
+back, and the list is then written and verified in every mode and corner.
+The rules (the 15 ps floor, the transition and capacitance reserve, hold
+at FF, the exclusions) are unchanged.
+
+Flops in RVT saved what was estimated on the flops (754 LVT flops had
+leaked 40.3 uW; the 3,523 RVT flops and 67 SLVT port flops of the final
+tile leak 28.1 uW), but the repairs took the time back with SLVT logic:
+803 SLVT logic cells leak 48.8 uW against 435 cells and 28.9 uW before.
+The final tile leaks as much as the one before it, 3.2% above the goal.
+The goal is listed in ``signoff/pending`` with this record's figures.
+
+The final tile's swap stage refused its candidates for these reasons
+(the search of round 2, func mode at SS): a swap alone breaking the setup
+floor, 5,652; less than the floor already in the routed tile, 3,686; a
+swap breaking the floor among those kept, 1,410; an endpoint under the
+floor losing slack, 120; held after round 1, 14. It kept 3,083 swaps.
+Kept by rule: 258 clock tree cells, 131 clock gates, 179 cells of the
+``scan_en`` and ``test_mode`` trees, 68 output drivers and 2 tie cells.
+
+The first table is the first pass (build of 0b6dc6c); its slacks are the
+router's timer on the sign-off's parasitics, where the sign-off's own run
+read -20.5 ps on the first row.
+
+=================================  ========  ========  ======  ========  ========
+Gate (first pass)                  clock SS  regs SS   levels  setup SS  hold FF
+=================================  ========  ========  ======  ========  ========
+``u_active.g_group[0]``            251.5     434.6     6       -26.8     206.4
+``u_active.g_group[1]``            398.0     447.1     1       6.5       144.5
+``u_active.g_group[2]``            421.3     447.2     0       28.9      130.9
+``u_in_data.g_group[0]``           401.6     450.3     1       70.5      94.1
+``u_in_data.g_group[1]``           401.8     450.2     1       70.4      94.1
+``u_port_state.g_group[0]``        428.4     445.0     0       21.4      78.2
+``u_prior_fifo.u_in_data``         398.0     447.0     1       149.5     49.4
+=================================  ========  ========  ======  ========  ========
+
+The second table is the final top (build of a8d77f0), in ps. Every gate
+but the last is in ``u_pix_loader`` and is reached from ``pix_valid``;
+the last from ``prior_valid``. No gate's enable is reached from
+``res_ready``.
+
+=================================  ========  ========  ======  ========  ========
+Gate (final)                       clock SS  regs SS   levels  setup SS  hold FF
+=================================  ========  ========  ======  ========  ========
+``u_active.g_group[0]``            351.8     402.5     1       19.0      128.0
+``u_active.g_group[0]``, split     379.1     400.7     0       88.8      68.2
+``u_active.g_group[1]``            351.9     404.1     1       18.6      129.1
+``u_active.g_group[2]``            376.4     401.9     0       43.1      107.9
+``u_in_data.g_group[0]``           355.4     407.2     1       40.8      93.8
+``u_in_data.g_group[1]``           355.4     407.9     1       40.7      93.8
+``u_port_state.g_group[0]``        383.3     402.1     0       29.6      89.6
+``u_prior_fifo.u_in_data``         352.8     405.1     1       157.7     49.2
+=================================  ========  ========  ======  ========  ========
+
+The tables come from ``make r20-port-gates``. The register mean fell from
+447 ps to 402 ps as well, since the final tile's latency is 6.8 ps lower
+and the top's tree reaches the tile pins earlier.
+
+On the final top the check reads 1.29% on VDD (8.14 mV, tile 10) and
+1.20% on VSS (7.59 mV, tile 12), both below the 1.9% that closure
+allows, with the tiles at the final tile's 4.187 mW. The drop above the
+same kind of point is listed below (model, mV, final top).
+
+=======================  ============  ============
+Part                     VDD, tile 10  VSS, tile 12
+=======================  ============  ============
+M9 from the bump         0.00          2.31
+V8 and M8                3.56          0.01
+V7 and M7                2.48          2.91
+V6 and M6                1.52          1.70
+V5 and M5 to the centre  1.62          1.59
+total (model)            9.18          8.51
+check                    8.14          7.59
+=======================  ============  ============
+
+The last step fell from 7.1 and 6.0 mV to 1.6 mV on both rails. The VDD
+point of the final top lies under a bump, so its M9 share is nil and the
+bump's spread through M8 takes its place.
+
+7 Tile port groups at the derivative's top
+==========================================
+
+The worst slack of the paths through each tile port group is listed
+below, at the final top (tiles as timing views, the recording run's
+parasitics) and flat (``make r20-checks``), setup at SS and hold at FF in
+both modes, beside the tile's shares (inside maximum and minimum, ps).
+The shift mode's setup has the 10 MHz shift clock's margin and is left
+out. No group comes within 10 ps of failing anywhere, so no share was
+derived again, and ``signoff/mpic_tile.budgets.toml`` and the tile's
+constraints of releases 1.0 to 1.3 are unchanged.
+
+=========  ========  =======  =======  ========  =======  =======  ==============
+Group      top       top      top      flat      flat     flat     share func
+           setup SS  hold FF  hold FF  setup SS  hold FF  hold FF  max/min
+           func      func     shift    func      func     shift
+=========  ========  =======  =======  ========  =======  =======  ==============
+load_data  15.3      40.0     40.0     21.4      39.7     39.7     in 690/15
+load_en    104.5     81.4     81.4     114.1     78.6     78.6     in 586/0
+broadcast  88.1      68.8     68.8     69.1      75.7     75.7     in 690/15
+stall      27.6      83.0     83.0     36.9      82.9     82.9     in 500/0
+result     18.5      122.9    122.9    16.1      123.5    123.5    out 690/15
+=========  ========  =======  =======  ========  =======  =======  ==============
+
+The table comes from ``make r20-port-table``.
+
+8 Power at TT
+=============
+
+Total power at TT was run at both levels with the power-only
+configurations ``signoff/mpic_tile_2_0_tt.toml`` and
+``signoff/mpic_top_2_0_tt.toml`` (``--only power``) on the final build.
+The top's run counts each tile at its own run's figure, so the block is
+16 tiles at TT plus the top's own cells at TT. Release 1.3's figures are
+those of its record.
+
+==========================  =============  =============
+Figure                      Release 1.3    Release 2.0
+==========================  =============  =============
+tile, TT                    4.584 mW       5.009 mW
+top's own cells, TT         2.222 mW       2.294 mW
+block, TT                   75.57 mW       82.44 mW
+pixel rate                  86.5 Mpixel/s  93.75 Mpixel/s
+block per Mpixel/s          0.874 mW       0.879 mW
+==========================  =============  =============
+
+The derivative does 8.4% more pixels a second for 9.1% more power, about
+the same energy a pixel (0.6% more).
+
+9 Sign-off runs and project checks
+==================================
+
+Both levels had recording runs (``signoff run ... --record``) on the
+build of commit a8d77f0, the tile's first, the top's after it (excerpts
+in ``runs/release_2_0_closure_signoff.txt``). Neither is SIGNOFF PASS.
+The tile is OPEN on its leakage goal alone, which is listed in
+``signoff/pending``, and the top is OPEN on ``levels`` alone, which reads
+the tile's open run. Every other item passed at both levels.
+
+==========================  =============================  =============================
+Figure                      tile                           top
+==========================  =============================  =============================
+verdict                     SIGNOFF OPEN, 26 passed        SIGNOFF OPEN, 28 passed
+open                        goals (leakage)                levels (the tile's run)
+setup at SS                 +6.8 ps                        +11.9 ps (was -20.5 ps)
+hold at FF                  +7.6 ps                        +9.2 ps
+IR drop, VDD / VSS          0.18% (share 1%)               1.29% / 1.20% (was 2.23% /
+                                                           1.97%)
+leakage at SS               0.2075 mW (goal 0.2011)        0.0630 mW (goal 0.2209)
+power at SS                 4.187 mW                       68.89 mW with the tiles
+die                         7,722.9 um2                    166,704 um2 (goal 166,704)
+cells, synthesis / routed   28,609 / 31,005                7,246 / 12,918 (own)
+batch, latency              192, 196 (spread 0)            192, 196 (spread 0)
+==========================  =============================  =============================
+
+The block leaks 16 x 0.2075 + 0.0630 = 3.383 mW at SS. The flat run
+(``make r20-checks``) is clean in both modes at both corners: setup
++6.9 ps at SS and hold +9.0 ps at FF in the functional mode, skew 44.4 ps
+at SS and 27.0 ps at FF, insertion 461.5 ps at SS (limit 595). The SLVT
+share is 2.8% in the tile and 0.4% at the top, the tile's utilisation is
+63.4%, the floorplan check passes at both levels (58.8% after the scan
+swap), the scan chains shift (4 and 68), the control outputs are known
+after reset, and the hand-off views read back in every mode and corner.
+
+``make r20-loads-table`` fails on one output of 68: ``scan_out[0]``
+carries 6.06 fF at the top against 4.88 fF in the tile's constraints.
+Every ``res_data`` bit is within its load, with 10.9 fF to spare on the
+bit that moved most.
+
+10 Open
+=======
+
+- The tile's leakage goal (0.2075 mW against 0.2011 mW), listed in
+  ``signoff/pending``, and so the top's ``levels``: neither level is
+  SIGNOFF PASS.
+- The port arcs did not hold within 5 ps of the first pass (section 5).
+- One tile output, ``scan_out[0]``, is loaded 1.18 fF above its
+  constraint at the top.
+- ``make signoff`` from a clean clone and the ``--release`` runs were
+  not made for this build: neither level passes, and ``make signoff``
+  would end with a failed step on both and on the loads check.
+- No locked limit was found to misstate the requirements.

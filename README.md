@@ -6,59 +6,42 @@ damped Gauss-Newton iterations. It is built in ASAP7 at 1.125 GHz as a top
 level `mpic_top` with sixteen instances of one hardened solver tile
 `mpic_tile`, with no memory macros. Pixels arrive on a 128-bit valid/ready
 stream, a coarse indirect-light map on a 32-bit side stream, results leave
-as 64-bit beats (nearer return first from release 1.1), and configuration
-sits behind APB. A batch of 16 pixels takes 208 cycles of `clk` (86.5
-Mpixel/s) with a constant latency of 212 advancing edges (B + 4).
+as 64-bit beats (nearer return first), and configuration sits behind APB.
 
-![Routed top level: sixteen tiles in two mirrored rows](runs/mpic_top.png)
+Release 2.0, the newest, is the six-lane derivative: each tile has six MAC
+lanes, so a batch of 16 pixels takes 192 cycles of `clk` (93.75
+Mpixel/s) with a constant latency of 196 advancing edges (B + 4). Its die
+is 601.776 x 277.020 um. Release 1.3, with five lanes, takes 208 cycles
+and 212 edges on a die of 584.50 x 266.22 um.
 
-## Release 2.0, in progress
+![Release 2.0's routed top: sixteen tiles in two mirrored rows](runs/mpic_top_2_0.png)
 
-Release 2.0 is the six-lane derivative: release 1.1's RTL with six MAC
-lanes, 192 cycles a batch (93.75 Mpixel/s) and a latency of 196 edges.
-Its first pass is routed at both levels with GDS and views, and neither
-level is signed off yet. Figures come from the build of commit 0b6dc6c
-(`runs/release_2_0.rst`, `runs/release_2_0_signoff.txt`).
+## Release 2.0, measured
 
-| Item | State |
-|---|---|
-| Outline (to be locked) | tile 60.858 x 126.900 um (58.0% after the scan swap), die 601.776 x 277.020 um, 166,704.0 um2, 2.17 : 1 |
-| Cells | tile 28,204 after synthesis, 31,048 routed; top's own 7,277 and 13,906 |
-| Bench | 192 cycles, latency 196, spread 0, in Verilator and the four-state simulator |
-| Tile sign-off | SIGNOFF FAIL, 26 passed: setup +9.3 ps, hold +10.2 ps; leakage 0.2013 mW against 0.2011 (**open**); no recorded row |
-| Top sign-off | SIGNOFF FAIL, 26 passed: `pix_valid` to a loader clock gate -20.5 ps at SS (**open**), IR drop 2.23% against 2% (**open**), leakage 0.0684 mW; no recorded row |
-| Flat run | -19.2 ps on the same path at SS, clean at FF and in shift mode; skew 49.9 ps, insertion 507.2 ps |
-| Project checks, hand-off | SLVT share, utilisation, floorplan, scan shift, four-state and the hand-off read-back pass |
-| Block leakage at SS | 3.289 mW against 3.439 mW |
-
-## Release 1.3, measured
-
-Release 1.3 is the tile placed and routed again for leakage, under
-release 1.2's top (`runs/release_1_3.rst`). Figures come from the
-recording sign-off runs of `mpic_tile_1_3` and `mpic_top_1_3` on the build
-of commit 3aae50a (the top's recorded again on that build at f11fd6c),
-the power-only runs at TT and `make r13-checks` on the same build; the
-release at commit 4473528 rebuilt both levels from a clean clone with the
-same netlists and DEFs, and its runs matched every recorded figure.
+Figures come from the build of commit a8d77f0: the recording sign-off
+runs of `mpic_tile_2_0` and `mpic_top_2_0`, the power-only runs at TT,
+and `make r20-checks`, `make check-floorplan-2-0`, `make r20-handoff` and
+`make r20-loads-table` on the same build (`runs/release_2_0_closure.rst`,
+`runs/release_2_0_closure_signoff.txt`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS (889 ps, 5% OCV, 27 ps uncertainty) | WNS >= 0 | tile +14.3 ps, top +9.9 ps, flat +9.4 ps | tile and top sign-off `slack`; `make check-flat-timing` |
-| Hold at FF (8 ps uncertainty) | WNS >= 0 | tile +9.9 ps, top +6.6 ps, flat +6.7 ps | as above |
-| Leakage at SS, 100 C | 40% below release 1.1 (aim); goal at most 60% | tile 0.1775 mW (-47.0%), top's own cells 0.0896 mW (-75.7%), block 2.930 mW (-48.9%) | sign-off `power` at SS, goal `leakage_power_mw` |
-| Total power at TT | no higher than release 1.1 | tile 4.584 mW (release 1.1: 4.547, **higher**), top's own cells 2.222 mW (2.305), block 75.57 mW (75.05, **higher**) | power-only runs at TT |
-| Clock skew across the hierarchy | <= 100 ps | 61.8 ps at SS, 39.5 ps at FF | `make check-flat-timing` |
-| Insertion delay | <= 595 ps | 456.6 ps at SS | `make check-flat-timing` |
-| Tile clock against release 1.1 | latency 10 ps, skew +5 ps, port registers 2 ps | latency -0.2 / 0.0 ps, skew -1.4 / -0.8 ps, 4 of 417 port registers up to 2.04 ps at SS (**missed**), none at FF | `make check-tile-1-3-clock` |
-| Tile port arcs against release 1.1 | at most 2 ps worse | 15 port groups at SS and 10 at FF worse, up to 17.5 ps (**missed**) | `make check-tile-1-3-arcs` |
-| Tile outline, pins, LEF abstract | release 1.1's | equal (frozen pins, pin order, outline; LEF equal from MACRO on) | tile sign-off `frozen`; `make check-tile-1-3-abstract` |
-| Top layout | release 1.1's, 0 added, removed, moved, rerouted | 0 added, removed, moved, rerouted; 3,526 resized (at most 3,529, three stepped back down a threshold) | top sign-off `frozen`, goals |
-| SLVT share | <= 32% per level | tile 0.7%, top 1.8% | `make check-vt-share` |
-| Tile utilisation | within 55 to 70% | 66.8% | `make check-utilisation` |
-| Scan | every chain shifts | 4 tile chains (release 1.1's), 68 top chains | `make check-scan-shift` |
-| Control outputs after reset | never unknown | known at 3,189 core and 558 APB edges | `make check-four-state` |
-| Throughput, latency | >= 72 Mpixel/s; constant, <= B + 8 | 208 cycles a batch; 212 = B + 4 | bench in the tile sign-off |
-| Sign-off | SIGNOFF PASS | tile PASS (29 checks), top PASS (31 checks), in `make signoff` from a clean clone of 4473528 and with `--release` | `signoff run` on both levels |
+| Setup at SS (889 ps, 5% OCV, 27 ps uncertainty) | WNS >= 0 | tile +6.8 ps, top +11.9 ps, flat +6.9 ps | sign-off `slack`; `make r20-checks` |
+| Hold at FF (8 ps uncertainty) | WNS >= 0 | tile +7.6 ps, top +9.2 ps, flat +9.0 ps | as above |
+| Clock skew across the hierarchy | <= 100 ps | 44.4 ps at SS, 27.0 ps at FF | `make r20-checks` (flat) |
+| Insertion delay | <= 595 ps | 461.5 ps at SS | as above |
+| Static IR drop | tile 1%, top 2% (closure: 1.9%) | tile 0.18%; top 1.29% VDD, 1.20% VSS | sign-off `ir` |
+| Leakage at SS, 100 C | tile <= 0.2011 mW, top's own <= 0.2209 mW | tile 0.2075 mW (**open**), top's own 0.0630 mW, block 3.383 mW | sign-off `power`, goal `leakage_power_mw` |
+| Total power at TT | stated beside release 1.3 | tile 5.009 mW, top's own 2.294 mW, block 82.44 mW (0.879 mW per Mpixel/s; release 1.3: 75.57 mW, 0.874) | power-only runs at TT |
+| Die area | <= 166,704 um2 | 166,704 um2 (601.776 x 277.020 um) | top sign-off goal `die_area_um2` |
+| SLVT share | <= 32% per level | tile 2.8%, top 0.4% | `make r20-checks` |
+| Tile utilisation | within 55 to 70% | 63.4% (58.8% after the scan swap) | `make r20-checks`, `make check-floorplan-2-0` |
+| Scan | every chain shifts | 4 tile chains, 68 top chains | `make r20-checks` |
+| Control outputs after reset | never unknown | known at 3,189 core and 558 APB edges | `make r20-checks` |
+| Throughput, latency | >= 72 Mpixel/s; constant, <= B + 8 | 192 cycles a batch (93.75 Mpixel/s); 196 = B + 4, spread 0 | bench in both sign-off runs |
+| Tile output loads at the top | at most the tile's constraint | 67 of 68; `scan_out[0]` 6.06 against 4.88 fF (**open**) | `make r20-loads-table` |
+| Hand-off views | built and read back | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC of both levels | `make r20-handoff` |
+| Sign-off | SIGNOFF PASS | tile OPEN (26 passed, leakage goal open), top OPEN (28 passed, `levels` reads the tile's open run) (**open**) | `signoff run --record` on both levels |
 
 ## Releases
 
@@ -68,10 +51,26 @@ same netlists and DEFs, and its runs matched every recorded figure.
 | 1.1 | 59ad800 | nearer return first, ECO on 1.0's routed tile | four levels SIGNOFF PASS, `make signoff` from a clean clone (9,633 s), `--release` PASS | `runs/release_1_1.rst` |
 | 1.2 | c305b18 | threshold swaps on 1.1's routed levels | SIGNOFF OPEN: tile leakage 25.7% below 1.1 against the 40% aim (listed in `signoff/pending`) | `runs/release_1_2.rst` |
 | 1.3 | 4473528 | tile placed and routed again for leakage, 1.2's top | both levels SIGNOFF PASS, `make signoff` from a clean clone (4,339 s; make ends with status 2 on the listed interface misses below), `--release` PASS on both | `runs/release_1_3.rst` |
-| 2.0 | in progress | six MAC lanes, new outline | first pass routed, not signed off | `runs/release_2_0.rst` |
+| 2.0 | a8d77f0 (build), a041ff6 (records) | six MAC lanes, new outline | both levels SIGNOFF OPEN on the tile's leakage goal (listed in `signoff/pending`) | `runs/release_2_0.rst`, `runs/release_2_0_closure.rst` |
 
 ## Open items
 
+- Release 2.0's tile leaks 0.2075 mW at SS against its 0.2011 mW goal
+  after three builds at its final loads (the first pass, on release 1.3's
+  lighter loads, read 0.2013 mW). Neither level is SIGNOFF PASS: the
+  tile's goal is listed in `signoff/pending`, and the top's `levels`
+  reads the tile's open run. The swap stage in rounds, RVT flops and a
+  synthesis without SLVT were the levers (`runs/release_2_0_closure.rst`,
+  section 6).
+- Release 2.0's tile port arcs moved by more than 5 ps from the first
+  pass in 21 of 24 port groups at SS (up to 48 ps), since the tile was
+  synthesised again for its loads; the top was rebuilt on the final
+  views and the flat run is clean.
+- One tile output of release 2.0, `scan_out[0]`, carries 1.18 fF more at
+  the top than the tile's constraint, so `make r20-loads-table`, and with
+  it `make signoff`, ends with a failed step.
+- `make signoff` from a clean clone and the `--release` runs were not
+  made for release 2.0.
 - Total power at TT is higher than release 1.1's at the tile (4.584
   against 4.547 mW) and for the block (75.57 against 75.05 mW). By class
   of cell, 192 more setup-repair buffers draw 59.2 uW more; the rest
@@ -121,8 +120,9 @@ changes.
     make signoff-1.3     # release 1.3 with its interface checks against release 1.1
     make signoff-1.0     # and signoff-1.1, signoff-1.2: the earlier releases
 
-`make signoff` ends with status 0 only when release 2.0's levels and its
-side checks pass, which its first pass does not.
+`make signoff` ends with status 0 only when release 2.0's levels, its
+side checks and its loads check pass, which the build of a8d77f0 does
+not.
 
 The test command is `make test`. `.ci/run` in a fresh clone of commit
 5777f0e with an empty `HOME` took 997 s (14 passed, 0 failed). The

@@ -187,9 +187,11 @@ synthesis without SLVT (f91d847)              -15 uW       not run: 4,619
 flops in RVT, port flops in LVT (d508eb3)     -20 uW       not run: setup
                                                            -5.1 ps (flow)
 flops in RVT, port flops in SLVT (a8d77f0)    -20 uW       0.2075 mW
-port flops in SLVT only below 20 ps of        -10.8 uW     (run pending)
-setup at placement                            (63 x 172
-                                              nW)
+port flops in SLVT only below 20 ps of        -10.8 uW     stopped: all 67
+setup at placement (d919286)                  (63 x 172    read below 20
+                                              nW)          ps before repair
+chain ends in SLVT; other port flops only     -10 uW       (run pending)
+where missing after the placement repair
 ============================================  ===========  ===============
 
 The swap stage in release 1.2's passes took back 118 swaps at FF next to

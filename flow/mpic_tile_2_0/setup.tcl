@@ -96,41 +96,57 @@ set eco_dont_use    [concat $eco_dont_use $fast_flops]
 # budget where their path needs it. On the first tile with RVT flops the
 # ends of the scan chains missed their scan_out budget by up to 4.8 ps at
 # SS with no logic between flop and port to take the time from, and by
-# 5.1 ps when stepped to LVT. Stepping all 67 port flops to SLVT (build of
-# commit a8d77f0) cost 11.8 uW at SS, 176 nW a flop against 4 nW in RVT,
-# and the swap stage cannot take them back, since it keeps the output
-# drivers. Now a flop steps to SLVT, before the first setup repair, only
-# where its path to an output port has less than port_flop_slack of setup
-# at placement: the routed repair's 10 ps margin plus the 5.7 ps by which
-# the sign-off's extraction read the first routed tile below the flow's,
-# and 4.3 ps for the routes still to come.
-set port_flop_slack 20.0
-proc port_flops_to_slvt {} {
-  set stepped [dict create]
+# 5.1 ps when stepped to LVT, while the result outputs met theirs with the
+# repairs' buffers and sizes. Stepping all 67 port flops to SLVT before
+# any repair (build of commit a8d77f0) cost 11.8 uW at SS, 176 nW a flop
+# against 4 nW in RVT, and the swap stage cannot take them back, since it
+# keeps the output drivers. Read before any repair, every result output
+# misses (down to -22 ps at placement, with its flop driving the top's
+# load alone), so slack there cannot choose. Now the chain ends step to
+# SLVT before the first setup repair, and any other port flop only where
+# its path still misses after that repair.
+proc step_to_slvt {inst why} {
+  set cell [get_property $inst ref_name]
+  if {![regexp {^(SDF\S+)_ASAP7_75t_R$} $cell -> base]} { return 0 }
+  if {![replace_cell $inst ${base}_ASAP7_75t_SL]} { return 0 }
+  puts "port flop [get_full_name $inst] to SLVT: $why"
+  return 1
+}
+
+proc scan_ends_to_slvt {} {
+  set count 0
+  foreach port [get_ports -filter "direction==output && name=~scan_out*"] {
+    foreach start [get_fanin -to $port -startpoints_only] {
+      if {[get_property $start is_port]} continue
+      incr count [step_to_slvt [get_cells -of_objects $start] "end of the chain at [get_full_name $port]"]
+    }
+  }
+  puts "chain ends stepped to SLVT: $count"
+}
+
+proc missing_port_flops_to_slvt {} {
+  set count 0
   set kept 0
   foreach port [get_ports -filter "direction==output"] {
     foreach path [find_timing_paths -to $port -path_delay max -group_path_count 100 -endpoint_path_count 100] {
       set start [get_property $path startpoint]
       if {[get_property $start is_port]} continue
-      set inst [get_cells -of_objects $start]
-      set name [get_full_name $inst]
-      set cell [get_property $inst ref_name]
-      if {![regexp {^(SDF\S+)_ASAP7_75t_R$} $cell -> base]} continue
       set slack [get_property $path slack]
-      if {$slack >= $::port_flop_slack} { incr kept; continue }
-      if {[replace_cell $inst ${base}_ASAP7_75t_SL]} {
-        dict set stepped $name $slack
-        puts [format "port flop %s to %s: %.1f ps at placement" $name [get_full_name $port] $slack]
-      }
+      set inst [get_cells -of_objects $start]
+      if {$slack >= 0.0} { incr kept; continue }
+      incr count [step_to_slvt $inst [format "%.1f ps to %s after the repair" $slack [get_full_name $port]]]
     }
   }
-  puts [format "flops at output ports stepped to SLVT: %d (below %.0f ps); kept in RVT: %d" \
-    [dict size $stepped] $::port_flop_slack $kept]
+  puts "port flops stepped to SLVT after the repair: $count; port paths met: $kept"
+  return $count
 }
 
 proc repair_placed {} {
-  port_flops_to_slvt
+  scan_ends_to_slvt
   repair_setup $::setup_margin
+  if {[missing_port_flops_to_slvt]} {
+    repair_setup $::setup_margin
+  }
   vt_shares "placement repair"
 }
 

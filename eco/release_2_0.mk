@@ -406,15 +406,21 @@ tile-2-0-loads: | $(R20_TOP)/final/mpic_top.odb $(R20_TOP_PRE_RC)/parasitics/SS.
 
 # Each final load at the top at most the tile's constraint load: the
 # routed top after its swap stage, by the flow's extraction and by the
-# recording sign-off run's (design review, D4)
+# recording sign-off run's (design review, D4). The load is what the top
+# puts on the output, its wire and the pins it drives (LOADS_EXTERNAL):
+# the tile's view gives each output pin the capacitance of the tile's own
+# wire to it, which the tile's set_load comes on top of. The build of
+# a8d77f0 failed this check on scan_out[0] with that wire counted in
+# (6.06 fF against 4.88), and the top's repair, which counts it too, put a
+# buffer at the pin since the limit could not be met from the top's side.
 R20_LOADS_FINAL = build/r20/loads_final
 
 .PHONY: r20-loads-table test-r20-loads-table
 r20-loads-table: | $(R20_LP_TOP)/final/mpic_top.odb $(SIGNOFF_DIR)/mpic_top_2_0/parasitics/SS.spef $(R20_LP_TOP_ROOT)/.links
 	@mkdir -p $(R20_LOADS_FINAL)
-	cd $(R20_LP_TOP_ROOT) && LOADS_SPEF=build/mpic_top/final/mpic_top.spef LOADS_OUT=$(CURDIR)/$(R20_LOADS_FINAL)/flow.txt \
+	cd $(R20_LP_TOP_ROOT) && LOADS_EXTERNAL=1 LOADS_SPEF=build/mpic_top/final/mpic_top.spef LOADS_OUT=$(CURDIR)/$(R20_LOADS_FINAL)/flow.txt \
 	  $(call pnr_script,mpic_top,scripts/tile_output_loads.tcl,$(CURDIR)/$(R20_LOADS_FINAL)/flow.log)
-	cd $(R20_LP_TOP_ROOT) && LOADS_SPEF=$(CURDIR)/$(SIGNOFF_DIR)/mpic_top_2_0/parasitics/SS.spef \
+	cd $(R20_LP_TOP_ROOT) && LOADS_EXTERNAL=1 LOADS_SPEF=$(CURDIR)/$(SIGNOFF_DIR)/mpic_top_2_0/parasitics/SS.spef \
 	  LOADS_OUT=$(CURDIR)/$(R20_LOADS_FINAL)/signoff.txt \
 	  $(call pnr_script,mpic_top,scripts/tile_output_loads.tcl,$(CURDIR)/$(R20_LOADS_FINAL)/signoff.log)
 	@python3 scripts/loads_table.py constraints/mpic_tile_2_0/loads.sdc $(R20_LOADS_FINAL)/flow.txt \

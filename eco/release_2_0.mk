@@ -117,6 +117,20 @@ $(R20_LP_TOP_ROOT)/.links:
 # leakage price (plan, section 12; release 1.3 record, section 3)
 R20_LEAK_PRICE = $(R13_LEAK_PRICE)
 
+# The tile's synthesis prices SLVT higher. On the tile of the build of
+# ef041e2 (flops RVT, chain ends SLVT), 798 of its 802 SLVT cells came
+# from synthesis and leaked 49.6 uW of 204.3 uW at SS (62 nW a cell), and
+# no layout repair stepped a cell to SLVT; the swap stage kept them under
+# its 15 ps floor. Synthesis trials of the tile by price (area, SLVT and
+# LVT cells): 1: 4,041.0 um2, 1,223, 10,702; 1.3: 4,084.6 um2, 851,
+# 10,412; 1.4: 4,090.7 um2, 1,054, 10,212; 1.6: 4,105.0 um2, 796, 10,088;
+# 2: 4,129.2 um2, 1,000, 9,269; 4: 4,324.5 um2, 538, 7,427. The core is
+# fixed at 7,322 um2 and the floorplan check holds the scan-swapped cells
+# within one point of 58% (73 um2 above the first synthesis): 1.3 is the
+# price with the fewest SLVT cells inside it (58.6%). The price is kept in
+# flow/mpic_tile_2_0/synth_leak_price, which synthesis's inputs hash.
+R20_TILE_LEAK_PRICE = $(strip $(file < flow/mpic_tile_2_0/synth_leak_price))
+
 # The tile's synthesis maps every flop to RVT, and its layout repairs
 # keep them there (flow/mpic_tile_2_0/setup.tcl). Read by class on the
 # tile built with its top's loads (sign-off power at SS), 754 LVT flops
@@ -129,12 +143,13 @@ R20_LEAK_PRICE = $(R13_LEAK_PRICE)
 R20_TILE_SYNTH_DONT_USE = $(strip $(file < flow/mpic_tile_2_0/synth_dont_use))
 R20_TILE_SDC   = constraints/mpic_tile_2_0_func.sdc constraints/mpic_tile_func.sdc constraints/mpic_tile_2_0/loads.sdc
 
-$(R20_TILE)/synth/inputs.sha: $(R20_SRC)/inputs.sha $(R20_TILE_SDC) flow/mpic_tile_2_0/synth_dont_use tools/synth.tcl tools/tools.mk FORCE
+$(R20_TILE)/synth/inputs.sha: $(R20_SRC)/inputs.sha $(R20_TILE_SDC) flow/mpic_tile_2_0/synth_dont_use flow/mpic_tile_2_0/synth_leak_price \
+                              tools/synth.tcl tools/tools.mk FORCE
 	$(hash_inputs)
 
 $(R20_TILE)/synth/mpic_tile.v: $(R20_TILE)/synth/inputs.sha | $(R20_SRC)/.patched
 	@mkdir -p $(@D)
-	SYNTH_LEAK_PRICE=$(R20_LEAK_PRICE) SYNTH_DONT_USE="$(R20_TILE_SYNTH_DONT_USE)" \
+	SYNTH_LEAK_PRICE=$(R20_TILE_LEAK_PRICE) SYNTH_DONT_USE="$(R20_TILE_SYNTH_DONT_USE)" \
 	  $(call synthesize,mpic_tile,$(@D),constraints/mpic_tile_2_0_func.sdc,-,$(R20_TILE_RTL))
 
 # ---------------------------------------------------------------------------

@@ -190,8 +190,12 @@ flops in RVT, port flops in SLVT (a8d77f0)    -20 uW       0.2075 mW
 port flops in SLVT only below 20 ps of        -10.8 uW     stopped: all 67
 setup at placement (d919286)                  (63 x 172    read below 20
                                               nW)          ps before repair
-chain ends in SLVT; other port flops only     -10 uW       (run pending)
+chain ends in SLVT; other port flops only     -10 uW       0.2043 mW
 where missing after the placement repair
+(ef041e2)
+synthesis price of SLVT 1.3 in place of 1     -8 uW        (run pending)
+(851 SLVT cells from synthesis against
+1,223)
 ============================================  ===========  ===============
 
 The swap stage in release 1.2's passes took back 118 swaps at FF next to

@@ -122,12 +122,17 @@ R20_LEAK_PRICE = $(R13_LEAK_PRICE)
 # from synthesis and leaked 49.6 uW of 204.3 uW at SS (62 nW a cell), and
 # no layout repair stepped a cell to SLVT; the swap stage kept them under
 # its 15 ps floor. Synthesis trials of the tile by price (area, SLVT and
-# LVT cells): 1: 4,041.0 um2, 1,223, 10,702; 1.3: 4,084.6 um2, 851,
-# 10,412; 1.4: 4,090.7 um2, 1,054, 10,212; 1.6: 4,105.0 um2, 796, 10,088;
-# 2: 4,129.2 um2, 1,000, 9,269; 4: 4,324.5 um2, 538, 7,427. The core is
-# fixed at 7,322 um2 and the floorplan check holds the scan-swapped cells
-# within one point of 58% (73 um2 above the first synthesis): 1.3 is the
-# price with the fewest SLVT cells inside it (58.6%). The price is kept in
+# LVT cells): 1: 4,041.0 um2, 1,223, 10,702; 1.05: 4,025.9 um2, 803,
+# 11,166; 1.1: 4,068.3 um2, 1,072, 10,921; 1.15: 4,028.9 um2, 1,342,
+# 10,395; 1.2: 4,039.8 um2, 1,361, 10,728; 1.25: 4,120.0 um2, 864, 10,672;
+# 1.3: 4,084.6 um2, 851, 10,412; 1.4: 4,090.7 um2, 1,054, 10,212; 1.6:
+# 4,105.0 um2, 796, 10,088; 2: 4,129.2 um2, 1,000, 9,269; 4: 4,324.5 um2,
+# 538, 7,427. The count does not fall steadily with the price. The core is
+# fixed at 7,322 um2, and the floorplan check holds the scan-swapped cells
+# within one point of 58%: price 1 gave 58.8%, and the layout of price
+# 1.3 (build of 8e83e61) 59.4%, which fails it (its routed tile had 515
+# SLVT cells against 802). 1.05 gives the fewest SLVT cells of the prices
+# whose area is no larger than price 1's. The price is kept in
 # flow/mpic_tile_2_0/synth_leak_price, which synthesis's inputs hash.
 R20_TILE_LEAK_PRICE = $(strip $(file < flow/mpic_tile_2_0/synth_leak_price))
 

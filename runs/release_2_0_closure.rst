@@ -193,9 +193,11 @@ setup at placement (d919286)                  (63 x 172    read below 20
 chain ends in SLVT; other port flops only     -10 uW       0.2043 mW
 where missing after the placement repair
 (ef041e2)
-synthesis price of SLVT 1.3 in place of 1     -8 uW        (run pending)
-(851 SLVT cells from synthesis against
-1,223)
+synthesis price of SLVT 1.3 in place of 1     -8 uW        not run: 59.4%
+(851 SLVT cells from synthesis against                     at the scan
+1,223; 8e83e61)                                            swap
+synthesis price of SLVT 1.05 (803 SLVT        -8 uW        (run pending)
+cells, 4,025.9 um2 against 4,041.0 um2)
 ============================================  ===========  ===============
 
 The swap stage in release 1.2's passes took back 118 swaps at FF next to

@@ -132,7 +132,11 @@ R20_LEAK_PRICE = $(R13_LEAK_PRICE)
 # within one point of 58%: price 1 gave 58.8%, and the layout of price
 # 1.3 (build of 8e83e61) 59.4%, which fails it (its routed tile had 515
 # SLVT cells against 802). 1.05 gives the fewest SLVT cells of the prices
-# whose area is no larger than price 1's. The price is kept in
+# whose area is no larger than price 1's, but its netlist was slower: the
+# repair after the tree missed by 18.4 ps with RVT and LVT and took 586
+# SLVT cells (1,116 after the routed repair, build of 87cb3ce), so the
+# price stays at 1 (flow/mpic_tile_2_0/setup.tcl takes the clock gates
+# to RVT instead). The price is kept in
 # flow/mpic_tile_2_0/synth_leak_price, which synthesis's inputs hash.
 R20_TILE_LEAK_PRICE = $(strip $(file < flow/mpic_tile_2_0/synth_leak_price))
 

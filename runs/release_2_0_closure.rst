@@ -196,8 +196,10 @@ where missing after the placement repair
 synthesis price of SLVT 1.3 in place of 1     -8 uW        not run: 59.4%
 (851 SLVT cells from synthesis against                     at the scan
 1,223; 8e83e61)                                            swap
-synthesis price of SLVT 1.05 (803 SLVT        -8 uW        (run pending)
-cells, 4,025.9 um2 against 4,041.0 um2)
+synthesis price of SLVT 1.05 (803 SLVT        -8 uW        not run: SLVT
+cells, 4,025.9 um2 against 4,041.0 um2;                    1,116 after the
+87cb3ce)                                                   routed repair
+price 1 again; clock gates in RVT             -6 uW        (run pending)
 ============================================  ===========  ===============
 
 The swap stage in release 1.2's passes took back 118 swaps at FF next to

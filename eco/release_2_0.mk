@@ -117,27 +117,31 @@ $(R20_LP_TOP_ROOT)/.links:
 # leakage price (plan, section 12; release 1.3 record, section 3)
 R20_LEAK_PRICE = $(R13_LEAK_PRICE)
 
-# The tile's synthesis prices SLVT higher. On the tile of the build of
-# ef041e2 (flops RVT, chain ends SLVT), 798 of its 802 SLVT cells came
+# The tile's synthesis price of SLVT. On the tile of the build of ef041e2
+# (price 1, flops RVT, chain ends SLVT), 798 of its 802 SLVT cells came
 # from synthesis and leaked 49.6 uW of 204.3 uW at SS (62 nW a cell), and
 # no layout repair stepped a cell to SLVT; the swap stage kept them under
-# its 15 ps floor. Synthesis trials of the tile by price (area, SLVT and
-# LVT cells): 1: 4,041.0 um2, 1,223, 10,702; 1.05: 4,025.9 um2, 803,
-# 11,166; 1.1: 4,068.3 um2, 1,072, 10,921; 1.15: 4,028.9 um2, 1,342,
-# 10,395; 1.2: 4,039.8 um2, 1,361, 10,728; 1.25: 4,120.0 um2, 864, 10,672;
-# 1.3: 4,084.6 um2, 851, 10,412; 1.4: 4,090.7 um2, 1,054, 10,212; 1.6:
-# 4,105.0 um2, 796, 10,088; 2: 4,129.2 um2, 1,000, 9,269; 4: 4,324.5 um2,
-# 538, 7,427. The count does not fall steadily with the price. The core is
-# fixed at 7,322 um2, and the floorplan check holds the scan-swapped cells
-# within one point of 58%: price 1 gave 58.8%, and the layout of price
-# 1.3 (build of 8e83e61) 59.4%, which fails it (its routed tile had 515
-# SLVT cells against 802). 1.05 gives the fewest SLVT cells of the prices
-# whose area is no larger than price 1's, but its netlist was slower: the
-# repair after the tree missed by 18.4 ps with RVT and LVT and took 586
-# SLVT cells (1,116 after the routed repair, build of 87cb3ce), so the
-# price stays at 1 (flow/mpic_tile_2_0/setup.tcl takes the clock gates
-# to RVT instead). The price is kept in
-# flow/mpic_tile_2_0/synth_leak_price, which synthesis's inputs hash.
+# its 15 ps floor. Synthesis trials of the tile by price (area in um2,
+# SLVT cells, worst slack in ps by ideal clocks before any repair):
+#   0.9 4,031.4 624 -89.2    0.95 3,994.0 867 -82.7   1 4,041.0 1,223 -75.4
+#   1.02 4,044.9 769 -118.9  1.05 4,025.9 803 -90.6   1.08 4,035.3 1,261 -87.7
+#   1.1 4,068.3 1,072 -74.0  1.12 4,049.0 1,237 -85.7 1.15 4,028.9 1,342 -76.4
+#   1.18 4,083.5 1,063 -103.2 1.2 4,039.8 1,361 -66.4 1.25 4,120.0 864 -91.4
+#   1.3 4,084.6 851 -81.4    1.35 4,118.2 830 -92.9   1.4 4,090.7 1,054 -71.7
+#   1.5 4,143.4 937 -81.8    1.6 4,105.0 796 -92.7    2 4,129.2 1,000 -93.9
+#   4 4,324.5 538 -88.4
+# The count does not follow the price. The core is fixed at 7,322 um2,
+# and the floorplan check holds the scan-swapped cells within one point of
+# 58%: price 1 gave 58.8%, so synthesis may add about 15 um2. Layouts:
+# price 1.3 (build of 8e83e61) reached 59.4% at the scan swap and failed
+# that check, though its routed tile had 515 SLVT cells against 802;
+# price 1.05 (build of 87cb3ce) missed setup by 18.4 ps after the tree
+# and its repair took 586 SLVT cells. Price 0.95 has the least area
+# (58.1% expected) with 356 fewer SLVT cells than price 1, and a worst
+# slack before repair (-82.7 ps) next to that of price 1.3 (-81.4 ps),
+# whose layout needed no SLVT repair.
+# The price is kept in flow/mpic_tile_2_0/synth_leak_price, which
+# synthesis's inputs hash.
 R20_TILE_LEAK_PRICE = $(strip $(file < flow/mpic_tile_2_0/synth_leak_price))
 
 # The tile's synthesis maps every flop to RVT, and its layout repairs

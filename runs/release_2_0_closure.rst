@@ -199,7 +199,15 @@ synthesis price of SLVT 1.3 in place of 1     -8 uW        not run: 59.4%
 synthesis price of SLVT 1.05 (803 SLVT        -8 uW        not run: SLVT
 cells, 4,025.9 um2 against 4,041.0 um2;                    1,116 after the
 87cb3ce)                                                   routed repair
-price 1 again; clock gates in RVT             -6 uW        (run pending)
+price 1 again; clock gates in RVT             -6 uW        not run: gate
+(ccb2263)                                                  enables from
+                                                           stall -14.9 ps
+                                                           after the tree,
+                                                           1,078 SLVT
+                                                           after the
+                                                           routed repair
+price 0.95, clock gates LVT (3,994.0 um2,     -8 uW        (run pending)
+867 SLVT cells from synthesis)
 ============================================  ===========  ===============
 
 The swap stage in release 1.2's passes took back 118 swaps at FF next to

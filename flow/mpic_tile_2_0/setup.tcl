@@ -92,34 +92,6 @@ set dont_use_cells  [concat $dont_use_cells $fast_flops]
 set repair_dont_use [concat $repair_dont_use $fast_flops]
 set eco_dont_use    [concat $eco_dont_use $fast_flops]
 
-# ---------------------------------------------------------------------------
-# Clock gates
-# ---------------------------------------------------------------------------
-# Clock gates are RVT. On the tile of the build of ef041e2 its 131 LVT
-# clock gates, which the repairs had sized up to ICGx8DC, leaked 7.4 uW of
-# 204.3 uW at SS, and the swap stage keeps clock gates by rule. An RVT
-# gate leaks about a fifth of its LVT twin (ICGx1: 5 nW against 24 nW),
-# for a few ps more delay on the gated branches, which the tree builder
-# balances and the latency pad (clock.tcl) counts. The gates step to RVT
-# before the first repair, and every later sizing keeps them there. Clock
-# buffers stay LVT: RVT would lengthen the tree past the latency that the
-# top is balanced to.
-set lvt_clock_gates {ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL}
-set dont_use_cells  [concat $dont_use_cells $lvt_clock_gates]
-set repair_dont_use [concat $repair_dont_use $lvt_clock_gates]
-set eco_dont_use    [concat $eco_dont_use $lvt_clock_gates]
-set clock_dont_use  [concat $clock_dont_use $lvt_clock_gates]
-
-proc clock_gates_to_rvt {} {
-  set count 0
-  foreach inst [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-    set cell [get_property $inst ref_name]
-    if {![regexp {^(ICG\S+)_ASAP7_75t_(L|SL)$} $cell -> base]} continue
-    if {[replace_cell $inst ${base}_ASAP7_75t_R]} { incr count }
-  }
-  puts "clock gates stepped to RVT: $count"
-}
-
 # The flops that drive an output port keep the time of the output's
 # budget where their path needs it. On the first tile with RVT flops the
 # ends of the scan chains missed their scan_out budget by up to 4.8 ps at
@@ -170,7 +142,6 @@ proc missing_port_flops_to_slvt {} {
 }
 
 proc repair_placed {} {
-  clock_gates_to_rvt
   scan_ends_to_slvt
   repair_setup $::setup_margin
   if {[missing_port_flops_to_slvt]} {

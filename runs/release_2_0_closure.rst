@@ -206,8 +206,12 @@ price 1 again; clock gates in RVT             -6 uW        not run: gate
                                                            1,078 SLVT
                                                            after the
                                                            routed repair
-price 0.95, clock gates LVT (3,994.0 um2,     -8 uW        (run pending)
-867 SLVT cells from synthesis)
+price 0.95, clock gates LVT (3,994.0 um2,     -8 uW        not run: 940
+867 SLVT cells from synthesis; 00f58bb)                    SLVT; the SLVT
+                                                           round after the
+                                                           tree took 343
+                                                           for 1.7 ps
+price 0.95, SLVT only in the routed repair    -6 uW        (run pending)
 ============================================  ===========  ===============
 
 The swap stage in release 1.2's passes took back 118 swaps at FF next to

@@ -150,6 +150,31 @@ proc repair_placed {} {
   vt_shares "placement repair"
 }
 
+# Before routing, a setup miss left after the LVT and RVT rounds goes on to
+# the next stage's repair, and only the routed repair may take SLVT. The
+# repair aims 1 to 1.5% of the period past its margin on a placement, so a
+# round with SLVT allowed there took far more cells than the miss asked
+# for: on the tile of the build of 00f58bb a miss of 1.7 ps after the tree
+# took 343 SLVT cells (685 after the placement repair, 1,028 after the
+# tree), and a miss of 15.0 ps on a trial at price 0.9, 596.
+proc repair_after_tree {} {
+  repair_electrical
+  repair_setup $::setup_margin
+  repair_hold 0
+  repair_setup 0
+  puts [format "setup after the tree's repair: %.1f ps, left to the next stage" [worst_slack -max]]
+  vt_shares "repair after the tree"
+}
+
+proc repair_on_routes {} {
+  repair_electrical
+  repair_setup 0
+  repair_hold 0
+  repair_setup 0
+  puts [format "setup after the repair on global routes: %.1f ps, left to the routed repair" [worst_slack -max]]
+  vt_shares "repair on global routes"
+}
+
 # The last setup round may take SLVT logic, never SLVT flops
 proc repair_with_slvt {margin} {
   set worst [worst_slack -max]

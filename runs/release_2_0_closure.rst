@@ -211,7 +211,8 @@ price 0.95, clock gates LVT (3,994.0 um2,     -8 uW        not run: 940
                                                            round after the
                                                            tree took 343
                                                            for 1.7 ps
-price 0.95, SLVT only in the routed repair    -6 uW        (run pending)
+price 0.95, SLVT only in the routed repair    -6 uW        0.1992 mW
+(6fd5d9c)
 ============================================  ===========  ===============
 
 The swap stage in release 1.2's passes took back 118 swaps at FF next to

@@ -225,7 +225,7 @@ $(R20_PRE_RC)/parasitics/SS.spef: $(R20_TILE)/final/inputs.sha | $(R20_TILE)/fin
 
 $(R20_LP_TILE)/eco/inputs.sha: $(R20_TILE)/final/inputs.sha $(R20_PRE_RC)/parasitics/SS.spef $(RECOVER_SCRIPTS) \
                                $(R20_TILE_SETTINGS) flow/mpic_tile_2_0/recover.tcl flow/mpic_tile_1_3/recover.tcl \
-                               flow/mpic_tile/recover.tcl flow/mpic_tile_2_0/recover_rounds.mk \
+                               flow/mpic_tile/recover.tcl flow/mpic_tile_2_0/recover_rounds.mk flow/mpic_tile_2_0/setup_eco.tcl \
                                $(R20_TILE_SDC) constraints/mpic_tile_shift.sdc FORCE
 	$(hash_inputs)
 
@@ -235,6 +235,9 @@ $(R20_LP_TILE)/eco/mpic_tile.odb: $(R20_LP_TILE)/eco/inputs.sha | $(R20_TILE)/fi
 	@rm -rf $(R20_LP_TILE)/recover && mkdir -p $(R20_LP_TILE)/recover
 	export RECOVER_SDC_EXTRA="constraints/mpic_tile_2_0/loads.sdc"; \
 	$(call r20_recover_rounds,mpic_tile,$(R20_LP_TILE),$(R20_LP_TILE_ROOT),$(R20_TILE),$(R20_PRE_RC))
+	cd $(R20_LP_TILE_ROOT) && $(call pnr_script,mpic_tile,flow/mpic_tile/setup_eco.tcl,$(CURDIR)/$(R20_LP_TILE)/eco/setup_eco.log) \
+	  || { grep -E "Error|error" $(CURDIR)/$(R20_LP_TILE)/eco/setup_eco.log | tail -5; exit 1; }
+	@grep "^setup ECO" $(R20_LP_TILE)/eco/setup_eco.log
 
 # $(call r20_after_swap,DESIGN,BUILD,ROOT,SETTINGS,MORE_GDS,VIEW_INPUTS)
 define r20_after_swap

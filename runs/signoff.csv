@@ -31,21 +31,21 @@ mpic_tile_1_3,wire_length_um,145320
 mpic_tile_2_0,bench_batch_cycles,192
 mpic_tile_2_0,bench_latency_cycles,196
 mpic_tile_2_0,bench_swapped_beats,0
-mpic_tile_2_0,cell_area_um2,4641.08
+mpic_tile_2_0,cell_area_um2,4635.86
 mpic_tile_2_0,core_area_um2,7321.99
 mpic_tile_2_0,die_area_um2,7722.88
 mpic_tile_2_0,excepted_endpoints,0
 mpic_tile_2_0,exceptions,4
-mpic_tile_2_0,hold_slack_ns,0.00757
+mpic_tile_2_0,hold_slack_ns,0.011136
 mpic_tile_2_0,latency_cycles,196
 mpic_tile_2_0,latency_spread_cycles,0
 mpic_tile_2_0,period_ns,0.889
 mpic_tile_2_0,pixel_rate_mpix_s,93.75
-mpic_tile_2_0,power_mw,4.18724
-mpic_tile_2_0,setup_slack_ns,0.006814
-mpic_tile_2_0,synth_cells,28609
+mpic_tile_2_0,power_mw,4.21324
+mpic_tile_2_0,setup_slack_ns,0.000975
+mpic_tile_2_0,synth_cells,28310
 mpic_tile_2_0,timed_endpoints,14754
-mpic_tile_2_0,wire_length_um,146739
+mpic_tile_2_0,wire_length_um,147429
 mpic_tile_eco,bench_batch_cycles,208
 mpic_tile_eco,bench_latency_cycles,212
 mpic_tile_eco,bench_swapped_beats,0

@@ -134,6 +134,18 @@ proc tile_output_limits {} {
   puts "tile outputs held to their constraint loads: $count"
 }
 
+# scan_en and test_mode are held by case analysis in the top's SDC, and a
+# repair of the electrical limits leaves their nets alone then, while the
+# sign-off judges their edges: on the top built on the tile of 6fd5d9c,
+# whose view gives scan_en 8.86 fF, nine tile scan_en pins saw up to 407
+# ps at SS against 315 ps. Each such repair frees them, as the tile's does.
+proc repair_electrical {} {
+  set held [get_ports {scan_en test_mode}]
+  unset_case_analysis $held
+  repair_design
+  set_case_analysis 0 $held
+}
+
 proc repair_placed {} {
   tile_output_limits
   repair_setup $::setup_margin
@@ -142,7 +154,7 @@ proc repair_placed {} {
 
 proc repair_after_tree {} {
   tile_output_limits
-  repair_design
+  repair_electrical
   repair_setup $::setup_margin
   repair_hold
   repair_setup 0
@@ -152,7 +164,7 @@ proc repair_after_tree {} {
 
 proc repair_on_routes {} {
   tile_output_limits
-  repair_design
+  repair_electrical
   repair_setup 0
   repair_hold
   repair_setup 0
@@ -164,7 +176,7 @@ proc repair_on_routes {} {
 # slack above the margin to leakage
 proc repair_routed {} {
   tile_output_limits
-  repair_design
+  repair_electrical
   repair_setup $::eco_setup_margin
   repair_hold
   repair_setup 0

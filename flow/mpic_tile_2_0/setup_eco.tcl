@@ -20,8 +20,10 @@
 source flow/lib/common.tcl
 
 # The margin on the flow's extraction at SS: the views and the flat check
-# need no miss there, and each step to a faster threshold costs leakage
-set margin 3.0
+# need no miss there, and each step to a faster threshold costs leakage.
+# At 3 ps (build of 4776b43) the ECO stepped 66 cells for +0.87 ps, and
+# the tile's leakage rose from 0.1992 to 0.2016 mW at SS, past its goal.
+set margin 0.3
 set ::clock_tree_built 1
 load_stage eco {SS FF}
 unset_dont_use $dont_use_cells

@@ -304,16 +304,16 @@ $(R20_TOP_PRE_RC)/parasitics/SS.spef: $(R20_TOP)/final/inputs.sha | $(R20_TOP)/f
 
 $(R20_LP_TOP)/eco/inputs.sha: $(R20_TOP)/final/inputs.sha $(R20_TOP_PRE_RC)/parasitics/SS.spef $(R20_LP_TILE)/views/inputs.sha \
                               $(RECOVER_SCRIPTS) $(R20_TOP_SETTINGS) flow/mpic_top_2_0/recover.tcl flow/mpic_top/recover.tcl \
-                              $(R20_TOP_SDC) constraints/mpic_top_shift.sdc flow/mpic_top_2_0/output_eco.tcl FORCE
+                              $(R20_TOP_SDC) constraints/mpic_top_shift.sdc flow/mpic_top_2_0/port_eco.tcl FORCE
 	$(hash_inputs)
 
 $(R20_LP_TOP)/eco/mpic_top.odb: $(R20_LP_TOP)/eco/inputs.sha | $(R20_TOP)/final/mpic_top.odb $(R20_LP_TILE)/views/mpic_tile_SS.lib \
                                 $(LP_TABLE) $(R20_LP_TOP_ROOT)/.links
 	@rm -rf $(R20_LP_TOP)/recover && mkdir -p $(R20_LP_TOP)/recover
 	$(call recover_stage,mpic_top,$(R20_LP_TOP),$(R20_LP_TOP_ROOT),$(R20_TOP),$(R20_TOP_PRE_RC))
-	cd $(R20_LP_TOP_ROOT) && $(call pnr_script,mpic_top,flow/mpic_top/output_eco.tcl,$(CURDIR)/$(R20_LP_TOP)/eco/output_eco.log) \
-	  || { grep -E "Error|error" $(CURDIR)/$(R20_LP_TOP)/eco/output_eco.log | tail -5; exit 1; }
-	@grep "^output ECO" $(R20_LP_TOP)/eco/output_eco.log
+	cd $(R20_LP_TOP_ROOT) && $(call pnr_script,mpic_top,flow/mpic_top/port_eco.tcl,$(CURDIR)/$(R20_LP_TOP)/eco/port_eco.log) \
+	  || { grep -E "Error|error" $(CURDIR)/$(R20_LP_TOP)/eco/port_eco.log | tail -5; exit 1; }
+	@grep "^port ECO" $(R20_LP_TOP)/eco/port_eco.log
 
 $(eval $(call r20_after_swap,mpic_top,$(R20_LP_TOP),$(R20_LP_TOP_ROOT),$(R20_TOP_SETTINGS),$(R20_LP_TILE)/final/mpic_tile.gds,$(R20_LP_TILE)/views/inputs.sha))
 

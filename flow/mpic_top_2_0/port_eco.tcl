@@ -1,5 +1,5 @@
 # ===========================================================================
-# output_eco.tcl         release 2.0 top: output paths without the
+# port_eco.tcl           release 2.0 top: port paths without the
 #                        reference register's shared clock path
 # ===========================================================================
 # A scripted ECO on the routed top after its swap stage. The top's output
@@ -11,13 +11,15 @@
 # credit: +22.6 ps at the top, and -35.2 ps in the flat run, whose
 # reference is a tile register (16.5 ps of credit).
 #
-# The ECO times the paths to the output ports alone, with no
-# reconvergence credit, and steps their cells to a faster threshold of the
+# The ECO times the port paths alone (from the input ports and to the
+# output ports), with no reconvergence credit, and steps their cells to a faster threshold of the
 # same footprint until each meets its delay: no cell moves and no wire
 # changes. Clock tree cells and clock gates keep their cells. Hold at FF
 # must not fall below the level's margin, or its value before the ECO
 # where that was lower, or the stage fails. It writes the eco stage's
-# database again.
+# database again. Timing the outputs alone (build of 724fded) left
+# prior_valid into the prior FIFO's ready register at -5.4 ps in the flat
+# run, the same reference seen from an input.
 
 source flow/lib/common.tcl
 
@@ -25,7 +27,7 @@ set ::clock_tree_built 1
 load_stage eco {SS FF}
 unset_dont_use $dont_use_cells
 
-set work $build_dir/eco/output_eco
+set work $build_dir/eco/port_eco
 file mkdir $work
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $work/$design.spef
@@ -50,19 +52,22 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Only the output ports are setup endpoints here
+# Only the port paths are timed here: a path from a register or a tile
+# output to a register, a clock gate or a tile input is left out
+set launches  [concat [all_registers -clock_pins] \
+                      [get_pins -quiet -of_objects [get_cells u_tile_*] -filter "direction==output"]]
 set registers [all_registers -data_pins]
 set gates     [get_pins -quiet -hierarchical -filter "lib_pin_name==ENA"]
 set tiles     [get_pins -quiet -of_objects [get_cells u_tile_*] -filter "direction==input"]
-set_false_path -setup -to $registers
-if {[llength $gates]} { set_false_path -setup -to $gates }
-if {[llength $tiles]} { set_false_path -setup -to $tiles }
+set_false_path -setup -from $launches -to $registers
+if {[llength $gates]} { set_false_path -setup -from $launches -to $gates }
+if {[llength $tiles]} { set_false_path -setup -from $launches -to $tiles }
 set sta_crpr_enabled 0
 
 set outputs_before [worst_slack -max -scene SS]
 set cells_before [dict create]
 foreach inst [get_cells *] { dict set cells_before [get_full_name $inst] [get_property $inst ref_name] }
-puts [format "output ECO: before, output setup %.2f ps at SS without reconvergence credit, hold %.2f ps at FF" \
+puts [format "port ECO: before, port path setup %.2f ps at SS without reconvergence credit, hold %.2f ps at FF" \
   $outputs_before $hold_before]
 if {$outputs_before < 0.0} {
   repair_timing -setup -setup_margin 0 -sequence vt_swap -match_cell_footprint -skip_cell_moves
@@ -76,7 +81,7 @@ set out [open $work/changes.tsv w]
 puts $out "instance\tbefore\tafter"
 foreach inst [get_cells *] {
   set name [get_full_name $inst]
-  if {![dict exists $cells_before $name]} { error "output ECO: new cell $name" }
+  if {![dict exists $cells_before $name]} { error "port ECO: new cell $name" }
   set cell [get_property $inst ref_name]
   if {[dict get $cells_before $name] ne $cell} {
     puts $out "$name\t[dict get $cells_before $name]\t$cell"
@@ -84,15 +89,15 @@ foreach inst [get_cells *] {
   }
 }
 close $out
-if {[llength [get_cells *]] != [dict size $cells_before]} { error "output ECO: the cell count changed" }
+if {[llength [get_cells *]] != [dict size $cells_before]} { error "port ECO: the cell count changed" }
 foreach inst $kept { $inst setDoNotTouch 0 }
-puts [format "output ECO: after, output setup %.2f ps at SS without reconvergence credit, hold %.2f ps at FF; %d cells stepped (%s)" \
+puts [format "port ECO: after, port path setup %.2f ps at SS without reconvergence credit, hold %.2f ps at FF; %d cells stepped (%s)" \
   $outputs_after $hold_after $changed $work/changes.tsv]
 
 if {$outputs_after < 0.0} {
-  error [format "output ECO: output setup %.2f ps at SS without reconvergence credit" $outputs_after]
+  error [format "port ECO: port path setup %.2f ps at SS without reconvergence credit" $outputs_after]
 }
 if {$hold_after < min($hold_margin, $hold_before)} {
-  error [format "output ECO: hold %.2f ps at FF after the ECO, below %.2f ps" $hold_after [expr {min($hold_margin, $hold_before)}]]
+  error [format "port ECO: hold %.2f ps at FF after the ECO, below %.2f ps" $hold_after [expr {min($hold_margin, $hold_before)}]]
 }
 save_stage eco

@@ -16,7 +16,12 @@
 # same footprint until each meets its delay: no cell moves and no wire
 # changes. Clock tree cells and clock gates keep their cells. Hold at FF
 # must not fall below the level's margin, or its value before the ECO
-# where that was lower, or the stage fails. It writes the eco stage's
+# where that was lower, or the stage fails. The port paths are aimed 15 ps
+# past their delays: timing all of them without the credit (build of
+# 91f6b32) read prior_valid into the prior FIFO's ready register at
+# +6.2 ps or better at the top, and the flat run read -5.4 ps, since the
+# flat reference register is a tile's and arrives 11.6 ps later on that
+# path's reading. It writes the eco stage's
 # database again. Timing the outputs alone (build of 724fded) left
 # prior_valid into the prior FIFO's ready register at -5.4 ps in the flat
 # run, the same reference seen from an input.
@@ -69,8 +74,9 @@ set cells_before [dict create]
 foreach inst [get_cells *] { dict set cells_before [get_full_name $inst] [get_property $inst ref_name] }
 puts [format "port ECO: before, port path setup %.2f ps at SS without reconvergence credit, hold %.2f ps at FF" \
   $outputs_before $hold_before]
-if {$outputs_before < 0.0} {
-  repair_timing -setup -setup_margin 0 -sequence vt_swap -match_cell_footprint -skip_cell_moves
+set margin 15.0
+if {$outputs_before < $margin} {
+  repair_timing -setup -setup_margin $margin -sequence vt_swap -match_cell_footprint -skip_cell_moves
 }
 set outputs_after [worst_slack -max -scene SS]
 

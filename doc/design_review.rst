@@ -493,7 +493,11 @@ is named as such.
        changed no cell; the stage in rounds kept 3,741 swaps against 2,780;
        synthesis without SLVT grew the tile past its floorplan; RVT flops
        saved 24 uW on the flops and the repairs took it back in SLVT logic.
-       The goal stays open at 0.2075 mW against 0.2011 mW, listed in
+       On the build of a8d77f0 the goal stayed open at 0.2075 mW. On the
+       final build (e5277a7, section 11 of the closure record) it is met:
+       0.1992 mW at SS with synthesis at a SLVT price of 0.95, SLVT
+       repair only on the routed tile, and the chain ends alone in SLVT;
+       the tile's run is SIGNOFF PASS and its row left
        ``signoff/pending``.
    * - D6
      - The tile's shares were set by hold at FF and in shift mode too, and
@@ -508,7 +512,10 @@ is named as such.
        r20-port-table``). No group comes within 10 ps of
        failing (the least is ``load_data`` setup at the top, +15.3 ps at
        SS; the least hold +39.7 ps flat at FF), so no share was derived
-       again and the files of releases 1.0 to 1.3 are unchanged.
+       again and the files of releases 1.0 to 1.3 are unchanged. On the
+       final build (e5277a7) the ``result`` group comes within 10 ps at
+       the top (+7.1 ps setup at SS): its shares are due to be derived
+       again for release 2.0 alone, which was not done (listed as open).
    * - D7
      - Halving the M6 pitch puts straps over the tile rows' pins again,
        and a congestion map shows neither pin-access shorts nor delay

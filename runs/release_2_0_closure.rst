@@ -402,3 +402,149 @@ bit that moved most.
   not made for this build: neither level passes, and ``make signoff``
   would end with a failed step on both and on the loads check.
 - No locked limit was found to misstate the requirements.
+
+11 Final builds
+===============
+
+Sections 2 to 10 give the builds up to commit a8d77f0. The builds below
+followed, each on the one above it; the build of commit e5277a7 is the
+final one (the tile's files are those of 724fded, which later commits
+left unchanged). The machine was new, so every release was built again
+from committed files first: releases 1.0 to 1.3 equal their 28 recorded
+sums (``make check-release-sums``, 2,088 s with the builds).
+
+=========  ==========================================  ===================
+Commit     Change                                      Result
+=========  ==========================================  ===================
+ef041e2    chain ends in SLVT, other port flops RVT    tile 0.2043 mW at
+                                                       SS, setup +2.2 ps
+8e83e61    synthesis price of SLVT 1.3                 59.4% at the scan
+                                                       swap: refused
+87cb3ce    price 1.05                                  SLVT repair after
+                                                       the tree: refused
+ccb2263    price 1, clock gates in RVT                 gate enables -14.9
+                                                       ps after the tree:
+                                                       refused
+00f58bb    price 0.95                                  SLVT repair after
+                                                       the tree: refused
+6fd5d9c    only the routed repair may take SLVT        tile 0.1992 mW;
+                                                       flow setup -0.02
+                                                       ps, top min period
+                                                       and flat -0.02 ps
+4776b43    tile setup ECO (3 ps), top electrical       tile 0.2016 mW:
+           repair frees scan_en                        goal missed
+f046222    top: third buffer on the pix_ready          top port register
+           register's clock                            skew (below)
+724fded    tile setup ECO at 0.3 ps (one cell);        tile SIGNOFF PASS,
+           top ECO on its outputs                      0.1992 mW; flat
+                                                       -5.4 ps at an input
+91f6b32    top ECO on every port path                  flat -5.4 ps
+e5277a7    top ECO aims 15 ps past each port path      flat clean; final
+=========  ==========================================  ===================
+
+Leakage. The levers, each named with its estimate before its run, are in
+section 6's table. The one that met the goal was the pair of price 0.95
+and no SLVT repair before routing: the layout's repairs had taken
+hundreds of SLVT cells for misses of a few ps after the tree (343 cells
+for 1.7 ps), since the repair aims past its margin on a placement. The
+synthesis trials by price (19 prices, listed in ``eco/release_2_0.mk``)
+show that the SLVT count does not follow the price. The final tile leaks
+0.1992 mW at SS against 0.2011 mW.
+
+Tile setup ECO. The tile's views and the flat check read the flow's
+extraction, which left one register path at -0.02 ps on the tile of
+6fd5d9c (the sign-off's extraction read +0.98 ps); the top then failed
+its minimum period on all 16 tile clock pins. ``flow/mpic_tile_2_0/
+setup_eco.tcl`` steps cells of the paths under its margin to a faster
+threshold of the same footprint after the swap stage, nothing moved or
+rerouted, and fails if hold at FF falls. At 3 ps it stepped 66 cells for
++0.87 ps and the tile leaked 0.2016 mW; at 0.3 ps it steps one full
+adder to SLVT, and the flow reads +0.70 ps.
+
+Top port ECO. The top's port delays count from the register nearest the
+mean clock arrival. On these builds that was the reset synchroniser's
+first stage, so the second stage's paths to ``res_valid``,
+``prior_ready`` and ``pix_ready`` took 62.1 ps of reconvergence credit:
++22.6 ps at the top, -35.2 ps in the flat run, whose reference is a tile
+register. ``flow/mpic_top_2_0/port_eco.tcl`` times the port paths alone
+without that credit and steps their cells to faster thresholds of the
+same footprint, 15 ps past each delay, since ``prior_valid`` into the
+prior FIFO's ready register still read -5.4 ps flat where the top read
++6.2 ps or better: 8 cells, -13.5 ps to +16.2 ps.
+
+The pix_ready register. Release 1.0's settings put two buffers before
+its clock pin so that ``res_ready`` reaches it across the die. On the top
+of 4776b43 ``res_ready`` missed it by 6.1 ps in the flow, and a third
+buffer was added (f046222), on a reading of the register's clock against
+the mean before routing (473.1 ps) where the routed mean was 443.7 ps.
+The sign-off puts that register 55.1 ps after the mean at SS, against
+the 5% of the period (44.45 ps) that a port register may lie off it.
+This is the top's open item.
+
+Sign-off runs on the final build (excerpts in
+``runs/release_2_0_closure_signoff.txt``):
+
+==========================  =============================  =============================
+Figure                      tile                           top
+==========================  =============================  =============================
+verdict                     SIGNOFF PASS, 28 passed        SIGNOFF FAIL, 28 passed
+setup at SS                 +1.0 ps                        +7.1 ps
+hold at FF                  +11.1 ps                       +9.4 ps
+IR drop                     0.22% (share 1%)               1.30% VDD / 1.21% VSS
+leakage at SS               0.1992 mW (goal 0.2011)        0.0608 mW own (goal 0.2209)
+power at SS                 4.213 mW                       69.38 mW with the tiles
+cells, synthesis / routed   28,310 / 30,987                7,271 / 12,769 (own)
+batch, latency              192, 196 (spread 0)            192, 196 (spread 0)
+==========================  =============================  =============================
+
+The block leaks 16 x 0.1992 + 0.0608 = 3.249 mW at SS. The tile's
+mean clock latency is 215.2 ps at SS and 128.8 ps at FF (first pass
+213.4 ps), and every tile output's load at the top is within its
+constraint load, least headroom 1.72 fF (``make r20-loads-table``).
+
+Project checks on the final build: flat timing clean in both modes at
+both corners (functional setup +0.9 ps at SS, hold +10.0 ps at FF; skew
+79.7 ps at SS and 51.0 ps at FF; insertion 519.9 ps at SS against 595
+ps); SLVT share 2.1% in the tile and 0.4% at the top; tile utilisation
+63.3% (58.1% after the scan swap); the floorplan check passes at both
+levels; 4 and 68 chains shift; control outputs known after reset. The
+hand-off read-back passes 14 of 16 runs: in the top's shift mode at SS
+and FF, OpenSTA's worst setup to the cells (over 5 ns of slack, an APB
+input path at slews up to 132 ps) differs from the flow's by 10.8 ps
+and 6.5 ps, outside the check's 1.5 ps bound.
+
+Port groups at the final top (``make r20-port-table``), worst slack in
+ps, setup at SS and hold at FF, functional mode (the shift mode's setup
+has over 9 ns):
+
+=========  ========  =======  ========  =======  ==============
+Group      top       top      flat      flat     share func
+           setup SS  hold FF  setup SS  hold FF  max/min
+=========  ========  =======  ========  =======  ==============
+load_data  15.1      41.8     16.2      43.7     in 690/15
+load_en    59.4      83.8     20.6      83.3     in 586/0
+broadcast  44.0      67.5     20.3      69.9     in 690/15
+stall      21.5      234.7    32.8      225.1    in 500/0
+result     7.1       93.4     14.9      84.1     out 690/15
+=========  ========  =======  ========  =======  ==============
+
+The result group comes within 10 ps of failing at the top (7.1 ps), so
+its shares are due to be derived again for release 2.0 (design review,
+D6); that was not done on this build.
+
+The clock gates whose enables the input ports reach (``make
+r20-port-gates``, final top): the loader's ``u_active`` gates 0 and 1
+have +18.4 and +16.4 ps of setup at SS, the split copy of gate 0 +178.8
+ps, and every gate's hold at FF is +50.8 ps or more.
+
+Open on the final build:
+
+- The top's sign-off: the pix_ready register's clock skew (above), so
+  the top is not SIGNOFF PASS, and ``make signoff`` and ``--release`` were
+  not run.
+- The top's hand-off read-back in the shift mode (above).
+- The result port group's shares (above).
+- The tile's port arcs were not compared with the first pass again: the
+  first pass's views were not rebuilt on this machine.
+- Setup at SS is small at the tile and flat (+1.0 and +0.9 ps): the
+  tile's setup ECO was held to one cell to keep the leakage goal.

@@ -18,30 +18,32 @@ and 212 edges on a die of 584.50 x 266.22 um.
 
 ## Release 2.0, measured
 
-Figures come from the build of commit a8d77f0: the recording sign-off
-runs of `mpic_tile_2_0` and `mpic_top_2_0`, the power-only runs at TT,
-and `make r20-checks`, `make check-floorplan-2-0`, `make r20-handoff` and
-`make r20-loads-table` on the same build (`runs/release_2_0_closure.rst`,
+Figures come from the build of commit e5277a7 (the tile's files are those
+of 724fded): the sign-off runs of `mpic_tile_2_0` and `mpic_top_2_0`, the
+power-only run at TT, and `make r20-checks`, `make check-floorplan-2-0`,
+`make r20-handoff` and `make r20-loads-table` on the same build
+(`runs/release_2_0_closure.rst`, section 11;
 `runs/release_2_0_closure_signoff.txt`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS (889 ps, 5% OCV, 27 ps uncertainty) | WNS >= 0 | tile +6.8 ps, top +11.9 ps, flat +6.9 ps | sign-off `slack`; `make r20-checks` |
-| Hold at FF (8 ps uncertainty) | WNS >= 0 | tile +7.6 ps, top +9.2 ps, flat +9.0 ps | as above |
-| Clock skew across the hierarchy | <= 100 ps | 44.4 ps at SS, 27.0 ps at FF | `make r20-checks` (flat) |
-| Insertion delay | <= 595 ps | 461.5 ps at SS | as above |
-| Static IR drop | tile 1%, top 2% (closure: 1.9%) | tile 0.18%; top 1.29% VDD, 1.20% VSS | sign-off `ir` |
-| Leakage at SS, 100 C | tile <= 0.2011 mW, top's own <= 0.2209 mW | tile 0.2075 mW (**open**), top's own 0.0630 mW, block 3.383 mW | sign-off `power`, goal `leakage_power_mw` |
-| Total power at TT | stated beside release 1.3 | tile 5.009 mW, top's own 2.294 mW, block 82.44 mW (0.879 mW per Mpixel/s; release 1.3: 75.57 mW, 0.874) | power-only runs at TT |
+| Setup at SS (889 ps, 5% OCV, 27 ps uncertainty) | WNS >= 0 | tile +1.0 ps, top +7.1 ps, flat +0.9 ps | sign-off `slack`; `make r20-checks` |
+| Hold at FF (8 ps uncertainty) | WNS >= 0 | tile +11.1 ps, top +9.4 ps, flat +10.0 ps | as above |
+| Clock skew across the hierarchy | <= 100 ps | 79.7 ps at SS, 51.0 ps at FF | `make r20-checks` (flat) |
+| Insertion delay | <= 595 ps | 519.9 ps at SS | as above |
+| Port register clock skew at the top | within 5% of the period (44.45 ps) | `pix_ready` register 55.1 ps after the mean (**open**) | top sign-off `clocks` |
+| Static IR drop | tile 1%, top 2% (closure: 1.9%) | tile 0.22%; top 1.30% VDD / 1.21% VSS | sign-off `ir` |
+| Leakage at SS, 100 C | tile <= 0.2011 mW, top's own <= 0.2209 mW | tile 0.1992 mW, top's own 0.0608 mW, block 3.249 mW | sign-off `power`, goal `leakage_power_mw` |
+| Total power at TT | stated beside release 1.3 | @TTROW@ | power-only runs at TT |
 | Die area | <= 166,704 um2 | 166,704 um2 (601.776 x 277.020 um) | top sign-off goal `die_area_um2` |
-| SLVT share | <= 32% per level | tile 2.8%, top 0.4% | `make r20-checks` |
-| Tile utilisation | within 55 to 70% | 63.4% (58.8% after the scan swap) | `make r20-checks`, `make check-floorplan-2-0` |
+| SLVT share | <= 32% per level | tile 2.1%, top 0.4% | `make r20-checks` |
+| Tile utilisation | within 55 to 70% | 63.3% (58.1% after the scan swap) | `make r20-checks`, `make check-floorplan-2-0` |
 | Scan | every chain shifts | 4 tile chains, 68 top chains | `make r20-checks` |
 | Control outputs after reset | never unknown | known at 3,189 core and 558 APB edges | `make r20-checks` |
 | Throughput, latency | >= 72 Mpixel/s; constant, <= B + 8 | 192 cycles a batch (93.75 Mpixel/s); 196 = B + 4, spread 0 | bench in both sign-off runs |
-| Tile output loads at the top | at most the tile's constraint | 67 of 68; `scan_out[0]` 6.06 against 4.88 fF (**open**) | `make r20-loads-table` |
-| Hand-off views | built and read back | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC of both levels | `make r20-handoff` |
-| Sign-off | SIGNOFF PASS | tile OPEN (26 passed, leakage goal open), top OPEN (28 passed, `levels` reads the tile's open run) (**open**) | `signoff run --record` on both levels |
+| Tile output loads at the top | at most the tile's constraint | 68 of 68, least headroom 1.72 fF (the top's wire and load pins; the tile's own wire to each pin is left out) | `make r20-loads-table` |
+| Hand-off views | built and read back | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC of both levels; read-back 14 of 16 runs (top shift mode, **open**) | `make r20-handoff` |
+| Sign-off | SIGNOFF PASS | tile SIGNOFF PASS (28 passed); top SIGNOFF FAIL (28 passed; `clocks` port register skew, and `record` on the rows of the build before, since written again) (**open**) | full `signoff run` on both levels |
 
 ## Releases
 
@@ -51,26 +53,33 @@ and `make r20-checks`, `make check-floorplan-2-0`, `make r20-handoff` and
 | 1.1 | 59ad800 | nearer return first, ECO on 1.0's routed tile | four levels SIGNOFF PASS, `make signoff` from a clean clone (9,633 s), `--release` PASS | `runs/release_1_1.rst` |
 | 1.2 | c305b18 | threshold swaps on 1.1's routed levels | SIGNOFF OPEN: tile leakage 25.7% below 1.1 against the 40% aim (listed in `signoff/pending`) | `runs/release_1_2.rst` |
 | 1.3 | 4473528 | tile placed and routed again for leakage, 1.2's top | both levels SIGNOFF PASS, `make signoff` from a clean clone (4,339 s; make ends with status 2 on the listed interface misses below), `--release` PASS on both | `runs/release_1_3.rst` |
-| 2.0 | a8d77f0 (build), a041ff6 (records) | six MAC lanes, new outline | both levels SIGNOFF OPEN on the tile's leakage goal (listed in `signoff/pending`) | `runs/release_2_0.rst`, `runs/release_2_0_closure.rst` |
+| 2.0 | e5277a7 (build) | six MAC lanes, new outline | tile SIGNOFF PASS; top SIGNOFF FAIL (port register skew); no clean-clone `make signoff` or `--release` yet | `runs/release_2_0.rst`, `runs/release_2_0_closure.rst` |
 
 ## Open items
 
-- Release 2.0's tile leaks 0.2075 mW at SS against its 0.2011 mW goal
-  after three builds at its final loads (the first pass, on release 1.3's
-  lighter loads, read 0.2013 mW). Neither level is SIGNOFF PASS: the
-  tile's goal is listed in `signoff/pending`, and the top's `levels`
-  reads the tile's open run. The swap stage in rounds, RVT flops and a
-  synthesis without SLVT were the levers (`runs/release_2_0_closure.rst`,
-  section 6).
-- Release 2.0's tile port arcs moved by more than 5 ps from the first
-  pass in 21 of 24 port groups at SS (up to 48 ps), since the tile was
-  synthesised again for its loads; the top was rebuilt on the final
-  views and the flat run is clean.
-- One tile output of release 2.0, `scan_out[0]`, carries 1.18 fF more at
-  the top than the tile's constraint, so `make r20-loads-table`, and with
-  it `make signoff`, ends with a failed step.
+- Release 2.0's top is not signed off: the `pix_ready` register, whose
+  clock three buffers delay so that `res_ready` reaches it in time, is
+  clocked 55.1 ps after the mean register arrival at SS, against the 5%
+  of the period (44.45 ps) that a port register may lie off it. With two
+  buffers (release 1.0's) `res_ready` missed that register by 6.1 ps in
+  the flow; the third was added on a misreading of the register's clock arrival, compared with the mean before routing
+  (`runs/release_2_0_closure.rst`, section 11).
+- The hand-off read-back of release 2.0's top fails in the shift mode at
+  SS and FF: OpenSTA's worst setup to the cells (over 5 ns of slack, an
+  APB input path at slews up to 132 ps) differs from the flow's by
+  10.8 ps and 6.5 ps, outside the check's 1.5 ps bound (`make
+  r20-handoff`).
 - `make signoff` from a clean clone and the `--release` runs were not
-  made for release 2.0.
+  made for release 2.0: the top does not pass. Releases 1.0 to 1.3 were
+  rebuilt on this machine and equal their 28 recorded sums (`make
+  check-release-sums`).
+- Release 2.0's tile port arcs were not compared again with the first
+  pass on the final build, since the first pass's views were not rebuilt;
+  on the build of a8d77f0 21 of 24 groups had moved by more than 5 ps.
+- The setup slack at SS is small at the tile (+1.0 ps at sign-off, +0.7
+  ps on the flow's extraction) and flat (+0.9 ps): the tile's setup ECO
+  was held to one cell to keep the leakage goal (0.1992 mW against
+  0.2011 mW).
 - Total power at TT is higher than release 1.1's at the tile (4.584
   against 4.547 mW) and for the block (75.57 against 75.05 mW). By class
   of cell, 192 more setup-repair buffers draw 59.2 uW more; the rest
@@ -121,8 +130,8 @@ changes.
     make signoff-1.0     # and signoff-1.1, signoff-1.2: the earlier releases
 
 `make signoff` ends with status 0 only when release 2.0's levels, its
-side checks and its loads check pass, which the build of a8d77f0 does
-not.
+side checks and its loads check pass, which the build of e5277a7 does
+not (the top's port register skew and the top's hand-off read-back).
 
 The test command is `make test`. `.ci/run` in a fresh clone of commit
 5777f0e with an empty `HOME` took 997 s (14 passed, 0 failed). The

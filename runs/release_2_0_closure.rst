@@ -502,6 +502,12 @@ mean clock latency is 215.2 ps at SS and 128.8 ps at FF (first pass
 213.4 ps), and every tile output's load at the top is within its
 constraint load, least headroom 1.72 fF (``make r20-loads-table``).
 
+Power at TT on the final build (power-only runs, ``signoff/mpic_tile_2_0_tt.toml``
+and ``signoff/mpic_top_2_0_tt.toml``): the tile 5.044 mW, the top's own
+cells 2.388 mW, the block 16 x 5.044 + 2.388 = 83.09 mW, 0.886 mW per
+Mpixel/s at 93.75 Mpixel/s, against release 1.3's 75.57 mW and 0.874 mW
+at 86.5 Mpixel/s (1.4% more energy a pixel).
+
 Project checks on the final build: flat timing clean in both modes at
 both corners (functional setup +0.9 ps at SS, hold +10.0 ps at FF; skew
 79.7 ps at SS and 51.0 ps at FF; insertion 519.9 ps at SS against 595

@@ -34,7 +34,7 @@ power-only run at TT, and `make r20-checks`, `make check-floorplan-2-0`,
 | Port register clock skew at the top | within 5% of the period (44.45 ps) | `pix_ready` register 55.1 ps after the mean (**open**) | top sign-off `clocks` |
 | Static IR drop | tile 1%, top 2% (closure: 1.9%) | tile 0.22%; top 1.30% VDD / 1.21% VSS | sign-off `ir` |
 | Leakage at SS, 100 C | tile <= 0.2011 mW, top's own <= 0.2209 mW | tile 0.1992 mW, top's own 0.0608 mW, block 3.249 mW | sign-off `power`, goal `leakage_power_mw` |
-| Total power at TT | stated beside release 1.3 | @TTROW@ | power-only runs at TT |
+| Total power at TT | stated beside release 1.3 | tile 5.044 mW, top's own 2.388 mW, block 83.09 mW (0.886 mW per Mpixel/s; release 1.3: 75.57 mW, 0.874) | power-only runs at TT |
 | Die area | <= 166,704 um2 | 166,704 um2 (601.776 x 277.020 um) | top sign-off goal `die_area_um2` |
 | SLVT share | <= 32% per level | tile 2.1%, top 0.4% | `make r20-checks` |
 | Tile utilisation | within 55 to 70% | 63.3% (58.1% after the scan swap) | `make r20-checks`, `make check-floorplan-2-0` |

@@ -134,6 +134,6 @@ side checks and its loads check pass, which the build of e5277a7 does
 not (the top's port register skew and the top's hand-off read-back).
 
 The test command is `make test`. `.ci/run` in a fresh clone of commit
-5777f0e with an empty `HOME` took 997 s (14 passed, 0 failed). The
+94884a2 with an empty `HOME` took 961 s (15 passed, 0 failed). The
 project's own checks, each seen to refuse a bad input, are described in `doc/checks.rst`; the design review
 findings and their cover in `doc/design_review.rst`.

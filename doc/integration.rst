@@ -274,7 +274,7 @@ Step  Action
 3     Release ``rst_n``. It may also be released after step 4.
 4     Write the configuration registers and set CTRL.APPLY (section 6).
 5     Read STATUS until it is 0, which shows BUSY and CORE_WAIT both clear.
-      While the core is still in reset it reads 0x3 after the apply.
+      While the core is in reset it reads 0x3.
 6     Start the pixel and prior streams at a frame start.
 ====  ========================================================================
 
@@ -297,7 +297,8 @@ Reset           Effect
 ``apb_rst_n``   ``apb_ready`` falls at assertion and no transfer is accepted.
                 The registers return to their reset values. The core keeps
                 its configuration, and traffic continues. A transfer that
-                is open runs to its end.
+                is open runs to its end, within the limits given in the
+                MPIC Interface document (section 9).
 ==============  ==============================================================
 
 While ``test_mode`` is high both internal resets are held inactive, so the
@@ -327,7 +328,7 @@ the applied values. A batch never mixes two configurations, and the
 transfer time does not enter the latency. A new row width should be applied
 between frames. An apply while a transfer is open is remembered and
 delivered when the transfer closes. STATUS.CORE_WAIT is 1 while the core
-waits for its first configuration after a core reset.
+is in reset and until it holds its first configuration after the reset.
 
 7 Data flow
 ===========

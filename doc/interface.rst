@@ -14,7 +14,10 @@ MPIC Interface
 holds the pixel and prior inputs, the result output, the loader, the
 interpolator, the sequencer and the sixteen tiles. The APB domain
 (``apb_clk``, 200 MHz, asynchronous to ``clk``) holds the configuration
-registers. Each domain has its own active-low reset.
+registers. Each domain has its own active-low reset. Either clock may run
+below its nominal frequency. ``clk`` may stop while no batch is in the
+block, and ``apb_clk`` between APB transfers while STATUS.BUSY is 0. A
+configuration transfer waits for a stopped clock.
 
 Pixels enter as one 128-bit beat per pixel and are grouped into batches of
 16 consecutive beats. Pixel k of a batch is loaded into tile k. A side stream
@@ -78,11 +81,13 @@ reset, so that each is low from the moment its reset is asserted.
 3.1 Transfers
 -------------
 
-A pixel beat transfers at every edge at which ``pix_valid`` and ``pix_ready``
-are both high, and a prior sample at every edge at which ``prior_valid`` and
-``prior_ready`` are both high. This holds at stalled edges as well. Both
-ready outputs are registers, and a beat offered while ready is low waits at
-the port. ``pix_data`` and ``prior_data`` are don't care while their valid is
+A pixel beat transfers at every edge at which ``pix_valid`` and
+``pix_ready`` are both high, and a prior sample at every edge at which
+``prior_valid`` and ``prior_ready`` are both high. This holds at stalled
+edges as well. Both ready outputs are registers. ``pix_valid`` and
+``prior_valid`` may fall, and their data may change, before the beat
+transfers, and the block takes the beat that is present at the transferring
+edge. ``pix_data`` and ``prior_data`` are don't care while their valid is
 low. Neither stream's valid may wait for the other stream's ready, and
 upstream must serve both streams independently.
 
@@ -101,7 +106,9 @@ The row width is taken from the ROW_WIDTH register (section 7.3) when a
 batch's first beat transfers. A change of row width should be applied between
 frames. Applied in the middle of a row, the new width counts the batches
 already loaded in that row, and a row ends at the first batch whose position
-is at or beyond the new W/16 - 1.
+is at or beyond the new W/16 - 1. A row that a width change ends early has
+eight prior samples for each of its batches, and its last sample is its
+right edge.
 
 3.3 Pixel ready
 ---------------
@@ -119,7 +126,9 @@ The beat that will transfer next is one of three kinds.
   computation, and every prior sample that the batch needs has transferred
   on the prior port. Batch b of a row needs the samples up to index
   min(8b + 10, N - 1) of that row, which is the look-ahead M = 3 and two
-  samples of history around the batch's own eight samples.
+  samples of history around the batch's own eight samples. With the other
+  conditions met, ``pix_ready`` is high from the third edge after the last
+  of these samples transfers.
 * A batch's sixteenth beat. ``pix_ready`` is high only when the queue is
   empty and the tiles will be free exactly D = 2 advancing edges after the
   edge at which this beat transfers. This is the only point at which a
@@ -160,7 +169,7 @@ A result beat is taken by downstream at every edge at which ``res_valid`` is
 high. There is no handshake on the result port itself. The sixteen beats of
 a batch leave in tile order, tile 0 first, at consecutive advancing edges,
 so without a stall they are 16 consecutive cycles. ``res_data`` holds its
-last beat when ``res_valid`` is low.
+last beat when ``res_valid`` is low, except that a core reset can change it.
 
 The fields of a result beat are given in the MPIC block specification,
 section 2.5 (Result beat). From release 1.1 each beat gives the nearer return
@@ -259,31 +268,37 @@ transfer has its setup phase and one access cycle, in which ``apb_ready``
 is high, so a transfer without wait states takes two ``apb_clk`` cycles. A
 write takes effect at the edge that ends the access cycle. Read data is
 taken at the edge that ends the setup phase and is held through the access
-cycle.
+cycle. A transfer that meets an APB reset is answered after the release
+(section 9).
 
 A transfer completes with ``apb_slverr`` high, and without effect, when it
 reads or writes an address not in the map or not a multiple of four, writes
-a read-only register, or writes ROW_WIDTH with a zero width. Reserved bits read 0 and ignore writes.
-Write strobes apply to every writable register.
+a read-only register, or writes ROW_WIDTH so that W/16 would be 0 after the
+write strobes are applied. Reserved bits read 0 and ignore writes. Write
+strobes apply to every writable register.
 
 7.2 Register map
 ----------------
 
 The registers are listed below. Offsets are byte addresses.
 
-=======  ===========  ====  ============  ======================================
-Offset   Name         Type  Reset         Function
-=======  ===========  ====  ============  ======================================
-0x000    ID           RO    0x4D50_4943   block identifier, "MPIC" in ASCII
-0x004    CTRL         WO    0x0000_0000   bit 0 APPLY
-0x008    STATUS       RO    0x0000_0000   bit 0 BUSY, bit 1 CORE_WAIT
-0x00C    ROW_WIDTH    RW    0x0000_0500   bits 15:4 hold W/16
-0x010    DAMP         RW    0x0000_0000   bits 15:0 lambda
-0x020    CAL0         RW    0x0000_0000   bits 15:0 G_0, bits 31:16 O_0
-0x024    CAL1         RW    0x0000_0000   bits 15:0 G_1, bits 31:16 O_1
-0x028    CAL2         RW    0x0000_0000   bits 15:0 G_2, bits 31:16 O_2
-0x02C    CAL3         RW    0x0000_0000   bits 15:0 G_3, bits 31:16 O_3
-=======  ===========  ====  ============  ======================================
+=======  ===========  ====  ===================  ===============================
+Offset   Name         Type  Reset                Function
+=======  ===========  ====  ===================  ===============================
+0x000    ID           RO    0x4D50_4943          block identifier, "MPIC" in
+                                                 ASCII
+0x004    CTRL         WO    0x0000_0000          bit 0 APPLY
+0x008    STATUS       RO    0x0000_0000 while    bit 0 BUSY, bit 1 CORE_WAIT
+                            the core holds its
+                            configuration
+                            (section 7.3)
+0x00C    ROW_WIDTH    RW    0x0000_0500          bits 15:4 hold W/16
+0x010    DAMP         RW    0x0000_0000          bits 15:0 lambda
+0x020    CAL0         RW    0x0000_0000          bits 15:0 G_0, bits 31:16 O_0
+0x024    CAL1         RW    0x0000_0000          bits 15:0 G_1, bits 31:16 O_1
+0x028    CAL2         RW    0x0000_0000          bits 15:0 G_2, bits 31:16 O_2
+0x02C    CAL3         RW    0x0000_0000          bits 15:0 G_3, bits 31:16 O_3
+=======  ===========  ====  ===================  ===============================
 
 7.3 Fields
 ----------
@@ -297,9 +312,11 @@ Field              Meaning
 CTRL.APPLY         Writing 1 (with ``apb_strb[0]``) applies the registers.
                    Writing 0 has no effect. Reads as 0.
 STATUS.BUSY        1 while a transfer to the core is open or an apply is
-                   remembered.
-STATUS.CORE_WAIT   1 while the core waits for its first configuration after
-                   a core reset.
+                   remembered. A core reset opens a transfer of the applied
+                   set, which stays open until the core has left reset and
+                   taken it.
+STATUS.CORE_WAIT   1 while the core is in reset and until it holds its first
+                   configuration after the reset.
 ROW_WIDTH          W/16, 1 to 4095. The reset value gives W = 1280. Bits 3:0
                    read 0, so the register reads as W.
 DAMP               Damping factor lambda.
@@ -316,10 +333,11 @@ Register writes do not reach the core by themselves. A write of 1 to
 CTRL.APPLY copies ROW_WIDTH, DAMP and CAL0 to CAL3 into the applied set in
 the APB domain and opens a transfer, which a request and acknowledge
 handshake carries into the core's pending copy. The applied set does not
-change while a transfer is open. STATUS.BUSY rises at the edge of the apply
-and falls when the transfer has closed and no apply is remembered. With the
-core out of reset, a transfer closes six to eight ``apb_clk`` cycles after
-it opens, at the nominal clock frequencies.
+change while a transfer is open, except at an APB reset (section 9).
+STATUS.BUSY rises at the edge of the apply and falls when the transfer has
+closed and no apply is remembered. With the core out of reset, a transfer
+closes six to eight ``apb_clk`` cycles after it opens, at the nominal clock
+frequencies.
 
 8.2 Use in the core
 -------------------
@@ -332,10 +350,10 @@ therefore uses exactly one configuration, the one pending when its first beat
 transferred. Every batch whose first beat transfers after STATUS.BUSY has
 been read as 0 following an apply uses the applied values.
 
-After a core reset, the core asks for the applied set without an apply, and
-STATUS.CORE_WAIT is 1 until it holds it. ``pix_ready`` and ``prior_ready``
-stay low until the core holds that copy and STATUS.BUSY has fallen, so an
-apply remembered meanwhile is also delivered before the first batch.
+A core reset makes the core ask for the applied set without an apply
+(section 7.3). ``pix_ready`` and ``prior_ready`` stay low until the core
+holds that copy and STATUS.BUSY has fallen, so an apply remembered meanwhile
+is also delivered before the first batch.
 
 8.3 Requests that meet
 ----------------------
@@ -352,6 +370,9 @@ Apply while a transfer is open    The apply is remembered and BUSY stays 1.
                                   new transfer opens.
 Several applies in one transfer   One further transfer, carrying the
                                   registers at the close.
+Apply at the edge at which a      The registers are copied at that edge, and
+transfer closes                   one new transfer carries them, together
+                                  with any remembered apply.
 Register write and the copy of    The copy takes the value before the write.
 a remembered apply at one edge    The new value waits for the next apply.
 Register write and apply          CTRL holds no configuration, so an apply
@@ -362,7 +383,8 @@ beat at one edge                  edge after a new copy arrives, so the
 Copy arrives during a batch       The batch keeps its active copy. The next
                                   batch takes the new one.
 Apply while the core is in reset  The transfer waits for the core. The core
-                                  takes it after reset.
+                                  takes it after reset, unless ``apb_rst_n``
+                                  is asserted first (section 9).
 ================================  ============================================
 
 9 Resets
@@ -382,20 +404,29 @@ Reset           Effect
                 buffer, the interpolator, the sequencer, the tiles' control
                 and the collector are cleared. The stream position is
                 discarded. The APB registers, the applied set and an open
-                transfer are not affected. After release the core asks for
+                transfer are not affected. After release the core takes
                 the applied set (section 8.2).
 ``apb_rst_n``   From assertion ``apb_ready`` is low and no transfer is
-                accepted. The registers return to their reset values and a
-                remembered apply is discarded. A transfer that is open runs
-                to its end, and the core takes the set that it carries. The
-                core's copies and all traffic continue unchanged.
+                accepted. The registers and the applied set return to their
+                reset values, except that the applied set may keep the set
+                of a transfer that was open. A remembered apply is
+                discarded. A transfer that is open runs to its end, and the
+                core takes the set that it carries. The core's copies and
+                all traffic continue unchanged.
 ==============  ==============================================================
 
 An APB transfer started while the APB domain is still in reset is held in
 its access phase with ``apb_ready`` low, and completes once the reset has
-been released. When both resets are asserted while no transfer is open, the
-core receives the reset values of section 7.2 as its first configuration
-once both domains have left reset.
+been released. A transfer that ``apb_rst_n`` meets in its access phase is
+held the same way and is answered after the release. A read then returns
+the register as it is after the reset, and a write takes effect after the
+reset.
+
+When the two resets overlap, the core receives the reset values of section
+7.2, or the set of a transfer that was open when ``apb_rst_n`` was asserted,
+once both domains have left reset. ``apb_rst_n`` may be asserted while a
+transfer is open only while ``clk`` runs at least twice as fast as
+``apb_clk``.
 
 After a core reset, upstream restarts both streams at a frame start. The
 first pixel beat and the first prior sample that transfer after the reset

@@ -127,7 +127,7 @@ Latency             Beat k of a batch is loaded B + 4 + k advancing edges
 Stall               At most one beat follows the cycle in which
                     ``res_ready`` falls.
 Result hold         ``res_data`` holds its last beat while ``res_valid`` is
-                    low.
+                    low, outside a core reset.
 Core reset          ``pix_ready``, ``prior_ready`` and ``res_valid`` are low
                     10 ps after ``rst_n`` falls and at every edge while it
                     is low.
@@ -243,8 +243,6 @@ Where the documents leave a choice, the bench takes the readings below.
 * After an APB reset that meets an open transfer, a batch whose first beat
   transfers more than 20 ``apb_clk`` cycles after the reset asserted must
   use the set of that transfer.
-* STATUS.CORE_WAIT reads 1 while the core is held in reset, as well as
-  while it waits for its first configuration after release.
 * A transfer "closes six to eight apb_clk cycles after it opens" is read
   as BUSY falling at the 6th to 8th ``apb_clk`` edge after the edge that
   ends the access cycle of the apply. A STATUS read shows BUSY as it stood

@@ -74,7 +74,7 @@ reason = "handshake bits: request and busy into clk, acknowledge and need into a
 scheme = "qualified"
 from   = ["u_cfg_cdc.u_applied.g_group[*].bank"]
 to     = ["u_cfg_cdc.u_pending.g_group[*].bank"]
-reason = "the applied set holds while a transfer is open, and the pending copy's clock gate opens only on take, from the synchronised request"
+reason = "the applied set holds while a transfer is open, and the pending copy's clock gate opens only on take, from the synchronised request. An APB reset is the exception. It withdraws the request at its first apb_clk edge and returns the applied set to its reset values at the second, while the core's take falls by the fourth clk edge after the request rises. The set is therefore stable at the take only while clk runs at least twice as fast as apb_clk, which is the limit that the MPIC Interface, section 9, places on asserting apb_rst_n while a transfer is open"
 
 [[crossing]]
 scheme = "reset"

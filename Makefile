@@ -322,6 +322,10 @@ ROUTED_CHECKS = $(call routed_checks,build/mpic_tile,build/mpic_top)
 SIGNOFF_DIR = build/signoff
 signoff_run = signoff run signoff/$(1).toml --out $(SIGNOFF_DIR)/$(1)
 
+# $(call signoff_pass,CONFIG): as signoff_run, but a verdict of OPEN, whose
+# exit status is 0, fails as well
+signoff_pass = $(call signoff_run,$(1)) 2>&1 | tee $(SIGNOFF_DIR)/$(1).log; grep -q "^SIGNOFF PASS" $(SIGNOFF_DIR)/$(1).log
+
 # ---------------------------------------------------------------------------
 # ECO levels
 # ---------------------------------------------------------------------------
@@ -524,10 +528,11 @@ signoff-1.3: gds views
 
 # Release 2.0, the newest: releases 1.0 to 1.3 are rebuilt and compared
 # with their recorded sums, release 2.0's tile and top are built, and its
-# four-state bench runs and the project checks run beside the tile's
-# sign-off run. The target ends with status 0 when both levels and the
-# side steps pass. Without release 2.0's layouts nothing is left to sign
-# off, and the target stops.
+# four-state bench, the project checks, the top's floorplan check and the
+# hand-off views with their read-back run beside the tile's sign-off run.
+# The target ends with status 0 only when both levels read SIGNOFF PASS and
+# every side step passes. Without release 2.0's layouts nothing is left to
+# sign off, and the target stops.
 R20_BUILD_LOG = build/r20/build.log
 R20_SIDE_LOG  = build/r20/side.log
 
@@ -544,11 +549,13 @@ signoff-2.0: gds views
 	$(MAKE) --no-print-directory release-2-0 > $(R20_BUILD_LOG) 2>&1 \
 	  || { tail -20 $(R20_BUILD_LOG); echo "make signoff: release 2.0 was not built"; exit 1; }; \
 	( status=0; $(MAKE) --no-print-directory r20-bench-four-state || status=1; \
-	  $(MAKE) --no-print-directory -k r20-checks || status=1; exit $$status ) > $(R20_SIDE_LOG) 2>&1 & side=$$!; \
-	$(call signoff_run,mpic_tile_2_0) || failed=$$((failed + 1)); \
+	  $(MAKE) --no-print-directory -k r20-checks || status=1; \
+	  $(MAKE) --no-print-directory -k check-floorplan-2-0 || status=1; \
+	  $(MAKE) --no-print-directory -k r20-handoff || status=1; exit $$status ) > $(R20_SIDE_LOG) 2>&1 & side=$$!; \
+	{ $(call signoff_pass,mpic_tile_2_0); } || failed=$$((failed + 1)); \
 	if ! wait $$side; then failed=$$((failed + 1)); fi; \
-	grep -E "^(PASS|FAIL)" $(R20_SIDE_LOG); \
-	$(call signoff_run,mpic_top_2_0) || failed=$$((failed + 1)); \
+	grep -E "^(PASS|FAIL)|^floorplan check" $(R20_SIDE_LOG); \
+	{ $(call signoff_pass,mpic_top_2_0); } || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory r20-loads-table || failed=$$((failed + 1)); \
 	if [ $$failed -ne 0 ]; then echo "make signoff: $$failed of 9 steps failed"; exit 1; fi
 

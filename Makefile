@@ -4,7 +4,6 @@
 
 include tools/tools.mk
 include tools/checks.mk
-include ci.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -268,13 +267,13 @@ test-flow-checks: build/mpic_tile/power/mpic_tile.odb build/mpic_top/power/mpic_
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
-# The tile through global placement and stitching, its netlist proved equal
-# to the RTL, and its floorplan held to the targets
-.PHONY: ci-flow tile-equivalence test
+# Release 1.0's tile through global placement and stitching, its netlist
+# proved equal to the RTL, and its floorplan held to the targets
+.PHONY: ci-flow-1-0 tile-equivalence test
 tile-equivalence: build/mpic_tile/scan_stitch/mpic_tile.odb
 	sh tools/equivalence.sh mpic_tile scan_stitch $(TILE_RTL)
 
-ci-flow: tile-equivalence build/mpic_tile/scan_swap/mpic_tile.odb
+ci-flow-1-0: tile-equivalence build/mpic_tile/scan_swap/mpic_tile.odb
 	$(call check_floorplan,mpic_tile,scan_swap)
 	$(call check_floorplan,mpic_tile,scan_stitch)
 
@@ -608,3 +607,6 @@ runs/mpic_tile_1_3.png: $(R13_LP_TILE)/final/mpic_tile.odb | $(R13_LP_TILE_ROOT)
 	cd $(R13_LP_TILE_ROOT) && QT_QPA_PLATFORM=offscreen DESIGN=mpic_tile PICTURE_DEF=build/mpic_tile/final/mpic_tile.def \
 	  PICTURE_PNG=$(CURDIR)/$@ openroad -no_splash -exit scripts/layout_picture.tcl > build/mpic_tile/final/picture.log 2>&1
 	convert $@ -colors 64 PNG8:$@
+
+# CI reads the release folders named in the files above
+include ci.mk

@@ -43,19 +43,24 @@ ci-function-%: FORCE
 	@grep -E "^(PASS|FAIL|OPEN|SIGNOFF|figures)" $(CI_DIR)/$*.function.log
 
 # ---------------------------------------------------------------------------
-# Constraints before routing
+# Release 2.0's flow and its constraints before routing
 # ---------------------------------------------------------------------------
-ci-early-tile: build/mpic_tile/scan_stitch/mpic_tile.odb
-	@mkdir -p $(CI_DIR)
-	signoff run signoff/mpic_tile.toml --early build/mpic_tile/scan_stitch/mpic_tile.def -j $(CI_CORES) \
-	  --out $(CI_DIR)/mpic_tile.early > $(CI_DIR)/mpic_tile.early.log 2>&1 || { tail -40 $(CI_DIR)/mpic_tile.early.log; exit 1; }
-	@grep -E "^(PASS|FAIL|OPEN|SIGNOFF)" $(CI_DIR)/mpic_tile.early.log
+# The tile through global placement and stitching, proved equal to its RTL,
+# with its floorplan check. The early sign-off reads the stitched tile's DEF
+# and the top's synthesized netlist, which needs the routed tile's views.
+ci-flow: tile-2-0-equivalence check-floorplan-tile-2-0
 
-ci-early-top: build/mpic_top/synth/mpic_top.v
+ci-early-tile: | $(R20_TILE)/scan_stitch/mpic_tile.odb
 	@mkdir -p $(CI_DIR)
-	signoff run signoff/mpic_top.toml --early build/mpic_top/synth/mpic_top.v -j $(CI_CORES) \
-	  --out $(CI_DIR)/mpic_top.early > $(CI_DIR)/mpic_top.early.log 2>&1 || { tail -40 $(CI_DIR)/mpic_top.early.log; exit 1; }
-	@grep -E "^(PASS|FAIL|OPEN|SIGNOFF)" $(CI_DIR)/mpic_top.early.log
+	signoff run signoff/mpic_tile_2_0.toml --early $(R20_TILE)/scan_stitch/mpic_tile.def -j $(CI_CORES) \
+	  --out $(CI_DIR)/mpic_tile_2_0.early > $(CI_DIR)/mpic_tile_2_0.early.log 2>&1 || { tail -40 $(CI_DIR)/mpic_tile_2_0.early.log; exit 1; }
+	@grep -E "^(PASS|FAIL|OPEN|SIGNOFF)" $(CI_DIR)/mpic_tile_2_0.early.log
+
+ci-early-top: | $(R20_TOP)/synth/mpic_top.v
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/mpic_top_2_0.toml --early $(R20_TOP)/synth/mpic_top.v -j $(CI_CORES) \
+	  --out $(CI_DIR)/mpic_top_2_0.early > $(CI_DIR)/mpic_top_2_0.early.log 2>&1 || { tail -40 $(CI_DIR)/mpic_top_2_0.early.log; exit 1; }
+	@grep -E "^(PASS|FAIL|OPEN|SIGNOFF)" $(CI_DIR)/mpic_top_2_0.early.log
 
 # ---------------------------------------------------------------------------
 # Everything CI runs
@@ -78,15 +83,14 @@ ci-function-tiles: FORCE
 ci-function: eco-src r20-src
 	$(MAKE) --no-print-directory -k -j 2 ci-function-tops ci-function-tiles
 
-CI_FLOW_TARGETS = ci-flow test-check-floorplan ci-early-tile ci-early-top \
+CI_FLOW_TARGETS = ci-flow test-check-floorplan-2-0 ci-early-tile ci-early-top \
                   check-four-state test-check-four-state \
-                  r20-bench-four-state test-r20-bench-four-state check-floorplan-tile-2-0 \
-                  test-r20-loads-table
+                  r20-bench-four-state test-r20-bench-four-state test-r20-loads-table
 
 # The patched sources of both releases are made first, once. The tops' groups then run in
 # the background while the flow targets and after them the tiles' groups
 # run one after another, and every target counts even after a failure.
-.PHONY: test ci-function ci-function-tops ci-function-tiles ci-early-tile ci-early-top
+.PHONY: test ci-flow ci-function ci-function-tops ci-function-tiles ci-early-tile ci-early-top
 test:
 	@mkdir -p $(CI_DIR); \
 	passed=0; failed=0; \

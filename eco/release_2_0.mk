@@ -341,6 +341,25 @@ check-floorplan-2-0: check-floorplan-tile-2-0 | $(R20_TOP)/detail_place/mpic_top
 	cd $(R20_TOP_ROOT) && $(call check_floorplan,mpic_top,detail_place)
 	@grep -h "^floorplan check" $(R20_TOP)/detail_place/check_floorplan.log
 
+# The check must refuse the tile with its result pin moved to the east edge
+.PHONY: test-check-floorplan-2-0
+test-check-floorplan-2-0: | $(R20_TILE)/detail_place/mpic_tile.odb
+	@if cd $(R20_TILE_ROOT) && DESIGN=mpic_tile CHECK_STAGE=detail_place CHECK_EDIT=$(CURDIR)/tests/cases/check_floorplan/tile_pin_on_east_edge.tcl \
+	    $(PNR) scripts/check_floorplan.tcl > build/mpic_tile/detail_place/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; \
+	fi
+	@grep -q "FAIL: pin res_data\[0\] on the east edge, wanted north" $(R20_TILE)/detail_place/check_floorplan_bad.log
+	@echo "check_floorplan refused tests/cases/check_floorplan/tile_pin_on_east_edge.tcl on release 2.0's tile as it should"
+
+# ---------------------------------------------------------------------------
+# Equivalence of the stitched tile
+# ---------------------------------------------------------------------------
+# The tile through global placement and scan stitching, proved equal to
+# release 2.0's RTL
+.PHONY: tile-2-0-equivalence
+tile-2-0-equivalence: | $(R20_TILE)/scan_stitch/mpic_tile.odb
+	cd $(R20_TILE_ROOT) && sh tools/equivalence.sh mpic_tile scan_stitch $(addprefix $(CURDIR)/,$(R20_TILE_RTL))
+
 # ---------------------------------------------------------------------------
 # Bump sites of the derivative's top
 # ---------------------------------------------------------------------------

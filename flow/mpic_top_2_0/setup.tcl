@@ -134,13 +134,11 @@ proc tile_output_limits {} {
   puts "tile outputs held to their constraint loads: $count"
 }
 
-# The loader's pix_ready register keeps release 1.0's late clock (two
-# buffers in front of its clock pin, flow/mpic_top/setup.tcl), and one
-# more: on the top built on the tile of 6fd5d9c the register's clock still
-# arrived 29.4 ps before the mean at SS (443.7 against 473.1 ps) after the
-# routed repair, and res_ready into it missed by 6.1 ps, while its own
-# paths had 185.9 ps of setup (pix_ready) and 100.2 ps of hold to spare
-set late_clock_buffers {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L}
+# The loader's pix_ready register keeps release 1.0's two late clock
+# buffers (flow/mpic_top/setup.tcl). A third put the register 55.1 ps after
+# the mean port register at SS, against the 44.45 ps that a port register
+# may have. res_ready into the register is a port path, so the port ECO
+# (port_eco.tcl) holds it to its margin.
 
 # scan_en and test_mode are held by case analysis in the top's SDC, and a
 # repair of the electrical limits leaves their nets alone then, while the

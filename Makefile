@@ -153,7 +153,8 @@ handoff_sta      = $(call handoff_env,$(1),$(2),$(3),$(4)) $(HANDOFF_STA) script
 # that its read-back takes
 define handoff
 $(HANDOFF_ROOT)/$(1)/.files: $(2)/final/$(1).gds $(2)/views/$(1)_SS.lib \
-                             $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) scripts/handoff_sdc.tcl
+                             $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) scripts/handoff_sdc.tcl \
+                             tools/hooks/single_inputs.tcl
 	@rm -rf $$(@D) $(HANDOFF_CHECKS)/$(1)
 	@mkdir -p $$(@D) $(HANDOFF_CHECKS)/$(1)
 	cp $$(foreach file,$$(HANDOFF_FILES),$(2)/$$(subst LEVEL,$(1),$$(file))) $$(@D)
@@ -197,7 +198,7 @@ handoff_bad_sta      = HANDOFF_SDC=$(HANDOFF_BAD)/mpic_tile_func_100.sdc $(call 
 .PHONY: test-handoff
 test-handoff: $(HANDOFF_ROOT)/mpic_tile/.files
 	@mkdir -p $(HANDOFF_BAD)
-	@cp $(HANDOFF_CHECKS)/mpic_tile/flow_func.txt $(HANDOFF_BAD)
+	@cp $(HANDOFF_CHECKS)/mpic_tile/flow_func.txt $(HANDOFF_CHECKS)/mpic_tile/flow_func_single.txt $(HANDOFF_BAD)
 	@$(call handoff_bad_sdc,1)
 	@$(call handoff_bad_sdc,100)
 	@$(call check_refuses,$(HANDOFF_BAD)/readback.log,$(handoff_bad_readback),setup outputs differs by -1\.0)

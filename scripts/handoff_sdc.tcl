@@ -137,18 +137,29 @@ proc worst_slacks {side corner} {
   return $worst
 }
 
-set out [open $work_dir/flow_$mode.txt w]
-foreach corner $corners {
-  foreach {check side} {setup max hold min} {
-    dict for {class figure} [worst_slacks $side $corner] {
-      lassign $figure slack pin
-      if {$slack ne "none"} { set slack [format %.4f $slack] }
-      puts $out "$mode $corner $check $class $slack $pin"
+proc write_figures {file suffix} {
+  global corners mode work_dir
+  set out [open $file w]
+  foreach corner $corners {
+    foreach {check side} {setup max hold min} {
+      dict for {class figure} [worst_slacks $side $corner] {
+        lassign $figure slack pin
+        if {$slack ne "none"} { set slack [format %.4f $slack] }
+        puts $out "$mode $corner $check $class $slack $pin"
+      }
+      report_checks -path_delay $side -scene $corner -digits 4 -fields {slew cap} -format full_clock_expanded \
+        > $work_dir/flow_${mode}${suffix}_${corner}_$check.rpt
     }
-    report_checks -path_delay $side -scene $corner -digits 4 -fields {slew cap} -format full_clock_expanded \
-      > $work_dir/flow_${mode}_${corner}_$check.rpt
   }
+  close $out
 }
-close $out
+write_figures $work_dir/flow_$mode.txt ""
+
+# Figures for the comparison with OpenSTA, which times the inputs of a gate
+# that one net drives one by one
+set hook [expr {[info exists ::env(PNR_HOOKS)] ? "$::env(PNR_HOOKS)/single_inputs.tcl" : ""}]
+if {$hook eq "" || ![file readable $hook]} { fail "no hook that times inputs one by one" }
+run_hook single_inputs
+write_figures $work_dir/flow_${mode}_single.txt _single
 
 puts "PASS: $plain_sdc with $delays port delays, each with its reference pin"

@@ -18,7 +18,9 @@ set run       "$design $mode $corner"
 # worst functional setup path at SS 0.30 ps apart, and the tile's stall
 # input, whose net fans out to every clock gate, where the worst shift-mode
 # setup at SS reads 1.28 ps apart and ends at another gate (run 41). 1.5 ps
-# holds both.
+# holds both. The flow's figures compared here are those timed with the
+# inputs of a gate on one net taken one by one, as OpenSTA takes them
+# (flow_MODE_single.txt).
 set calculation_bound 1.5
 
 proc fail {text} {
@@ -50,7 +52,7 @@ proc quietly {command {allowed {}}} {
 # ---------------------------------------------------------------------------
 set netlist $in_dir/$design.v
 set spef    $in_dir/$design.spef
-set figures $work_dir/flow_$mode.txt
+set figures $work_dir/flow_${mode}_single.txt
 
 set libraries {}
 foreach vt {RVT LVT SLVT} {

@@ -116,22 +116,22 @@ mpic_top_1_3,wire_length_um,425632
 mpic_top_2_0,bench_batch_cycles,192
 mpic_top_2_0,bench_latency_cycles,196
 mpic_top_2_0,bench_swapped_beats,0
-mpic_top_2_0,cell_area_um2,1938.53
+mpic_top_2_0,cell_area_um2,2053.39
 mpic_top_2_0,core_area_um2,164810
 mpic_top_2_0,die_area_um2,166704
 mpic_top_2_0,excepted_endpoints,656
 mpic_top_2_0,exceptions,20
-mpic_top_2_0,hold_slack_ns,0.009353
+mpic_top_2_0,hold_slack_ns,0.010172
 mpic_top_2_0,latency_cycles,196
 mpic_top_2_0,latency_spread_cycles,0
 mpic_top_2_0,max_delays_ns,15.889
 mpic_top_2_0,period_ns,0.889
 mpic_top_2_0,pixel_rate_mpix_s,93.75
-mpic_top_2_0,power_mw,69.3793
-mpic_top_2_0,setup_slack_ns,0.0071
+mpic_top_2_0,power_mw,69.4266
+mpic_top_2_0,setup_slack_ns,0.015164
 mpic_top_2_0,synth_cells,7271
 mpic_top_2_0,timed_endpoints,17704
-mpic_top_2_0,wire_length_um,385522
+mpic_top_2_0,wire_length_um,384756
 mpic_top_eco,bench_batch_cycles,208
 mpic_top_eco,bench_latency_cycles,212
 mpic_top_eco,bench_swapped_beats,0

@@ -188,7 +188,10 @@ SS and FF, once with the place-and-route timer and once with OpenSTA, each
 in a session that loads only the handed Liberty, netlist, SPEF and SDC (and
 the LEF that the first timer links against). The first must give the
 flow's worst setup and hold within 0.1 ps, in two classes, paths to output
-ports and all others. OpenSTA must stay within bounds written in
+ports and all others. OpenSTA is compared with the flow's figures timed
+once more with the inputs of a gate that one net drives taken one by one,
+because the place-and-route timer counts such inputs as switching together
+and OpenSTA does not. It must stay within bounds written in
 ``scripts/handoff_sta.tcl`` from the known differences of the two timers:
 1.5 ps of delay calculation on every class, and on output ports the
 spread of the reference register's clock arrival, since OpenSTA takes its

@@ -480,6 +480,13 @@ is named as such.
        for its new loads, and 21 of 24 port groups moved by more than
        5 ps at SS (up to 48 ps). The top was rebuilt on the final views,
        whose arcs its sign-off and the flat run use (listed as open).
+       On the final build (e8f9562, closure record, section 12) every
+       tile output is within its constraint load (least headroom
+       1.72 fF), the mean latency is 215.2 ps against 213.4 ps at SS,
+       and the arcs compared with the first pass's rebuilt views moved
+       by more than 5 ps in 24 of 24 groups at SS (up to 44.4 ps,
+       ``load_en`` setup) and 21 of 24 at FF (up to 20.5 ps). The arcs
+       stay open against this finding.
    * - D5
      - The swap stage already ran in full on the first pass; running the
        same rules on the same tile gives the same leakage, and closure's
@@ -513,9 +520,12 @@ is named as such.
        failing (the least is ``load_data`` setup at the top, +15.3 ps at
        SS; the least hold +39.7 ps flat at FF), so no share was derived
        again and the files of releases 1.0 to 1.3 are unchanged. On the
-       final build (e5277a7) the ``result`` group comes within 10 ps at
-       the top (+7.1 ps setup at SS): its shares are due to be derived
-       again for release 2.0 alone, which was not done (listed as open).
+       build of e5277a7 the ``result`` group came within 10 ps at the top
+       (+7.1 ps setup at SS). On the final build (e8f9562, closure
+       record, section 12) no group is within 10 ps: the least is
+       ``load_data`` at +15.1 ps at the top and ``result`` at +15.1 ps
+       flat, setup at SS, and the least hold is +46.1 ps at the top at
+       FF. No share was derived again.
    * - D7
      - Halving the M6 pitch puts straps over the tile rows' pins again,
        and a congestion map shows neither pin-access shorts nor delay

@@ -407,11 +407,12 @@ bit that moved most.
 ===============
 
 Sections 2 to 10 give the builds up to commit a8d77f0. The builds below
-followed, each on the one above it; the build of commit e5277a7 is the
-final one (the tile's files are those of 724fded, which later commits
-left unchanged). The machine was new, so every release was built again
-from committed files first: releases 1.0 to 1.3 equal their 28 recorded
-sums (``make check-release-sums``, 2,088 s with the builds).
+followed, each on the one above it, up to the build of commit e5277a7
+(the tile's files are those of 724fded, which later commits left
+unchanged). Section 12 gives the build that followed it. The machine
+was new, so every release was built again from committed files first:
+releases 1.0 to 1.3 equal their 28 recorded sums (``make
+check-release-sums``, 2,088 s with the builds).
 
 =========  ==========================================  ===================
 Commit     Change                                      Result
@@ -543,7 +544,7 @@ r20-port-gates``, final top): the loader's ``u_active`` gates 0 and 1
 have +18.4 and +16.4 ps of setup at SS, the split copy of gate 0 +178.8
 ps, and every gate's hold at FF is +50.8 ps or more.
 
-Open on the final build:
+Open on the build of e5277a7 (section 12 closes each but the last):
 
 - The top's sign-off: the pix_ready register's clock skew (above), so
   the top is not SIGNOFF PASS, and ``make signoff`` and ``--release`` were
@@ -554,3 +555,82 @@ Open on the final build:
   first pass's views were not rebuilt on this machine.
 - Setup at SS is small at the tile and flat (+1.0 and +0.9 ps): the
   tile's setup ECO was held to one cell to keep the leakage goal.
+
+12 Sign-off build
+=================
+
+The build of commit e8f9562 is the final one. Its tile is that of
+e5277a7 (its files are those of 724fded), and its top differs in one
+setting, the late clock of the ``pix_ready`` register. The builds were
+made on a new machine, and ``make signoff`` was then run in a clean
+clone of that commit (below).
+
+=========  ==========================================  ===================
+Commit     Change                                      Result
+=========  ==========================================  ===================
+c62c607    two late buffers on the ``pix_ready``       port register skew
+           register's clock, as in release 1.0; the    37.7 ps, top setup
+           port ECO holds ``res_ready`` into it        +15.2 ps
+3e7881a    hand-off: OpenSTA compared with the flow's  16 of 16 read-back
+           figures with tied inputs timed one by one   runs pass
+e8f9562    recorded figures of the top written again   ``record`` passes
+=========  ==========================================  ===================
+
+The pix_ready register. With release 1.0's two buffers the port ECO read
+the port paths at -13.0 ps at SS without reconvergence credit
+(``res_ready`` into the register) and stepped 5 cells to a faster
+threshold, to +15.6 ps. The sign-off puts the register 37.7 ps after
+the mean port register at SS, within the 44.45 ps allowed.
+
+Hand-off read-back. The top's shift-mode miss came from one stage. The
+worst shift-mode setup path to a register at SS (``apb_addr[8]`` into
+``u_apb_regs.u_response``, 5.1 ns of slack) passes an OA332 whose A2
+and A3 inputs share one net. The router's timer counts such inputs as
+switching together and added 10.3 ps at that stage, which OpenSTA has no
+model for. The flow now writes a second set of figures with such inputs
+timed one by one (``tools/hooks/single_inputs.tcl``), and OpenSTA is
+compared with that set. The flow's own figures and the read-back by the
+router's timer keep the joint model.
+
+=====================  ============  ============
+Top, setup to cells    before        after
+=====================  ============  ============
+shift mode, SS         10.84 ps      -0.04 ps
+shift mode, FF         6.5 ps        0.10 ps
+=====================  ============  ============
+
+Port groups (``make r20-port-table``). Worst slack in ps at the top and
+flat, functional mode, setup at SS and hold at FF. No group is within
+10 ps of failing, so no share was derived again (design review, D6).
+
+=========  ========  =======  ========  =======
+Group      top       top      flat      flat
+           setup SS  hold FF  setup SS  hold FF
+=========  ========  =======  ========  =======
+load_data  15.1      46.9     17.4      48.6
+load_en    43.8      79.4     19.4      79.1
+broadcast  83.0      46.1     50.4      48.0
+stall      17.4      246.8    28.8      236.2
+result     16.5      91.0     15.1      85.3
+=========  ========  =======  ========  =======
+
+Port arcs against the first pass. The first pass's tile (0b6dc6c) was
+built again and gave its recorded latency, 213.4 ps at SS and 126.1 ps
+at FF. Its views were compared with the final tile's by
+``check_port_arcs.py --at`` (13 and 25 ps at SS, 9 and 15 ps at FF),
+each output at its load on the final top's own extraction. The final
+tile's mean latency is 215.2 ps at SS and 128.8 ps at FF. No group
+stays within 5 ps at SS, and 3 of 24 do at FF.
+
+=================================  ===============  ===============
+Figure                             SS               FF
+=================================  ===============  ===============
+groups within 5 ps                 0 of 24          3 of 24
+largest change                     44.4 ps          20.5 ps
+                                   (``load_en``     (``load_en``
+                                   setup)           setup)
+clock tree path, late, fall        221.9 to 235.8   132.3 to 140.0
+=================================  ===============  ===============
+
+The top was built on the final views, so its timing, its sign-off and
+the flat run use these arcs as they are.

@@ -634,3 +634,8 @@ clock tree path, late, fall        221.9 to 235.8   132.3 to 140.0
 
 The top was built on the final views, so its timing, its sign-off and
 the flat run use these arcs as they are.
+
+The clock gates whose enables the input ports reach (``make
+r20-port-gates``): the loader's ``u_active`` gates 0 and 1 have +16.3
+and +16.7 ps of setup at SS, and every gate's hold at FF is +55.6 ps or
+more.

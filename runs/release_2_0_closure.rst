@@ -639,3 +639,53 @@ The clock gates whose enables the input ports reach (``make
 r20-port-gates``): the loader's ``u_active`` gates 0 and 1 have +16.3
 and +16.7 ps of setup at SS, and every gate's hold at FF is +55.6 ps or
 more.
+
+Sign-off. ``make signoff`` was run as one call in a clean clone of
+commit e8f9562, with ``build/`` a link to an empty folder. It rebuilt
+releases 1.0 to 1.3 (their 28 files equal the recorded sums), built
+release 2.0, and ended with status 0 after 5,957 s. The locked files
+are not beside that clone, so its lock group reads N/A; ``signoff
+lock`` passes in the working tree (13 of 13 files). Excerpts are in
+``runs/release_2_0_closure_signoff.txt``.
+
+==========================  =============================  =============================
+Figure                      tile                           top
+==========================  =============================  =============================
+verdict                     SIGNOFF PASS, 27 passed        SIGNOFF PASS, 29 passed
+setup at SS                 +1.0 ps                        +15.2 ps
+hold at FF                  +11.1 ps                       +10.2 ps
+port register skew at SS    4.7 ps                         37.7 ps
+IR drop                     0.22% (share 1%)               1.30% VDD / 1.21% VSS
+leakage at SS               0.1992 mW (goal 0.2011)        0.0570 mW own (goal 0.2209)
+power at SS                 4.213 mW                       69.43 mW with the tiles
+cells, synthesis / routed   28,310 / 30,987                7,271 / 12,752 (own)
+batch, latency              192, 196 (spread 0)            192, 196 (spread 0)
+==========================  =============================  =============================
+
+The block leaks 16 x 0.1992 + 0.0570 = 3.245 mW at SS. At TT
+(power-only runs on the same build) the tile draws 5.044 mW and the
+top's own cells 2.455 mW, so the block draws 83.16 mW, 0.887 mW per
+Mpixel/s. The top's cell area is 2053.4 um2, against 1938.5 um2 on the
+build of e5277a7, and its recorded figures were written again from the
+run on this build. The flat run is clean in both modes (functional
+setup +0.9 ps at SS, hold +10.8 ps at FF, skew 61.0 ps at SS and
+40.5 ps at FF, insertion 501.0 ps at SS), and the read-back passes all
+16 runs. With the same comparison, release 1.3's read-back (``make
+r13-handoff`` in the clean clone) also passes 16 of 16; its tile's
+shift-mode setup, 2.5 ps apart in release 1.3's record, is 0.02 ps apart.
+
+Every top configuration that carries the waiver of the crossing from the
+applied set to the pending copy passes its ``crossings`` group with the
+waiver's reason stated with its limit (``clk`` at least twice as fast as
+``apb_clk`` when ``apb_rst_n`` meets an open transfer): releases 1.0 to
+1.3 in the clean clone, release 2.0 in its full runs and the pre-swap
+and TT configurations alone.
+
+Both levels passed, so each configuration was then run with
+``--release`` on the same clone and build, side by side with its own
+output folder: the tile SIGNOFF PASS (27 passed, about 1,670 s) and the
+top SIGNOFF PASS (29 passed, about 2,360 s). A ``--release`` run of the
+top in the working tree failed ``levels`` and ``record``: a later make
+there had written the tile's GDS again (its date stamps), so no run of
+the tile had judged that file, and the top's power then left out the
+tiles. The clean clone's runs are the ones of record.

@@ -63,6 +63,7 @@ build in the working tree (`runs/release_2_0_closure.rst`, section 12;
   (design review, D4): the tile was synthesised again for its final loads.
   The top was built on the final views, and its sign-off and the flat run
   time those arcs.
+- CI takes 1,569 s, over its 20-minute aim (Building and testing).
 - The setup slack at SS is small at the tile (+1.0 ps at sign-off, +0.7
   ps on the flow's extraction) and flat (+0.9 ps): the tile's setup ECO
   was held to one cell to keep the leakage goal (0.1992 mW against
@@ -129,8 +130,9 @@ through global placement and scan stitching, proves that netlist equal to
 its RTL and runs its floorplan check, and runs `signoff run --early` on
 the stitched tile's DEF and on the top's synthesized netlist, which needs
 the routed tile's views. `.ci/run` in a fresh clone of commit a101aef
-with an empty `HOME` passed 14 of 14 groups in 1,541 s, over the
-20-minute aim, beside a sign-off run of the top. The lock group reads
+with an empty `HOME` and nothing else running passed 14 of 14 groups in
+1,569 s, over the 20-minute aim, since the early sign-off of the top
+needs the tile routed through its threshold swaps. The lock group reads
 N/A where the locked files are not beside the clone. The project's own
 checks, each seen to refuse a bad input, are described in
 `doc/checks.rst`, and the design review findings and their cover in
